@@ -31,8 +31,15 @@ proc read_libraries {} {
 }
 
 proc set_wire_values {} {
-    global PLATFORM_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+    global PLATFORM_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER VIA_RESISTANCE
     source $PLATFORM_DIR/setRC.tcl
+
+    # The platform's RC script gives the via cuts a tenth of the technology
+    # LEF's resistance, which made routed slack 0.5 ns too hopeful on the
+    # decoder loop, so the LEF's figures are put back (kilohm per cut)
+    foreach {via ohms} $VIA_RESISTANCE {
+        set_layer_rc -via $via -resistance [expr {$ohms * 1e-3}]
+    }
     set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 }
 

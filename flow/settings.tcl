@@ -17,6 +17,9 @@ set SRAM_MASTERS       {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_
 set SDC_FUNC           constraints/hsd_func.sdc
 set SDC_SHIFT          constraints/hsd_shift.sdc
 set RCX_RULES          $PLATFORM_DIR/IHP_rcx_patterns.rules
+
+# Resistance of one cut in the technology LEF, in ohms
+set VIA_RESISTANCE     {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4.0 TopVia2 2.2}
 set NUM_CORES          4
 
 # ----------------------------------------------------------------------------
