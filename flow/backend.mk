@@ -16,8 +16,9 @@ STAMP_cts          := $(BUILD)/place_detail.stamp flow/cts.tcl $(BACKEND_COMMON)
 STAMP_route_global := $(BUILD)/cts.stamp flow/route_global.tcl $(BACKEND_COMMON)
 STAMP_route_detail := $(BUILD)/route_global.stamp flow/route_detail.tcl $(BACKEND_COMMON)
 STAMP_eco          := $(BUILD)/route_detail.stamp flow/eco.tcl $(BACKEND_COMMON)
+STAMP_eco_spef     := $(BUILD)/eco.stamp flow/eco_spef.tcl $(BACKEND_COMMON)
 
-.PHONY: cts route_global route_detail route eco-spef gds views layout-picture signoff signoff-run signoff-checks
+.PHONY: cts route_global route_detail eco route gds views layout-picture signoff signoff-run signoff-checks
 
 # ============================================================================
 # Stages
@@ -26,6 +27,7 @@ STAMP_eco          := $(BUILD)/route_detail.stamp flow/eco.tcl $(BACKEND_COMMON)
 cts: $(BUILD)/cts.odb
 route_global: $(BUILD)/route_global.odb
 route_detail: $(BUILD)/route_detail.odb
+eco: $(BUILD)/eco.odb
 route: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(VIEWS)/$(TOP).slow.lib $(VIEWS)/$(TOP).fast.lib
@@ -42,15 +44,14 @@ $(BUILD)/route_detail.odb: $(BUILD)/route_detail.stamp $(BUILD)/route_global.odb
 	$(call run_layout,flow/route_detail.tcl,$(BUILD)/route_detail.log)
 	grep -h "^route:\|violations" $(BUILD)/route_detail.log | tail -4
 
-$(BUILD)/final.odb $(BUILD)/final.def &: $(BUILD)/eco.stamp $(BUILD)/route_detail.odb
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp $(BUILD)/route_detail.odb
 	$(call run_layout,flow/eco.tcl,$(BUILD)/eco.log)
-	grep -h "^eco:\|^final:\|violations" $(BUILD)/eco.log | tail -4
+	grep -h "^eco:\|violations" $(BUILD)/eco.log | tail -3
 
-# Setup ECO on the parasitics of a sign-off run, over the final database
-eco-spef: $(BUILD)/final.odb
-	test -n "$(ECO_SPEF_DIR)"
-	ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) $(call run_layout,flow/eco_spef.tcl,$(BUILD)/eco_spef.log)
-	grep -h "^eco_spef:\|violations" $(BUILD)/eco_spef.log | tail -3
+# Second ECO on the parasitics of each corner, which gives the final database
+$(BUILD)/final.odb $(BUILD)/final.def &: $(BUILD)/eco_spef.stamp $(BUILD)/eco.odb
+	$(call run_layout,flow/eco_spef.tcl,$(BUILD)/eco_spef.log)
+	grep -h "^eco_spef:\|^final:\|violations" $(BUILD)/eco_spef.log | tail -4
 
 # Kit files are read where they lie; nothing of them is copied
 $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py

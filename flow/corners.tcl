@@ -6,6 +6,10 @@ set LIB_FAST           $PLATFORM_DIR/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set HOLD_MARGIN        0.1
 set SETUP_MARGIN_CTS   0.05
 
+# Wire capacitance of each corner against the nominal extraction, the usual
+# spread of 12% either way, as sign-off times it
+set WIRE_CAP_SCALE     {slow 1.12 fast 0.88}
+
 proc read_corner_liberties {} {
     global LIB_SLOW LIB_FAST SRAM_DIR SRAM_MASTERS
     define_corners slow fast
@@ -43,4 +47,25 @@ proc report_corners {stage} {
     report_tns -digits 3
     report_checks -path_delay max -group_path_count 5 -digits 3 > $REPORTS_DIR/${stage}_setup.rpt
     report_checks -path_delay min -group_path_count 5 -digits 3 > $REPORTS_DIR/${stage}_hold.rpt
+}
+
+# Copy of a nominal SPEF file with the capacitance unit of one corner
+proc write_corner_spef {nominal corner out} {
+    global WIRE_CAP_SCALE
+    set scale [dict get $WIRE_CAP_SCALE $corner]
+    exec awk -v scale=$scale {$1 == "*C_UNIT" && !done {$2 = $2 * scale; done = 1} {print}} \
+        $nominal > $out
+}
+
+# Extraction of the routed database, read back for each corner
+proc read_corner_parasitics {name} {
+    global RESULTS_DIR RCX_RULES WIRE_CAP_SCALE
+    set dir $RESULTS_DIR/parasitics
+    file mkdir $dir
+    extract_parasitics -ext_model_file $RCX_RULES
+    write_spef $dir/$name.nominal.spef
+    foreach corner [dict keys $WIRE_CAP_SCALE] {
+        write_corner_spef $dir/$name.nominal.spef $corner $dir/$name.$corner.spef
+        read_spef -corner $corner $dir/$name.$corner.spef
+    }
 }

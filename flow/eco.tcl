@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl   Timing repair on the routed database, final views
+# eco.tcl   Timing repair on the routed database, nominal wires
 # ============================================================================
 
 source flow/settings.tcl
@@ -18,11 +18,10 @@ set_extraction_rules_file $RCX_RULES
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 
-# Sign-off extracts the slow corner with 12% more capacitance than these
-# rules, and on single-drive gates with 1 to 1.5 ns edges its slack came out
-# 0.57 ns worse than the flow's. A slew bound for the repair alone, under the
-# kit's limit, sizes those drivers up, and setup keeps a margin above the
-# flow's
+# This repair times every corner on nominal wires, and the slow corner's
+# carry 12% more capacitance, which single-drive gates with 1 to 1.5 ns
+# edges pay for several times over. A slew bound for the repair alone,
+# under the kit's limit, sizes those drivers up, and setup keeps a margin
 set ECO_MAX_SLEW       0.75
 set ECO_SETUP_MARGIN   0.15
 set ECO_HOLD_MARGIN    0.05
@@ -41,47 +40,13 @@ check_supplies
 # ----------------------------------------------------------------------------
 
 puts "eco: [check_wiring] wiring faults"
-detailed_route -check_only -output_drc $REPORTS_DIR/final_drc.rpt
+detailed_route -check_only -output_drc $REPORTS_DIR/eco_drc.rpt
 check_antennas
 report_design_area
 
-# The DEF and database are written before extraction, which drops the
-# router's patches
+# The database is written before extraction, which drops the router's
+# patches
 save_stage eco
-write_db  $RESULTS_DIR/final.odb
-write_def $RESULTS_DIR/final.def
-write_verilog $RESULTS_DIR/final.v
 
-extract_parasitics -for_timing -ext_model_file $RCX_RULES
-report_corners final
-report_clock_skew -digits 3
-
-# ----------------------------------------------------------------------------
-# Figures for the project's own checks
-# ----------------------------------------------------------------------------
-
-set history_cells 0
-set history_area  0.0
-set dbu [[ord::get_db_block] getDefUnits]
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match "u_predictor.u_history.*" [$inst getName]]} continue
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE"} continue
-    incr history_cells
-    set history_area [expr {$history_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-}
-puts "final: history file $history_cells cells, [format %.1f $history_area] um2"
-
-set history_registers [get_cells {u_predictor.u_history.entry*}]
-report_checks -from $history_registers -corner slow -path_delay max -digits 3 \
-    > $REPORTS_DIR/final_history_read.rpt
-
-# Crossings between the two clocks, each way, at each corner
-foreach {from to} {clk reg_clk reg_clk clk} {
-    foreach corner {slow fast} {
-        foreach delay {max min} {
-            report_checks -from [get_clocks $from] -to [get_clocks $to] -corner $corner \
-                -path_delay $delay -digits 3 > $REPORTS_DIR/final_crossing_${from}_${to}_${corner}_${delay}.rpt
-        }
-    }
-}
+read_corner_parasitics eco
+report_corners eco

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_spef.tcl   Setup ECO on sign-off's own parasitics
+# eco_spef.tcl   Timing ECO on the parasitics of each corner
 # ============================================================================
 
 source flow/settings.tcl
@@ -13,11 +13,11 @@ load_corner_stage eco
 unset_case_analysis [get_ports scan_en]
 set_dont_use $DONT_USE_CELLS
 
-# Sign-off's extraction reads the slow corner about 0.55 ns later on the
-# decoder loop than the flow's own, so the repair works on its SPEF files
-set spef_dir $::env(ECO_SPEF_DIR)
-read_spef -corner slow $spef_dir/slow_1p08V_125C.spef
-read_spef -corner fast $spef_dir/fast_1p32V_m40C.spef
+# The first ECO times every corner on nominal wires. This one works on the
+# corners' own parasitics, with the slow corner's extra capacitance
+set spef_dir $RESULTS_DIR/parasitics
+read_spef -corner slow $spef_dir/eco.slow.spef
+read_spef -corner fast $spef_dir/eco.fast.spef
 report_corners eco_spef_before
 
 # ----------------------------------------------------------------------------
@@ -69,3 +69,37 @@ save_stage eco_spef
 write_db  $RESULTS_DIR/final.odb
 write_def $RESULTS_DIR/final.def
 write_verilog $RESULTS_DIR/final.v
+
+read_corner_parasitics final
+report_corners final
+report_clock_skew -digits 3
+
+# ----------------------------------------------------------------------------
+# Figures for the project's own checks
+# ----------------------------------------------------------------------------
+
+set history_cells 0
+set history_area  0.0
+set dbu [[ord::get_db_block] getDefUnits]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "u_predictor.u_history.*" [$inst getName]]} continue
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    incr history_cells
+    set history_area [expr {$history_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts "final: history file $history_cells cells, [format %.1f $history_area] um2"
+
+set history_registers [get_cells {u_predictor.u_history.entry*}]
+report_checks -from $history_registers -corner slow -path_delay max -digits 3 \
+    > $REPORTS_DIR/final_history_read.rpt
+
+# Crossings between the two clocks, each way, at each corner
+foreach {from to} {clk reg_clk reg_clk clk} {
+    foreach corner {slow fast} {
+        foreach delay {max min} {
+            report_checks -from [get_clocks $from] -to [get_clocks $to] -corner $corner \
+                -path_delay $delay -digits 3 > $REPORTS_DIR/final_crossing_${from}_${to}_${corner}_${delay}.rpt
+        }
+    }
+}

@@ -49,7 +49,6 @@ save_stage route_detail
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
 
-set_extraction_rules_file $RCX_RULES
-extract_parasitics -for_timing -ext_model_file $RCX_RULES
+read_corner_parasitics route_detail
 report_corners route_detail
 report_clock_skew -digits 3

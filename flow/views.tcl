@@ -35,9 +35,12 @@ set_propagated_clock [all_clocks]
 # Parasitics and timing model
 # ----------------------------------------------------------------------------
 
-set_extraction_rules_file $RCX_RULES
+set_wire_values
 extract_parasitics -ext_model_file $RCX_RULES
-write_spef $views/$DESIGN_NAME.$corner.spef
+write_spef $views/$DESIGN_NAME.nominal.$corner.spef
+write_corner_spef $views/$DESIGN_NAME.nominal.$corner.spef $corner $views/$DESIGN_NAME.$corner.spef
+file delete $views/$DESIGN_NAME.nominal.$corner.spef
+read_spef $views/$DESIGN_NAME.$corner.spef
 write_timing_model -library_name ${DESIGN_NAME}_$corner -cell_name $DESIGN_NAME \
     $views/$DESIGN_NAME.$corner.lib
 report_checks -path_delay min_max -format slack_only -digits 3
