@@ -18,7 +18,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
 # ----------------------------------------------------------------------------
-# Core size from the netlist
+# Core size
 # ----------------------------------------------------------------------------
 
 # Cell area now, and what the scan twins will add
@@ -44,8 +44,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-set placed_area [expr {($cell_area + $scan_area) * $PLACE_ALLOWANCE * $CLOCK_ALLOWANCE}]
-set core_area   [expr {($placed_area + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
+set core_area   [expr {($PLACED_CELL_AREA + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
 
 # Die of the given aspect, core a margin inside it
 set ratio       $DIE_ASPECT_RATIO
@@ -66,8 +65,8 @@ set row_height  [expr {[$site getHeight] / double($dbu)}]
 set rows        [expr {int(round($core_height / $row_height))}]
 set sites       [expr {int(round($core_width  / $site_width))}]
 
-puts [format "floorplan: cells %.0f um2, scan %.0f um2 on %d flops, allowance %.2f x %.2f, macros %.0f um2" \
-          $cell_area $scan_area $flops $PLACE_ALLOWANCE $CLOCK_ALLOWANCE $macro_area]
+puts [format "floorplan: netlist %.0f um2, scan %.0f um2 on %d flops, placed at freeze %.0f um2, macros %.0f um2" \
+          $cell_area $scan_area $flops $PLACED_CELL_AREA $macro_area]
 puts [format "floorplan: core %.0f um2 at %d%%, %d rows of %d sites" \
           $core_area $CORE_UTILIZATION $rows $sites]
 

@@ -32,10 +32,14 @@ set DIE_ASPECT_RATIO   1.4
 set CORE_MARGIN        10
 set PLACE_SITE         CoreSite
 
-# Growth of the scan netlist: repair and port buffers by detailed placement,
-# then the clock tree and hold cells (about 18% in all)
-set PLACE_ALLOWANCE    1.06
-set CLOCK_ALLOWANCE    1.12
+# Outline frozen with the RTL: the standard-cell area of the final database
+# after scan, clock tree and repair, which with the macros fills 56% of the
+# core
+set PLACED_CELL_AREA   1516000
+
+# Growth from detailed placement to the final database at the freeze, which
+# the floorplan check adds to a placed layout
+set CLOCK_ALLOWANCE    1.02
 
 # Keep-outs round each SRAM, wider on its pin edge
 set MACRO_HALO_PINS    20

@@ -11,6 +11,7 @@ import sys
 import tempfile
 
 UTILIZATION_LIMIT = 56.0
+UTILIZATION_FLOOR = 54.0
 CROSSING_MARGIN = 0.1
 ROW_HEIGHT = 3.78
 
@@ -74,14 +75,17 @@ def utilization(def_path, sizes):
     return 100.0 * area / core
 
 
+# The placed design stays within the target, and the final one reaches it
+# within two points, since a larger outline costs die area
 def check_utilization(defs, lefs=LEFS):
     sizes = macro_sizes(lefs)
     failed = False
-    for label, path in defs:
+    for label, path, floor in defs:
         percent = utilization(path, sizes)
-        state = "passes" if percent <= UTILIZATION_LIMIT else "FAILS"
+        state = "passes" if floor <= percent <= UTILIZATION_LIMIT else "FAILS"
         failed |= state == "FAILS"
-        print(f"backend: {label} utilization {percent:.1f}% against {UTILIZATION_LIMIT:.0f}%, {state}")
+        print(f"backend: {label} utilization {percent:.1f}% against {floor:.0f}% to "
+              f"{UTILIZATION_LIMIT:.0f}%, {state}")
     return not failed
 
 
@@ -153,6 +157,11 @@ def selftest():
         out.write("UNITS DISTANCE MICRONS 1000 ;\n"
                   "ROW r0 CoreSite 0 0 N DO 20 BY 1 STEP 480 0 ;\n"
                   "\nCOMPONENTS 1 ;\n  - u0 big + PLACED ( 0 0 ) N ;\nEND COMPONENTS\n")
+    sparse = f"{work}/sparse.def"
+    with open(sparse, "w") as out:
+        out.write("UNITS DISTANCE MICRONS 1000 ;\n"
+                  "ROW r0 CoreSite 0 0 N DO 100 BY 1 STEP 480 0 ;\n"
+                  "\nCOMPONENTS 1 ;\n  - u0 big + PLACED ( 0 0 ) N ;\nEND COMPONENTS\n")
     log = f"{work}/route.log"
     with open(log, "w") as out:
         out.write("final: history file 10 cells, 100.0 um2\n")
@@ -169,7 +178,8 @@ def selftest():
     with open(f"{sdc}/bad.sdc", "w") as out:
         out.write("set_max_transition 0.15 -clock_path [all_clocks]\n")
     cases = [
-        ("utilization over the limit", lambda: check_utilization([("bad", full)], [lef])),
+        ("utilization over the limit", lambda: check_utilization([("bad", full, 0.0)], [lef])),
+        ("utilization under the floor", lambda: check_utilization([("bad", sparse, UTILIZATION_FLOOR)], [lef])),
         ("history read path late", lambda: check_history(log, late)),
         ("crossing inside the margin", lambda: check_crossings(work)),
         ("clock-path slew limit unread", lambda: check_clock_slew(sdc)),
@@ -203,9 +213,9 @@ if args.selftest:
 reports = f"{args.build}/reports"
 results = []
 for check in (
-    lambda: check_utilization([("placed", f"{args.build}/place_detail.def"),
-                               ("final", f"{args.build}/final.def")]),
-    lambda: check_history(f"{args.build}/eco.log", f"{reports}/final_history_read.rpt"),
+    lambda: check_utilization([("placed", f"{args.build}/place_detail.def", 0.0),
+                               ("final", f"{args.build}/final.def", UTILIZATION_FLOOR)]),
+    lambda: check_history(f"{args.build}/eco_spef.log", f"{reports}/final_history_read.rpt"),
     lambda: check_crossings(reports),
     lambda: check_clock_slew(args.constraints),
 ):
