@@ -169,6 +169,10 @@ foreach chain $chains clock $chain_clocks {
     [$in_buffer findITerm X] connect $previous
     place_near $in_buffer [lindex $chain 0]
 
+    # Timing repair would take a port buffer out as a spare, and leave the
+    # port on a flop's scan pin
+    $in_buffer setDoNotTouch 1
+
     foreach inst $chain {
         [$inst findITerm $SCAN_DATA_PIN] connect $previous
         set previous [output_net $inst]
@@ -187,6 +191,7 @@ foreach chain $chains clock $chain_clocks {
     [$out_buffer findITerm X] connect $out_net
     $out_port connect $out_net
     place_near $out_buffer [lindex $chain end]
+    $out_buffer setDoNotTouch 1
 
     puts $report [format "%-6d %-8s %6d  %-40s %s" $index $clock [llength $chain] \
                       [[lindex $chain 0] getName] [[lindex $chain end] getName]]
