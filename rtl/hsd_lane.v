@@ -200,8 +200,11 @@ module hsd_lane #(
     end
 
     // ------------------------------------------------------------------------
-    // Stage 2: weighted differences, carry-save
+    // Stage 2: directional products, carry-save
     // ------------------------------------------------------------------------
+
+    // One array of three products serves stages 2 and 3, the directional
+    // half here and the spectral half with this pair in stage 3
 
     reg  signed [18:0] weight_north;
     reg  signed [18:0] weight_west;
@@ -217,14 +220,25 @@ module hsd_lane #(
     wire [39:0] tree_sum;
     wire [39:0] tree_carry;
 
-    assign weight_value = {weight_band3, weight_band2, weight_band1, weight_north_west, weight_west, weight_north};
+    wire [113:0] weights_now = {weight_band3, weight_band2, weight_band1, weight_north_west, weight_west, weight_north};
+
+    // Half select as phase[2], one copy for each product and one for the
+    // pair rows, since each drives about 60 mux selects
+    reg  [3:0] second_half;
+
+    always @(posedge clk) begin
+        second_half <= {4{phase[1]}};
+    end
 
     hsd_weighted_sum u_weighted_sum (
-        .diff   ({diff_band3, diff_band2, diff_band1, diff_north_west, diff_west, diff_north}),
-        .weight (weight_value),
-        .sigma  (sigma),
-        .sum    (tree_sum),
-        .carry  (tree_carry)
+        .second        (second_half),
+        .diff          ({diff_band3, diff_band2, diff_band1, diff_north_west, diff_west, diff_north}),
+        .weight        (weights_now),
+        .sigma         (sigma),
+        .partial_sum   (prediction_sum),
+        .partial_carry (prediction_carry),
+        .sum           (tree_sum),
+        .carry         (tree_carry)
     );
 
     always @(posedge clk) begin
@@ -245,10 +259,10 @@ module hsd_lane #(
     reg  [20:0] half_scaled;
     reg  [14:0] room;
 
-    // The sum already holds the offset 2^33 + 2^17, so it wraps modulo 2^40
-    // after the offset. A sum below 2^33 + 2^17 - 2^39 is a wrapped large
-    // positive value and clips high.
-    wire [39:0] prediction   = prediction_sum + prediction_carry;
+    // Spectral half on the array. The sum already holds the offset
+    // 2^33 + 2^17, so it wraps modulo 2^40 after the offset. A sum below
+    // 2^33 + 2^17 - 2^39 is a wrapped large positive value and clips high.
+    wire [39:0] prediction   = tree_sum + tree_carry;
     wire        high_wrapped = prediction[39] & (prediction[38:0] < 39'h02_0002_0000);
     wire        high_below   = prediction[39] & ~high_wrapped;
     wire        high_above   = high_wrapped | (~prediction[39] & (prediction[38:0] > 39'h03_FFFE_0000));
@@ -415,6 +429,41 @@ module hsd_lane #(
     wire [18:0] init_band2 = spectral_exists[1] ? 19'd7168  : 19'd0;
     wire [18:0] init_band3 = spectral_exists[2] ? 19'd896   : 19'd0;
 
+    // Three updaters serve both halves of the weights. The directional
+    // weights step in stage 6 and the spectral ones in the cycle after, in
+    // time for stage 3 of the next sample, so the sign and rho are held.
+    reg               spectral_step;
+    reg               held_negative;
+    reg  signed [4:0] held_rho;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            spectral_step <= 1'b0;
+        end else begin
+            spectral_step <= phase[5] & run & ~first_sample;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (phase[5] & run) begin
+            held_negative <= error_negative;
+            held_rho      <= now_rho;
+        end
+    end
+
+    wire               step_negative = spectral_step ? held_negative : error_negative;
+    wire signed [4:0]  step_rho      = spectral_step ? held_rho : now_rho;
+    wire signed [18:0] step_weight_0 = spectral_step ? weight_band1 : weight_north;
+    wire signed [18:0] step_weight_1 = spectral_step ? weight_band2 : weight_west;
+    wire signed [18:0] step_weight_2 = spectral_step ? weight_band3 : weight_north_west;
+    wire signed [18:0] step_diff_0   = spectral_step ? diff_band1 : diff_north;
+    wire signed [18:0] step_diff_1   = spectral_step ? diff_band2 : diff_west;
+    wire signed [18:0] step_diff_2   = spectral_step ? diff_band3 : diff_north_west;
+
+    wire [18:0] stepped_0 = weight_step(step_weight_0, step_diff_0, step_negative, step_rho);
+    wire [18:0] stepped_1 = weight_step(step_weight_1, step_diff_1, step_negative, step_rho);
+    wire [18:0] stepped_2 = weight_step(step_weight_2, step_diff_2, step_negative, step_rho);
+
     // Weights come from the store at a band's line start
     wire load_weights = phase[0] & run & now_first_x & ~now_first_y & weights_stored;
 
@@ -435,15 +484,20 @@ module hsd_lane #(
                 weight_band2      <= init_band2;
                 weight_band3      <= init_band3;
             end else begin
-                weight_north      <= weight_step(weight_north, diff_north, error_negative, now_rho);
-                weight_west       <= weight_step(weight_west, diff_west, error_negative, now_rho);
-                weight_north_west <= weight_step(weight_north_west, diff_north_west, error_negative, now_rho);
-                weight_band1      <= weight_step(weight_band1, diff_band1, error_negative, now_rho);
-                weight_band2      <= weight_step(weight_band2, diff_band2, error_negative, now_rho);
-                weight_band3      <= weight_step(weight_band3, diff_band3, error_negative, now_rho);
+                weight_north      <= stepped_0;
+                weight_west       <= stepped_1;
+                weight_north_west <= stepped_2;
             end
+        end else if (spectral_step) begin
+            weight_band1 <= stepped_0;
+            weight_band2 <= stepped_1;
+            weight_band3 <= stepped_2;
         end
     end
+
+    // A line's last weights go to the store in the cycle of their spectral
+    // step, which the load of the next band overwrites at its end
+    assign weight_value = spectral_step ? {stepped_2, stepped_1, stepped_0, weights_now[56:0]} : weights_now;
 
     always @(posedge clk) begin
         if (phase[5] & run) begin
