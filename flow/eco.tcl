@@ -21,9 +21,11 @@ set_extraction_rules_file $RCX_RULES
 # This repair times every corner on nominal wires, and the slow corner's
 # carry 12% more capacitance, which single-drive gates with 1 to 1.5 ns
 # edges pay for several times over. A slew bound for the repair alone,
-# under the kit's limit, sizes those drivers up, and setup keeps a margin
+# under the kit's limit, sizes those drivers up. The setup margin covers
+# the 0.41 ns that the slow corner's own parasitics read worse, so that
+# the second ECO has few changes left to route
 set ECO_MAX_SLEW       0.75
-set ECO_SETUP_MARGIN   0.15
+set ECO_SETUP_MARGIN   0.45
 set ECO_HOLD_MARGIN    0.05
 
 set_max_transition $ECO_MAX_SLEW [current_design]

@@ -28,15 +28,17 @@ report_corners eco_spef_before
 # 1 to 1.5 ns edges on long wires. A slew bound for the repair alone, under
 # the kit's limit, sizes these up before the setup repair
 set ECO_SPEF_MAX_SLEW      0.75
-set ECO_SPEF_SETUP_MARGIN  0.15
+set ECO_SPEF_SETUP_MARGIN  0.05
 set ECO_SPEF_HOLD_MARGIN   0.05
 
 remove_fillers
 global_route -start_incremental
 set_max_transition $ECO_SPEF_MAX_SLEW [current_design]
 repair_design
-repair_timing -setup -setup_margin $ECO_SPEF_SETUP_MARGIN
-repair_timing -setup -setup_margin $ECO_SPEF_SETUP_MARGIN
+# Small steps only and no cell moves: a trial step of the full repair that
+# was then taken back still cleared the wires of 1,644 nets, and their
+# incremental route at 56% utilization cost 1.2 ns of detours
+repair_timing -setup -setup_margin $ECO_SPEF_SETUP_MARGIN -few_cells -skip_cell_moves
 repair_timing -hold -hold_margin $ECO_SPEF_HOLD_MARGIN
 detailed_placement
 check_placement -verbose
