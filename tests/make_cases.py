@@ -209,6 +209,78 @@ def lowcodes(name):
     return cfg, image, 0
 
 
+def script_fits(cfg, state, z, t, values, code):
+    """Whether values sent from sample t on are all coded in code."""
+    sigma = state.sigma[z]
+    for k, value in enumerate(values):
+        if t + k >= cfg.nx * cfg.ny:
+            return False
+        if rescales(cfg, state.gamma, t + k):
+            sigma = (sigma + 4 * value + 1) >> 1
+        else:
+            sigma += 4 * value
+        gamma = state.gamma[t + k]
+        if high_entropy(sigma, gamma) or code_index(sigma, gamma) != code:
+            return False
+    return True
+
+
+def scripted_band(cfg, state, delta, z, y, rng, code, scripts, turn):
+    """Band that sends the symbol tuples of scripts in turn through one code.
+
+    A script is begun only with the code's prefix empty and where all of its
+    symbols will be coded in the code. Elsewhere the band is steered as in
+    steer_band, which closes prefixes that other bands left in the code.
+    """
+    limit = SYMBOL_LIMITS[code]
+    middle = (THRESHOLDS[code] * THRESHOLDS[code + 1]) ** 0.5
+    for x in range(cfg.nx):
+        t = y * cfg.nx + x
+        if t == 0:
+            delta[z][y][x] = int(rng.integers(0, 65536))
+            continue
+        symbols, size = scripts[turn[z] % len(scripts)]
+        values = [limit + 1 + size if s == ESCAPE else s for s in symbols]
+        held = len(state.active[code])
+        if tuple(state.active[code]) == symbols[:held] \
+                and script_fits(cfg, state, z, t, values[held:], code):
+            value = values[held]
+            turn[z] += held == len(symbols) - 1
+        elif state.ratio(z, t, 0) >= middle:
+            value = 0
+        else:
+            value = int(rng.integers(1, limit + 1))
+        delta[z][y][x] = value
+        state.push(z, t, value)
+
+
+def scripted(cfg, rng, plan, steer):
+    """Lossless image whose bands follow a script or, where plan has none, are steered."""
+    state = CoderState(cfg, 0)
+    delta = [[[0] * cfg.nx for _ in range(cfg.ny)] for _ in range(cfg.nz)]
+    turn = [0] * cfg.nz
+    for y in range(cfg.ny):
+        for z in range(cfg.nz):
+            code, scripts = plan[z]
+            if scripts:
+                scripted_band(cfg, state, delta, z, y, rng, code, scripts, turn)
+            else:
+                steer_band(cfg, state, delta, z, y, rng, code, steer, ())
+    image, _ = reconstruct(cfg, delta)
+    return np.array(image, dtype=np.int64), state, turn
+
+
+def longcodes(name):
+    cfg = Config(96, 12, 4, umax=16, gamma0=1, gammastar=8)
+    plan = ((11, [((0, 1, ESCAPE), 0), ((0, 0, 0, 0, 1, ESCAPE), 0),
+                  ((0, 1, 0, ESCAPE), 0), ((0, 0, 0, 1, 0, ESCAPE), 3)]),
+            (8, [((2, 1, ESCAPE), 9), ((2, 1, ESCAPE), 12)]),
+            (8, [((2, 1, ESCAPE), 10), ((2, 1, ESCAPE), 15)]),
+            (12, None))
+    image, _, _ = scripted(cfg, generator(name), plan, 20)
+    return cfg, image, 0
+
+
 # ============================================================================
 # Case table
 # ============================================================================
@@ -325,9 +397,10 @@ CASE_TABLE = {
     "wide":         wide,
     "deep":         deep,
     "lowcodes":     lowcodes,
+    "longcodes":    longcodes,
 }
 
-ERROR_CASES = ("err_truncated", "err_length", "err_padded", "err_corrupt")
+ERROR_CASES = ("err_truncated", "err_length", "err_padded", "err_overlong", "err_corrupt")
 
 # ============================================================================
 # Case writer
@@ -464,6 +537,11 @@ def error_case(name, base, corrupt, trace):
         wanted = LENGTH
     elif name == "err_padded":
         words = words + [0]
+        beats = streams.code_stream(words)
+        segment_words = count + 1
+        wanted = OVERRUN
+    elif name == "err_overlong":
+        words = [0] + words
         beats = streams.code_stream(words)
         segment_words = count + 1
         wanted = OVERRUN
