@@ -35,7 +35,7 @@ set PLACE_SITE         CoreSite
 # Outline frozen with the RTL: the standard-cell area of the final database
 # after scan, clock tree and repair, which with the macros fills 56% of the
 # core
-set PLACED_CELL_AREA   1516000
+set PLACED_CELL_AREA   1404000
 
 # Growth from detailed placement to the final database at the freeze, which
 # the floorplan check adds to a placed layout
