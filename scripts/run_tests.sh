@@ -65,6 +65,7 @@ step early         600 make early PLACED=$PLACED
 step floorplan     300 make check-floorplan PLACED=$PLACED
 step selftest      120 make check-floorplan-selftest
 step flow_checks   300 make check-flow-selftest
+step backend_checks 60 make backend-selftest
 
 wait $bench
 status=$?
