@@ -11,8 +11,12 @@ against the block's requirements alone. Concrete cases were worked through
 it step by step: area and pins against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Findings R1 to R10 come from that review. Findings S1 to S5 come
-from a second reading of the architecture, in which nothing was run. No
-requirement was eased.
+from a second reading of the architecture, in which nothing was run. The
+lane stages that share one product array and three weight updaters
+(section 4.2) changed the architecture after the first layout, and were
+reviewed the same way against the requirements and the changed
+specification. Findings T1 to T3 come from that review. No requirement was
+eased.
 
 1 Findings
 ==========
@@ -188,6 +192,43 @@ and of the RTL, and every test named passes on the RTL of commit
      - Stage 4 also uses m = 0 at t = 0 (section 2.3). The first-sample
        test takes its expected values directly from the standard.
      - test=near_lossless (``first_sample``)
+   * - T1
+     - Nz = 4 at three lanes and Nx = 8, two groups a line. Lane 1 writes
+       band 1's weights in cycle 54 and is idle in group 1. Read as "a load
+       for the next band overwrites the registers in the cycle of the
+       write", its load of band 1 for line y+1 would have been read before
+       the write, and stage 2 of that line would use weights one line old.
+     - Serious
+     - The specification gives the read of the next band's weights two
+       cycles before its first sample enters stage 1, and the load at the
+       end of that stage 1. An idle lane's next band is its own band on the
+       next line, read at that line's start, long after the write (section
+       4.2).
+     - Pass 2 unit testbench cases ``nx40_nz4``, ``nx1_nz4``, ``nx3_nz5``
+       and ``nx64_nz7``, and test=short_lines (Nz = 7), at three and four
+       lanes
+   * - T2
+     - Nx = 1 with Nz above LANES, so line 0 holds only t = 0. If the
+       delayed spectral update took its enable or its initial values from
+       the sample then in stage 1, the line-end write would store the
+       initial spectral weights stepped by the next sample's error.
+     - Minor
+     - The finished sample's t of 1 or more is held with its error sign
+       and rho. A sample at t = 0 sets all six weights in stage 6, no
+       spectral update follows it, and the line-end write takes the
+       registers (section 4.2).
+     - Pass 2 unit testbench cases ``nx1_nz4`` and ``nx1_nz9``, and
+       test=short_lines (``short_nx1``)
+   * - T3
+     - Stage 3 now holds three Booth products reduced with stage 2's pair,
+       the 40-bit addition and the clipping. With one half select driving
+       about 600 mux selects across the lanes, synthesis estimated
+       -0.42 ns, and the size section still gave the six-product counts.
+     - Minor
+     - The half select is registered in four copies a lane, and the size
+       section gives the shared-stage count. The stage 3 figure of the
+       routed layout is given in section 9.
+     - Runs ``lane_sharing`` and ``signoff_freeze``
 
 2 Checked and found sound
 =========================
@@ -200,3 +241,11 @@ value, rescale bit), the stream and AXI4-Lite budgets (4.86 and 9.07 ns
 inside before rounding), the 271 west and 103 north pins against their
 edges, the macro stacks and their channels, and the workload figures
 (about 6,001 and 1,000 against bounds of 6,030 and 1,005).
+
+In the review of the shared lane stages, the array's two uses in cycles
+6x+1 and 6x+2 of one lane, the weight updates in stage 6 and the cycle
+after against their reads in stages 2 and 3, the line end into a new band
+with stored weights, Nx = 1 with the group hold at three and four lanes,
+Nz at most LANES, the end of a pass, and the write data taken from the
+updaters against the weight SRAM's input setup were worked through and
+found sound.

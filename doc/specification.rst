@@ -312,19 +312,37 @@ Stage  Work
 1      Read the three spectral operands from the history file. Form the
        local sum and the directional differences from the previous-line
        window and the lane's own last representative.
-2      Multiply the six weights by the six differences (signed, about 19 by
-       19 bits) and reduce the products with the central term in one
-       carry-save tree.
-3      Final addition, reduction modulo 2^40, and ``sbreve``, ``stilde``
-       and ``shat``.
+2      Multiply the three directional weights by their differences
+       (signed, about 19 by 19 bits) and reduce the products with the
+       central term to a carry-save pair.
+3      Multiply the three spectral weights by their differences on the same
+       array and reduce them with stage 2's pair. Final addition, reduction
+       modulo 2^40, and ``sbreve``, ``stilde`` and ``shat``.
 4      Bin limit ``theta``, by a product with the image's reciprocal of
        ``2m + 1``.
 5      Unmapping of the residual, whose products with ``2m + 1`` are formed
        before it enters the loop. Dequantization, clipping and the
        prediction error.
 6      Sample representative, central difference written to the history
-       file, weight update.
+       file, update of the directional weights.
 =====  ======================================================================
+
+Each lane has one array of three products and three weight updaters, and
+each serves two stages. The spectral weights are updated in the cycle after
+stage 6, whether or not a sample enters stage 1 in that cycle. The error
+sign, ``rho`` and whether the finished sample had ``t`` of 1 or more are
+held from stage 6 for that update, and the spectral weights are read again
+only in stage 3. A sample at ``t = 0`` sets all six weights to their
+initial values in stage 6, and no spectral update follows it.
+
+At the end of a line the lane writes its weights to the weight store in
+the cycle after stage 6, taking the spectral ones from the updaters. The
+weights of the lane's next band are read two cycles before that band's
+first sample enters stage 1, and loaded at the end of its stage 1. When
+the lane goes straight on to the next band, the load falls in the cycle of
+the write. When the lane is idle in the next group (Nz not a multiple of
+LANES), its next band is its own band on the next line, whose read comes
+at that line's start, long after the write.
 
 The reciprocal of ``2m + 1`` is formed once a pass, wide enough to give the
 exact quotient for every numerator below 2^17. At ``t = 0`` stages 4 and 5
@@ -338,7 +356,7 @@ the history file and without contention. Lane ``k + 1`` runs exactly six
 cycles behind lane ``k``, and all lanes are in the same stage in every
 cycle. No multiplier can be shared between lanes, and because every product
 depends on the previous sample's weights or representative, each lane
-carries its own six products.
+carries its own products, three on one array used in two cycles.
 
 4.3 Spectral history file
 -------------------------
@@ -579,13 +597,25 @@ sections 4 and 5. Pass 2 does not check ``tlast`` on its inputs.
 The die is a 1.4:1 rectangle, wider than it is tall, and the core lies 10
 um inside it. The core area is
 
-``A_core = (placed cell area after scan + allowance + 743,000 um2) / 0.56``,
+``A_core = (final standard-cell area + 743,368 um2) / 0.56``,
 
-where the allowance covers the clock tree and the hold cells. The outline
-is sized from the placed area after scan insertion and frozen with the
-RTL. At the mission's 33,000 cells of about 19 um2, and without the
-allowance, the core would be 2.45 mm2 or about 1,850 by 1,320 um. At the
-estimate's 51,000 cells it would be 3.06 mm2 or about 2,070 by 1,480 um.
+where the final standard-cell area is that of the routed database after
+scan, clock trees, hold cells and repair, and 743,368 um2 is the area of
+the seven SRAMs. The outline was frozen with the RTL from the final layout
+of the frozen netlist, as given below (runs record "RTL freeze").
+
+========================================  ======================
+Figure                                    Value
+========================================  ======================
+Final standard-cell area                  FROZEN_AREA um2
+SRAM area                                 743,368 um2
+Core area at 56%                          FROZEN_CORE um2
+Core                                      FROZEN_CORE_SIZE um
+Die                                       FROZEN_DIE_SIZE um
+========================================  ======================
+
+At the mission's 33,000 cells of about 19 um2 the core would be about
+2.45 mm2, or about 1,850 by 1,320 um.
 
 8.2 Macros
 ----------
@@ -672,6 +702,23 @@ Lane stage and       8.26 ns after uncertainty, 7.87 ns after 5% OCV,       abou
 decoder loop         less about 0.55 ns of clock-to-output and setup        of logic
 ===================  =====================================================  ==============
 
+Stage 3 holds the most logic of a lane since it shares the product array
+with stage 2. The worst routed path of each lane stage is given below, as
+the flow reads it on its own slow-corner parasitics for the layout of the
+runs record "Run signoff_freeze".
+
+============================================  ==============
+Path                                          Slack (ns)
+============================================  ==============
+Stage 2, directional products                 +1.944
+Stage 3, spectral products, addition, clip    +0.323
+Stage 4, bin limit                            +0.386
+Stage 5, dequantization                       +0.393
+Stage 6, representative, directional weights  +0.375
+Spectral weight update, cycle after stage 6   +0.820
+Decoder loop                                  +0.148
+============================================  ==============
+
 The stream ports' first and last registers stand at the west edge. The
 SRAM capture registers stand within about 100 um of the data pins. Each of
 the about 400 SRAM inputs that logic drives (addresses, data and enables)
@@ -699,7 +746,7 @@ Measured at first synthesis       88,841        114,805       144,432
 
 The mission's 33,000 cells cannot be reached at any lane count from 2 to 4.
 The decoder and the shared parts alone take about 21,000 cells, and every
-lane must carry its own six products inside its six-cycle loop, so each
+lane must carry its own products inside its six-cycle loop, so each
 lane adds about 10,000. Two lanes would also leave one line memory and six
 macros, against the mission's seven. LANES is therefore set to the one of
 3 and 4 whose measured count comes nearest 33,000 at the first synthesis,
@@ -707,8 +754,14 @@ and the measured count replaces the estimate, neither padded nor cut.
 LANES is 3, and the planned size is 114,805 cells. Each lane measured
 about 26,000 cells and the entropy decoder about 26,000, because the kit
 has no full-adder cell, so every adder and product bit is built from
-simple gates. The outline of section 8.1 is sized from the placed area
-after scan insertion.
+simple gates.
+
+That count was 12% over the 99,000 logic cells that the size check
+allows. Each lane now uses one array of three products and three weight
+updaters in two cycles each (section 4.2), which takes about 5,000 cells
+off every lane. The synthesized count at three lanes is given in the runs
+record "Lane stages sharing products and weight updaters". The outline
+of section 8.1 is sized from the final layout of that netlist.
 
 11 Verification
 ===============
