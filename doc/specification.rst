@@ -607,12 +607,16 @@ of the frozen netlist, as given below (runs record "RTL freeze").
 ========================================  ======================
 Figure                                    Value
 ========================================  ======================
-Final standard-cell area                  FROZEN_AREA um2
+Final standard-cell area                  1,388,624 um2
+Area that sizes the core                  1,404,000 um2
 SRAM area                                 743,368 um2
-Core area at 56%                          FROZEN_CORE um2
-Core                                      FROZEN_CORE_SIZE um
-Die                                       FROZEN_DIE_SIZE um
+Core area at 56%                          3,834,585 um2
+Core                                      2,320.80 x 1,651.86 um
+Die                                       2,340.80 x 1,671.86 um
 ========================================  ======================
+
+The core is sized from 1.1% more than the final area, because the timing
+repair adds cells on a denser core, and the final layout fills 55.6% of it.
 
 At the mission's 33,000 cells of about 19 um2 the core would be about
 2.45 mm2, or about 1,850 by 1,320 um.
