@@ -9,6 +9,7 @@ the flow's outline and SRAM places; one stand-in cell carries the area of
 the standard cells, and one scan flop forms each chain."""
 
 import os
+import re
 import sys
 
 UNITS = 1000
@@ -30,9 +31,12 @@ SRAMS = {
     "carry": ("RM_IHPSG13_2P_512x32_c2_bm_bist", 685.49, 219.77),
 }
 
-# Stand-in for the standard cells: 56% with the clock allowance of 1.12
+# Stand-in for the standard cells: 56% with the flow's clock allowance
+SETTINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow", "settings.tcl")
+with open(SETTINGS) as settings:
+    CLOCK_ALLOWANCE = float(re.search(r"^set CLOCK_ALLOWANCE\s+(\S+)", settings.read(), re.M).group(1))
 MACRO_AREA = 702.83 * 136.97 + 2 * (784.48 * 118.78 + 416.64 * 191.34 + 685.49 * 219.77)
-STANDIN_AREA = (0.56 * (CORE_X1 - CORE_X0) * (CORE_Y1 - CORE_Y0) - MACRO_AREA) / 1.12
+STANDIN_AREA = (0.56 * (CORE_X1 - CORE_X0) * (CORE_Y1 - CORE_Y0) - MACRO_AREA) / CLOCK_ALLOWANCE
 STANDIN_WIDTH = 1264.8
 STANDIN_HEIGHT = round(STANDIN_AREA / STANDIN_WIDTH / ROW_HEIGHT) * ROW_HEIGHT
 
