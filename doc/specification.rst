@@ -687,7 +687,9 @@ total out between its own levels.
 
 The budgets are derived at the slow corner (1.08 V, 125 C) with 5% OCV and
 a setup uncertainty of 0.25 ns. Hold is also checked at the fast corner,
-with an uncertainty of 0.05 ns. The derivations are given below.
+with an uncertainty of 0.05 ns. The block is one level and is timed flat,
+so there are no paths across a hierarchy to time apart. The derivations
+are given below.
 
 ===================  =====================================================  ==============
 Path                 Derivation                                             Budget

@@ -57,7 +57,7 @@ merged)
 
 Neither closes the gap. The build for area gains 0.4%, and merging equal
 registers saves 2% while it breaks the register pairing that the sign-off
-RTL check needs, so the reference build stays. The miss is listed in ``signoff/pending``.
-A third attempt has to change the lanes themselves, for example by
-sharing stage 2's multiplier array with the bin-limit and representative
-products of stages 4 and 6, which run in other cycles of the same lane.
+RTL check needs, so the reference build stays. The miss was listed in
+``signoff/pending``. The third attempt changed the lanes themselves: each
+now uses one product array and three weight updaters in two cycles, which
+brought the count to 95,562 logic cells (``runs/lane_sharing.rst``).
