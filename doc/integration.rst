@@ -84,13 +84,17 @@ The streams are on the west edge, toward the DMA engine. The AXI4-Lite
 port, the interrupt, the clocks and the resets are on the north edge, and
 the scan ports on the east edge. Signals use Metal1 to Metal5. The supply
 pins are the block's TopMetal1 straps, and TopMetal2 is free for the chip.
-The block's static IR drop is limited to 3% per rail. In the chip the
+The block's static IR drop is limited to 3% per rail. With ideal supplies
+on its TopMetal1 pins and the workload's activity it measured 0.033% on
+VDD and 0.031% on VSS (52.26 mW at the typical corner). In the chip the
 grid's own drop adds to it, so the chip must share the total out between
-the levels.
+the levels. The die is 2,340.80 by 1,671.86 um.
 
 5 Sign-off state
 ================
 
-The block is not signed off. The README's table of targets against
-results gives the figures of the latest runs and the open items, and
-``signoff/pending`` lists every miss with its cause.
+The whole sign-off run of the frozen RTL passed every check, and the
+project's own checks of ``make signoff`` passed with it (runs record "Run
+signoff_freeze"). The README's table of targets against results gives its
+figures. The hand-off views are built by ``make views`` from the final
+database of that build.

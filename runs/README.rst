@@ -93,3 +93,30 @@ does not give.
      - --
      - 0
      - 1,507,440
+   * - parasitics_correlation
+     - 2ef19af
+     - Routed, both ECOs on corner parasitics
+     - +0.152
+     - 0.000
+     - +0.097
+     - --
+     - 0
+     - 1,511,364
+   * - signoff_second
+     - 1467d13
+     - Whole sign-off
+     - +0.150
+     - 0.000
+     - +0.093
+     - --
+     - 0
+     - 1,503,724
+   * - lane_sharing
+     - 54c35fe
+     - Synthesis
+     - -0.02 (estimate)
+     - --
+     - --
+     - --
+     - --
+     - 1,178,674

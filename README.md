@@ -10,52 +10,53 @@ reconstructs the samples in three prediction lanes.
 
 ![Routed layout of hsd_top](runs/layout.png)
 
-**The block is not signed off.** The table below gives each target of the
-specification against the latest measured figure, with the run and the
-commit that made it. Open items are listed in `signoff/pending`.
+The table below gives each target of the specification against the latest
+measured figure, with the run and the commit that made it. The figures of
+the whole sign-off run are those of `runs/signoff_freeze.rst`, on the
+layout that `make signoff` builds from the frozen RTL.
+
+**The whole sign-off run gives `SIGNOFF PASS hsd: 29 passed`**, and the
+project's own checks of `make signoff` pass (scan shift through all eight
+chains, control outputs known after reset, utilization, history file and
+crossings).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.51 ns, slack >= 0 | -0.428 ns in the whole run; +0.140 ns on the ECO layout in a partial run (slack, electrical) | `signoff_first`, `5209097`; `eco_signoff_parasitics`, `4a0b6e3` |
-| Hold, fast corner, 50 ps uncertainty | slack >= 0 | met in the whole run; +0.089 ns on the ECO layout | `signoff_first`, `5209097`; `eco_signoff_parasitics`, `4a0b6e3` |
-| Register clock | 17.02 ns, synchronous, 100 ps pin skew allowed | setup +4.1 ns; crossings keep 0.146 ns of hold at the fast corner (before the skew was added to the SDC) | `route_eco`, `5ca8d74` |
-| Placed trial, slow corner | worst slack >= -0.43 ns | +0.455 ns | `placed_trial`, `2dd12a2` |
-| Stream port budgets (DMA) | 3.4 ns outside | sdc, constrained and clocks pass | `signoff_first`, `5209097` |
-| AXI4-Lite and interrupt budgets | 7.7 ns outside | sdc, constrained and clocks pass | `signoff_first`, `5209097` |
-| Modes | func, shift at 25 MHz | both timed; all 8 chains shift in the final netlist | `signoff_first`, `5209097` |
-| Outline | 1.4:1 at 56% utilization | 2,477.6 x 1,770.1 um (1.40:1); 52.0% placed, 56% with the clock and hold allowance; 52.3% final | `placed_trial`, `2dd12a2`; `eco_signoff_parasitics`, `4a0b6e3` |
-| Signal layers | Metal1 to Metal5 | routing passes, 0 router violations | `signoff_first`, `5209097` |
-| Static IR drop | 3% per rail | not measured by sign-off yet (no workload power); flow estimate 1.6% at default activity | flow estimate, `8e9e19f` |
-| Cells | 33,000 planned, size check at 99,000 logic cells | 111,311 logic cells at LANES = 3 | first synthesis, `7959e51` |
-| SRAM macros | 7 | 7 | first synthesis, `7959e51` |
-| Pass 2 throughput (`lane_cycles_per_ksample`) | <= 6,030 | 6,000 | bench `test=workload`, `db8f196` |
-| Pass 1 throughput (`decode_cycles_per_kresidual`) | <= 1,005 | 1,000 | bench `test=workload`, `db8f196` |
-| Bench, coverage, mutants | 12 runs pass, 90% lines and branches, 85% and 70% of mutants | 12 of 12 pass; coverage passes; 26 of 30 and 16 of 20 mutants caught | CI check, `294bee8` |
-| DRC and LVS, IHP decks | no marker | LVS passes; DRC gave no result (run stopped in the extra rules) | `signoff_first`, `5209097` |
+| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.51 ns, slack >= 0 | +0.151 ns | `signoff_freeze`, `6e391e3` |
+| Hold, fast corner, 50 ps uncertainty | slack >= 0 | +0.096 ns (shift mode +0.098 ns) | `signoff_freeze`, `6e391e3` |
+| Register clock | 17.02 ns, synchronous, 100 ps pin skew allowed | crossings keep 0.115 ns of hold at the fast corner beyond the skew, and 0.418 ns at the slow one | `make signoff` project checks, `6e391e3` |
+| Stream port budgets (DMA) | 3.4 ns outside | sdc, constrained and clocks pass | `signoff_freeze`, `6e391e3` |
+| AXI4-Lite and interrupt budgets | 7.7 ns outside | sdc, constrained and clocks pass | `signoff_freeze`, `6e391e3` |
+| Modes | func, shift at 25 MHz | both timed at three corners; all 8 chains shift in the final netlist | `signoff_freeze`, `6e391e3` |
+| Outline | 1.4:1 at 56% utilization | 2,340.8 x 1,671.9 um (1.400:1); 55.0% placed, 55.6% final | `rtl_freeze`, `6e391e3` |
+| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | routing passes, 0 router violations | `signoff_freeze`, `6e391e3` |
+| Static IR drop | 3% per rail | 0.033% on VDD, 0.031% on VSS, with ideal supplies on the TopMetal1 pins | `signoff_freeze`, `6e391e3` |
+| Cells | 33,000 planned, size check at 99,000 logic cells | 95,555 logic cells at LANES = 3 | `signoff_freeze`, `6e391e3` |
+| SRAM macros | 7 | 7 | `signoff_freeze`, `6e391e3` |
+| History file | area and read-path slack reported | 456 cells, 28,958 um2; read paths +4.285 ns at the slow corner | `make signoff` project checks, `6e391e3` |
+| Pass 2 throughput (`lane_cycles_per_ksample`) | <= 6,030 | 6,000 | bench `test=workload`, `6e391e3` |
+| Pass 1 throughput (`decode_cycles_per_kresidual`) | <= 1,005 | 1,000 | bench `test=workload`, `6e391e3` |
+| Bench, coverage, mutants | 12 runs pass, 90% lines and branches, 85% and 70% of mutants | 12 of 12 pass; 97.0% of lines and 95.0% of branches; 29 of 30 and 17 of 20 mutants caught | `signoff_freeze`, `6e391e3` |
+| DRC and LVS, IHP decks | no marker | DRC 0 violations (590 rules, without the extra and density rules); LVS passes | `signoff_freeze`, `6e391e3` |
+| Power, workload at the typical corner | reported | 52.26 mW (`test=workload`, typical corner) | `signoff_freeze`, `6e391e3` |
 
 ## What is closed and what is open
 
-Closed: the specification, the interface and the review table; the model
-and its test cases; the full RTL at three lanes; the bench, whose twelve
-runs pass with coverage and mutants above their bars; the floorplan, power
-grid, scan chains, clock trees, routing, GDS and hand-off view scripts; the
-placed trial (+0.455 ns); and, in the whole sign-off run, lock, design,
-bench, coverage, placement, grid, antenna, crossings, equiv, rtl, macros,
-parasitics, electrical, corners, exceptions, constrained, clocks, sdc,
-routing and lvs.
+RTL freeze is declared at commit `54c35fe`, and the outline that it fixes
+is given in `runs/rtl_freeze.rst`. From there on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
 
-Open, with figures and causes in `signoff/pending`:
+Nothing is open: `signoff/pending` is empty and has been removed. Four
+mutants survive and are listed with their reasons in `tb/README.rst`
+(section 4.1). The size check passes with 95,555 logic cells since each
+lane shares one product array and three weight updaters between two
+stages (`runs/lane_sharing.rst`), the third attempt at the size target.
 
-- Size: 111,311 logic cells against the 99,000 that the size check allows.
-  The lanes are 2.6 times the specification's estimate, and the measured
-  count is recorded in `runs/first_synthesis.rst`.
-- Setup at sign-off: the whole run read -0.428 ns. The ECO on sign-off's
-  parasitics mends it (+0.140 ns), but that layout has not had a whole run,
-  and the flow's own extraction reads these paths about 0.5 ns early.
-- Netlist simulation, power and IR drop: they failed on a bench check of
-  `scan_out`, since removed, and have not run again.
-- DRC: the whole run had not finished the decks when the session ended.
-- RTL freeze is not declared yet.
+The DRC of sign-off runs without the kit's extra rules and without the
+density rules, as sign-off does for a design of over 10,000 cells. The
+static IR drop is taken with ideal supplies on the block's TopMetal1 pin
+shapes, so the chip's own grid drop comes on top. The SRAM macros are
+black boxes to DRC and LVS.
 
 ## Running it
 
