@@ -120,3 +120,12 @@ does not give.
      - --
      - --
      - 1,178,674
+   * - signoff_freeze
+     - 6e391e3
+     - Whole sign-off, SIGNOFF PASS
+     - +0.151
+     - 0.000
+     - +0.096
+     - --
+     - 0
+     - 1,388,624
