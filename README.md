@@ -74,7 +74,10 @@ test-case regeneration, the control unit bench, the layout flow through
 detailed placement with its timing and floorplan checks, the equivalence
 proofs of that flow's netlists against the RTL, and the early sign-off of the
 placed design. `make signoff` rebuilds the level to a routed GDS and the
-hand-off views and runs the whole sign-off with the project's own checks.
+hand-off views (`make gds views`, into `build/hsd/` and `build/hsd/views/`)
+and runs the whole sign-off with the project's own checks. The layout
+took about 8 minutes on four to eight threads, and the sign-off run 36
+minutes (run `signoff_freeze`).
 
 ## Where things are
 
@@ -86,7 +89,7 @@ hand-off views and runs the whole sign-off with the project's own checks.
 | `tests/` | Test cases, their generator, unit benches and checker self-tests |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Layout scripts, one a stage, and their settings |
-| `signoff/` | Sign-off configuration, locked limits and the pending list |
+| `signoff/` | Sign-off configuration and locked limits |
 | `doc/` | Specification, interface, integration notes and design review |
 | `runs/` | Run table, run records and the layout picture |
 | `tools/` | Command lines and scripts of the team's tools |
