@@ -43,6 +43,10 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 read_rtl -top $top -parameter LANES=$lanes {*}$sources
 
+# The history file keeps its border, so that every cell of it, flops and
+# muxes alike, carries its instance path into the flat netlist
+set_keep_hierarchy hsd_history_file
+
 # Keep every register of the text, so that the sign-off RTL check can pair them
 set_register_policy keep
 set_keep_registers
@@ -61,4 +65,4 @@ report_cell_usage         > $out_dir/synth_cells.rpt
 report_design_area        > $out_dir/synth_area.rpt
 report_checks -path_count 20 > $out_dir/synth_paths.rpt
 
-write_netlist $out_dir/synth.v
+write_netlist -flat -paths $out_dir/synth.v
