@@ -17,8 +17,10 @@ STAMP_route_global := $(BUILD)/cts.stamp flow/route_global.tcl $(BACKEND_COMMON)
 STAMP_route_detail := $(BUILD)/route_global.stamp flow/route_detail.tcl $(BACKEND_COMMON)
 STAMP_eco          := $(BUILD)/route_detail.stamp flow/eco.tcl $(BACKEND_COMMON)
 STAMP_eco_spef     := $(BUILD)/eco.stamp flow/eco_spef.tcl $(BACKEND_COMMON)
+STAMP_final_report := $(BUILD)/eco_spef.stamp flow/final_report.tcl $(BACKEND_COMMON)
 
-.PHONY: cts route_global route_detail eco route gds views layout-picture signoff signoff-run signoff-checks
+.PHONY: cts route_global route_detail eco route final-report gds views layout-picture signoff signoff-run \
+        signoff-checks
 
 # ============================================================================
 # Stages
@@ -29,6 +31,7 @@ route_global: $(BUILD)/route_global.odb
 route_detail: $(BUILD)/route_detail.odb
 eco: $(BUILD)/eco.odb
 route: $(BUILD)/final.odb
+final-report: $(BUILD)/reports/history_file.rpt
 gds: $(BUILD)/final.gds
 views: $(VIEWS)/$(TOP).slow.lib $(VIEWS)/$(TOP).fast.lib
 
@@ -52,6 +55,12 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp $(BUILD)/route_detail.odb
 $(BUILD)/final.odb $(BUILD)/final.def &: $(BUILD)/eco_spef.stamp $(BUILD)/eco.odb
 	$(call run_layout,flow/eco_spef.tcl,$(BUILD)/eco_spef.log)
 	grep -h "^eco_spef:\|^final:\|violations" $(BUILD)/eco_spef.log | tail -4
+
+# History file by class, its read paths, the worst paths and the clock
+# latency of the final layout on its own extraction
+$(BUILD)/reports/history_file.rpt: $(BUILD)/final_report.stamp $(BUILD)/final.odb
+	$(call run_layout,flow/final_report.tcl,$(BUILD)/final_report.log)
+	grep -h "^final_report:" $(BUILD)/final_report.log
 
 # Kit files are read where they lie; nothing of them is copied
 $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
@@ -84,7 +93,7 @@ layout-picture: $(BUILD)/final.def flow/picture_final.tcl
 # Sign-off
 # ============================================================================
 
-signoff: gds views
+signoff: gds views final-report
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) signoff-checks || status=1; \
@@ -95,7 +104,7 @@ signoff-run:
 	    status=$$?; grep -h "FAIL\|SIGNOFF" $(BUILD)/signoff.log | head -80; exit $$status
 
 # Each check runs even after an earlier one failed
-signoff-checks:
+signoff-checks: final-report
 	status=0; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) control-sim || status=1; \

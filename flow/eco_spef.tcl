@@ -80,22 +80,6 @@ report_clock_skew -digits 3
 # Figures for the project's own checks
 # ----------------------------------------------------------------------------
 
-set history_cells 0
-set history_area  0.0
-set dbu [[ord::get_db_block] getDefUnits]
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match "u_predictor.u_history.*" [$inst getName]]} continue
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE"} continue
-    incr history_cells
-    set history_area [expr {$history_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-}
-puts "final: history file $history_cells cells, [format %.1f $history_area] um2"
-
-set history_registers [get_cells {u_predictor.u_history.entry*}]
-report_checks -from $history_registers -corner slow -path_delay max -digits 3 \
-    > $REPORTS_DIR/final_history_read.rpt
-
 # Crossings between the two clocks, each way, at each corner
 foreach {from to} {clk reg_clk reg_clk clk} {
     foreach corner {slow fast} {

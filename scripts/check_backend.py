@@ -103,17 +103,55 @@ def worst_slack(path):
     return min(slacks)
 
 
-def check_history(log, report):
-    found = re.search(r"^final: history file (\d+) cells, ([\d.]+) um2", read(log), re.M)
-    if not found:
-        raise CheckError(f"{log} gives no history file figures")
-    slack = worst_slack(report)
-    if slack is None:
-        raise CheckError(f"{report} finds no read path")
-    state = "passes" if slack >= 0 else "FAILS"
-    print(f"backend: history file {found.group(1)} cells, {float(found.group(2)):.0f} um2, "
-          f"worst read path slack {slack:.3f} ns at the slow corner, {state}")
-    return slack >= 0
+# The history file's area is that of all its cells: the storage flops, the
+# write and read muxes with their decoders, and the buffers that the layout
+# flow put on its nets. The report must give every class, the flops must be
+# the 19-bit entries of the file's size, both kinds of mux must be there,
+# and the total must be their sum
+HISTORY_CLASSES = ("storage_flops", "write_muxes", "read_muxes", "shared_decode", "tie_cells",
+                   "unclassified", "repair_buffers")
+
+
+def history_entries(lanes):
+    return 4 * (3 + lanes)
+
+
+def check_history(area_report, read_reports, lanes=3):
+    text = read(area_report)
+    rows = {}
+    for name, cells, area in re.findall(r"^(\w+)\s+(\d+)\s+([\d.]+)\s*$", text, re.M):
+        rows[name] = (int(cells), float(area))
+    missing = [name for name in HISTORY_CLASSES + ("total",) if name not in rows]
+    if missing:
+        raise CheckError(f"{area_report} gives no line for {', '.join(missing)}")
+    flops = 19 * history_entries(lanes)
+    problems = []
+    if rows["storage_flops"][0] != flops:
+        problems.append(f"{rows['storage_flops'][0]} storage flops, expected {flops}")
+    for name in ("write_muxes", "read_muxes"):
+        if rows[name][0] == 0:
+            problems.append(f"no {name.replace('_', ' ')}")
+    if rows["unclassified"][0]:
+        problems.append(f"{rows['unclassified'][0]} cells of no class")
+    cells = sum(rows[name][0] for name in HISTORY_CLASSES)
+    area = sum(rows[name][1] for name in HISTORY_CLASSES)
+    if cells != rows["total"][0] or abs(area - rows["total"][1]) > 0.5:
+        problems.append("the total is not the sum of the classes")
+    slacks = {}
+    for label, report in read_reports.items():
+        slack = worst_slack(report)
+        if slack is None:
+            raise CheckError(f"{report} finds no read path")
+        slacks[label] = slack
+    late = [label for label, slack in slacks.items() if slack < 0]
+    if late:
+        problems.append(f"read paths late to {', '.join(late)}")
+    classes = ", ".join(f"{name} {rows[name][0]} ({rows[name][1]:.0f} um2)" for name in HISTORY_CLASSES)
+    reads = ", ".join(f"{label} {slack:.3f} ns" for label, slack in slacks.items())
+    state = "passes" if not problems else "FAILS: " + "; ".join(problems)
+    print(f"backend: history file {rows['total'][0]} cells, {rows['total'][1]:.0f} um2 ({classes}); "
+          f"worst read path slack at the slow corner {reads}, {state}")
+    return not problems
 
 
 # Crossing paths keep 0.1 ns beyond the clock uncertainty, for the skew of
@@ -162,9 +200,24 @@ def selftest():
         out.write("UNITS DISTANCE MICRONS 1000 ;\n"
                   "ROW r0 CoreSite 0 0 N DO 100 BY 1 STEP 480 0 ;\n"
                   "\nCOMPONENTS 1 ;\n  - u0 big + PLACED ( 0 0 ) N ;\nEND COMPONENTS\n")
-    log = f"{work}/route.log"
-    with open(log, "w") as out:
-        out.write("final: history file 10 cells, 100.0 um2\n")
+    whole = f"{work}/history_whole.rpt"
+    with open(whole, "w") as out:
+        for name, cells in (("storage_flops", 456), ("write_muxes", 500), ("read_muxes", 1200),
+                            ("shared_decode", 0), ("tie_cells", 0), ("unclassified", 0),
+                            ("repair_buffers", 40), ("total", 2196)):
+            out.write(f"{name:16s} {cells:8d} {cells * 10.0:12.1f}\n")
+    flops_only = f"{work}/history_flops.rpt"
+    with open(flops_only, "w") as out:
+        out.write(f"{'storage_flops':16s} {456:8d} {28957.8:12.1f}\n{'total':16s} {456:8d} {28957.8:12.1f}\n")
+    no_muxes = f"{work}/history_no_muxes.rpt"
+    with open(no_muxes, "w") as out:
+        for name, cells in (("storage_flops", 456), ("write_muxes", 0), ("read_muxes", 0),
+                            ("shared_decode", 0), ("tie_cells", 0), ("unclassified", 0),
+                            ("repair_buffers", 0), ("total", 456)):
+            out.write(f"{name:16s} {cells:8d} {cells * 10.0:12.1f}\n")
+    on_time = f"{work}/history_on_time.rpt"
+    with open(on_time, "w") as out:
+        out.write("   1.000   slack (MET)\n")
     late = f"{work}/history.rpt"
     with open(late, "w") as out:
         out.write("  -0.120   slack (VIOLATED)\n")
@@ -180,11 +233,20 @@ def selftest():
     cases = [
         ("utilization over the limit", lambda: check_utilization([("bad", full, 0.0)], [lef])),
         ("utilization under the floor", lambda: check_utilization([("bad", sparse, UTILIZATION_FLOOR)], [lef])),
-        ("history read path late", lambda: check_history(log, late)),
+        ("history file by its flops alone", lambda: check_history(flops_only, {"lanes": on_time, "gather": on_time})),
+        ("history file without muxes", lambda: check_history(no_muxes, {"lanes": on_time, "gather": on_time})),
+        ("history gather read path late", lambda: check_history(whole, {"lanes": on_time, "gather": late})),
         ("crossing inside the margin", lambda: check_crossings(work)),
         ("clock-path slew limit unread", lambda: check_clock_slew(sdc)),
-        ("missing report", lambda: check_history(log, f"{work}/none.rpt")),
+        ("missing report", lambda: check_history(whole, {"lanes": on_time, "gather": f"{work}/none.rpt"})),
     ]
+    # The same check takes a whole report
+    try:
+        good = check_history(whole, {"lanes": on_time, "gather": on_time})
+    except CheckError as error:
+        print(f"backend: {error}")
+        good = False
+    print(f"backend: good input, whole history file: {'accepted' if good else 'REFUSED'}")
     refused = 0
     for name, case in cases:
         try:
@@ -194,7 +256,7 @@ def selftest():
             passed = False
         refused += not passed
         print(f"backend: bad input, {name}: {'refused' if not passed else 'ACCEPTED'}")
-    return refused == len(cases)
+    return good and refused == len(cases)
 
 
 # ----------------------------------------------------------------------------
@@ -215,7 +277,9 @@ results = []
 for check in (
     lambda: check_utilization([("placed", f"{args.build}/place_detail.def", 0.0),
                                ("final", f"{args.build}/final.def", UTILIZATION_FLOOR)]),
-    lambda: check_history(f"{args.build}/eco_spef.log", f"{reports}/final_history_read.rpt"),
+    lambda: check_history(f"{reports}/history_file.rpt",
+                          {"lanes": f"{reports}/final_history_read_lanes.rpt",
+                           "gather": f"{reports}/final_history_read_gather.rpt"}),
     lambda: check_crossings(reports),
     lambda: check_clock_slew(args.constraints),
 ):
