@@ -8,6 +8,7 @@
 #                               lane operand registers and to the carry gather
 #   final_setup_worst.rpt       worst setup paths of the func mode, slow corner
 #   final_hold_worst.rpt        worst hold paths of the func mode, fast corner
+#   final_path_groups.rpt       worst path of each lane stage and other groups
 #   final_clock_latency.rpt     insertion delay of each clock at each corner
 
 source flow/settings.tcl
@@ -277,6 +278,10 @@ report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_c
     -fields {input_pins fanout} -digits 4 > $REPORTS_DIR/final_setup_worst.rpt
 report_checks -corner fast -path_delay min -group_path_count 5 -endpoint_path_count 1 \
     -fields {input_pins fanout} -digits 4 > $REPORTS_DIR/final_hold_worst.rpt
+
+# Worst path of each lane stage and the other named groups
+source flow/path_groups.tcl
+report_path_groups $REPORTS_DIR/final_path_groups.rpt $REPORTS_DIR/final_path_groups_full.rpt {-corner slow}
 
 # Earliest and latest arrival at the register and SRAM clock pins
 file delete $REPORTS_DIR/final_clock_latency.rpt
