@@ -9,6 +9,7 @@ GDS_CELLS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdc
 GDS_LEFS       := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
                   $(foreach macro,$(MACROS),$(SRAM_VIEWS)/lef/$(macro).lef)
 VIEWS          := $(BUILD)/views
+VIEW_WORK      := $(BUILD)/views_work
 SIGNOFF_RUN    ?= $(SIGNOFF_OUT)/hsd
 SIGNOFF_ARGS   ?=
 
@@ -19,8 +20,8 @@ STAMP_eco          := $(BUILD)/route_detail.stamp flow/eco.tcl $(BACKEND_COMMON)
 STAMP_eco_spef     := $(BUILD)/eco.stamp flow/eco_spef.tcl $(BACKEND_COMMON)
 STAMP_final_report := $(BUILD)/eco_spef.stamp flow/final_report.tcl $(BACKEND_COMMON)
 
-.PHONY: cts route_global route_detail eco route final-report gds views layout-picture signoff signoff-run \
-        signoff-checks
+.PHONY: cts route_global route_detail eco route final-report gds views check-views check-views-selftest \
+        layout-picture layout-pictures signoff signoff-run signoff-checks
 
 # ============================================================================
 # Stages
@@ -33,7 +34,8 @@ eco: $(BUILD)/eco.odb
 route: $(BUILD)/final.odb
 final-report: $(BUILD)/reports/history_file.rpt
 gds: $(BUILD)/final.gds
-views: $(VIEWS)/$(TOP).slow.lib $(VIEWS)/$(TOP).fast.lib
+views: $(VIEWS)/$(TOP).slow.lib $(VIEWS)/$(TOP).fast.lib $(VIEWS)/$(TOP).func.sdc $(VIEWS)/$(TOP).shift.sdc \
+       $(VIEWS)/$(TOP).gds
 
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp $(BUILD)/place_detail.odb
 	$(call run_layout,flow/cts.tcl,$(BUILD)/cts.log)
@@ -73,12 +75,42 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
 # Hand-off views
 # ============================================================================
 
-$(VIEWS)/$(TOP).views.sdc: $(SDC_FUNC)
-	mkdir -p $(VIEWS)
+# Each mode's constraints without the driving cells, which name the slow
+# library and which the chip's own drivers replace; the timing models are
+# written from the func copy, since a driving cell would be counted into
+# every arc
+$(VIEW_WORK)/func.sdc: $(SDC_FUNC)
+	mkdir -p $(VIEW_WORK)
 	grep -v "^set_driving_cell" $< > $@
 
-$(VIEWS)/$(TOP).%.lib: $(BUILD)/final.odb $(VIEWS)/$(TOP).views.sdc flow/views.tcl
-	VIEW_CORNER=$* $(call run_layout,flow/views.tcl,$(VIEWS)/views_$*.log)
+$(VIEW_WORK)/shift.sdc: $(SDC_SHIFT)
+	mkdir -p $(VIEW_WORK)
+	grep -v "^set_driving_cell" $< > $@
+
+# One corner a session; the slow session also writes the abstract, the
+# netlist and its SPEF, the fast one its own SPEF
+$(VIEWS)/$(TOP).%.lib: $(BUILD)/final.odb $(VIEW_WORK)/func.sdc flow/views.tcl
+	mkdir -p $(VIEWS)
+	VIEW_CORNER=$* VIEW_SDC=$(VIEW_WORK)/func.sdc $(call run_layout,flow/views.tcl,$(VIEW_WORK)/views_$*.log)
+
+# Constraints of each mode, resolved on the final layout and written out
+$(VIEWS)/$(TOP).%.sdc: $(BUILD)/final.odb $(VIEW_WORK)/%.sdc flow/views_sdc.tcl
+	mkdir -p $(VIEWS)
+	VIEW_MODE=$* VIEW_SDC=$(VIEW_WORK)/$*.sdc VIEW_OUT=$@ \
+	    $(call run_layout,flow/views_sdc.tcl,$(VIEW_WORK)/views_sdc_$*.log)
+	grep -h "^views_sdc:" $(VIEW_WORK)/views_sdc_$*.log
+
+$(VIEWS)/$(TOP).gds: $(BUILD)/final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# The views as handed off: files, constraints and antenna figures
+check-views: views
+	python3 scripts/check_views.py --views $(VIEWS) --top $(TOP) --netlist $(BUILD)/final.v \
+	    $(addprefix --lef ,$(GDS_LEFS))
+
+check-views-selftest:
+	python3 scripts/check_views.py --selftest
 
 # ============================================================================
 # Layout picture
@@ -88,6 +120,17 @@ layout-picture: $(BUILD)/final.def flow/picture_final.tcl
 	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(BUILD) PICTURE_FILE=runs/layout.png \
 	    openroad -exit -no_init flow/picture_final.tcl > $(BUILD)/picture_final.log 2>&1
 	ls -l runs/layout.png
+
+# Placement by unit, with the pins and SRAMs and no wires, and the global
+# route's use of the tracks, from the guides of its last round
+$(BUILD)/route_global.guide: $(BUILD)/route_global.odb flow/guides.tcl
+	$(call run_layout,flow/guides.tcl,$(BUILD)/guides.log)
+
+layout-pictures: $(BUILD)/final.def $(BUILD)/route_global.guide scripts/layout_pictures.py
+	python3 scripts/layout_pictures.py --def $(BUILD)/final.def --netlist $(BUILD)/final.v \
+	    $(addprefix --lef ,$(GDS_LEFS)) --placement runs/placement.png \
+	    --guides $(BUILD)/route_global.guide --overflow $(BUILD)/reports/congestion_repaired.rpt \
+	    --settings flow/settings.tcl --settings flow/route_global.tcl --congestion runs/congestion.png
 
 # ============================================================================
 # Sign-off
@@ -109,6 +152,7 @@ signoff-checks: final-report
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) control-sim || status=1; \
 	python3 scripts/check_backend.py --build $(BUILD) || status=1; \
+	$(MAKE) check-views || status=1; \
 	exit $$status
 
 # ============================================================================

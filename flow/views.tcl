@@ -9,8 +9,8 @@ source flow/corners.tcl
 # One corner a session: with both loaded, the fast model takes the slow
 # clock-to-output, which hides hold at the next level up
 set corner     $::env(VIEW_CORNER)
+set view_sdc   $::env(VIEW_SDC)
 set views      $RESULTS_DIR/views
-set view_sdc   $views/$DESIGN_NAME.views.sdc
 file mkdir $views
 
 if {$corner eq "slow"} {
@@ -46,11 +46,10 @@ write_timing_model -library_name ${DESIGN_NAME}_$corner -cell_name $DESIGN_NAME 
 report_checks -path_delay min_max -format slack_only -digits 3
 
 # ----------------------------------------------------------------------------
-# Abstract, netlist and constraints
+# Abstract and netlist; the constraints of each mode are written apart
 # ----------------------------------------------------------------------------
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$DESIGN_NAME.lef
     write_verilog $views/$DESIGN_NAME.v
-    write_sdc $views/$DESIGN_NAME.sdc
 }

@@ -66,6 +66,7 @@ step floorplan     300 make check-floorplan PLACED=$PLACED
 step selftest      120 make check-floorplan-selftest
 step flow_checks   300 make check-flow-selftest
 step backend_checks 60 make backend-selftest
+step views_checks  60 make check-views-selftest
 
 wait $bench
 status=$?
