@@ -12,6 +12,9 @@ VIEWS          := $(BUILD)/views
 VIEW_WORK      := $(BUILD)/views_work
 SIGNOFF_RUN    ?= $(SIGNOFF_OUT)/hsd
 SIGNOFF_ARGS   ?=
+# RELEASE=1 applies the release bars, under which nothing may be open
+RELEASE        ?= 0
+SIGNOFF_BARS   := $(if $(filter 1,$(RELEASE)),--release,)
 
 STAMP_cts          := $(BUILD)/place_detail.stamp flow/cts.tcl $(BACKEND_COMMON)
 STAMP_route_global := $(BUILD)/cts.stamp flow/route_global.tcl $(BACKEND_COMMON)
@@ -143,7 +146,7 @@ signoff: gds views final-report
 	exit $$status
 
 signoff-run:
-	signoff run signoff/hsd.toml --out $(SIGNOFF_RUN) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1; \
+	signoff run signoff/hsd.toml --out $(SIGNOFF_RUN) $(SIGNOFF_BARS) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1; \
 	    status=$$?; grep -h "FAIL\|SIGNOFF" $(BUILD)/signoff.log | head -80; exit $$status
 
 # Each check runs even after an earlier one failed
