@@ -21,7 +21,8 @@ STAMP_route_global := $(BUILD)/cts.stamp flow/route_global.tcl $(BACKEND_COMMON)
 STAMP_route_detail := $(BUILD)/route_global.stamp flow/route_detail.tcl $(BACKEND_COMMON)
 STAMP_eco          := $(BUILD)/route_detail.stamp flow/eco.tcl $(BACKEND_COMMON)
 STAMP_eco_spef     := $(BUILD)/eco.stamp flow/eco_spef.tcl $(BACKEND_COMMON)
-STAMP_final_report := $(BUILD)/eco_spef.stamp flow/final_report.tcl $(BACKEND_COMMON)
+STAMP_final_report := $(BUILD)/eco_spef.stamp flow/final_report.tcl flow/final_paths.tcl \
+                      flow/path_groups.tcl $(BACKEND_COMMON)
 
 .PHONY: cts route_global route_detail eco route final-report gds views check-views check-views-selftest \
         layout-picture layout-pictures signoff signoff-run signoff-checks
@@ -65,7 +66,9 @@ $(BUILD)/final.odb $(BUILD)/final.def &: $(BUILD)/eco_spef.stamp $(BUILD)/eco.od
 # latency of the final layout on its own extraction
 $(BUILD)/reports/history_file.rpt: $(BUILD)/final_report.stamp $(BUILD)/final.odb
 	$(call run_layout,flow/final_report.tcl,$(BUILD)/final_report.log)
-	grep -h "^final_report:" $(BUILD)/final_report.log
+	FINAL_CORNER=slow $(call run_layout,flow/final_paths.tcl,$(BUILD)/final_paths_slow.log)
+	FINAL_CORNER=fast $(call run_layout,flow/final_paths.tcl,$(BUILD)/final_paths_fast.log)
+	grep -h "^final_report:\|^final_paths:" $(BUILD)/final_report.log $(BUILD)/final_paths_*.log
 
 # Kit files are read where they lie; nothing of them is copied
 $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py

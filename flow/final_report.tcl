@@ -6,8 +6,6 @@
 #   history_file.rpt            the history file's cells and area by class
 #   final_history_read_*.rpt    its read paths at the slow corner, to the
 #                               lane operand registers and to the carry gather
-#   final_setup_worst.rpt       worst setup paths of the func mode, slow corner
-#   final_hold_worst.rpt        worst hold paths of the func mode, fast corner
 #   final_path_groups.rpt       worst path of each lane stage and other groups
 #   final_clock_latency.rpt     insertion delay of each clock at each corner
 
@@ -269,15 +267,9 @@ report_checks -from $history_registers -to [get_cells {u_predictor.carry_word*}]
     -corner slow -path_delay max -digits 3 > $REPORTS_DIR/final_history_read_gather.rpt
 
 # ----------------------------------------------------------------------------
-# Worst paths and clock latency
+# Path groups and clock latency; the worst paths of each corner come from
+# flow/final_paths.tcl, one corner a session
 # ----------------------------------------------------------------------------
-
-# Ten worst endpoints of each path group; the margin table keeps the worst
-# over all groups
-report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-    -fields {input_pins fanout} -digits 4 > $REPORTS_DIR/final_setup_worst.rpt
-report_checks -corner fast -path_delay min -group_path_count 5 -endpoint_path_count 1 \
-    -fields {input_pins fanout} -digits 4 > $REPORTS_DIR/final_hold_worst.rpt
 
 # Worst path of each lane stage and the other named groups
 source flow/path_groups.tcl

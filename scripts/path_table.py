@@ -32,7 +32,7 @@ UNITS = [
     (r"^u_\w+_reset\.", lambda m: "reset synchroniser"),
 ]
 
-REPAIR_PREFIXES = ("rebuffer", "load_slew", "fanout", "split", "hold", "input", "output",
+REPAIR_PREFIXES = ("rebuffer", "remap", "load_slew", "fanout", "split", "hold", "input", "output",
                    "wire", "max_cap", "max_length", "place", "clone", "gate_clone")
 
 
