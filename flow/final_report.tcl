@@ -275,7 +275,9 @@ report_checks -from $history_registers -to [get_cells {u_predictor.carry_word*}]
 source flow/path_groups.tcl
 report_path_groups $REPORTS_DIR/final_path_groups.rpt $REPORTS_DIR/final_path_groups_full.rpt {-corner slow}
 
-# Earliest and latest arrival at the register and SRAM clock pins
+# Earliest and latest arrival at the register and SRAM clock pins, without
+# the on-chip variation derates, so that the spread is that of the trees
+unset_timing_derate
 file delete $REPORTS_DIR/final_clock_latency.rpt
 foreach corner {slow fast} {
     foreach clock {clk reg_clk} {
