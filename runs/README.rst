@@ -129,3 +129,12 @@ does not give.
      - --
      - 0
      - 1,388,624
+   * - signoff_closure
+     - b9a2c42
+     - Whole sign-off from a clean checkout, locked outline, SIGNOFF PASS
+     - +0.197
+     - 0.000
+     - +0.051
+     - --
+     - 0
+     - 1,388,450

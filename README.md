@@ -12,8 +12,9 @@ reconstructs the samples in three prediction lanes.
 
 The table below gives each target of the specification against the latest
 measured figure, with the run and the commit that made it. The figures of
-the whole sign-off run are those of `runs/signoff_freeze.rst`, on the
-layout that `make signoff` builds from the frozen RTL.
+the whole sign-off run are those of `runs/signoff_closure.rst`: a fresh
+clone of commit `b9a2c42` with an empty build folder, through `make
+signoff`, against the locked limits with the outline of RTL freeze.
 
 **The whole sign-off run gives `SIGNOFF PASS hsd: 29 passed`**, and the
 project's own checks of `make signoff` pass (scan shift through all eight
@@ -22,23 +23,23 @@ crossings).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.51 ns, slack >= 0 | +0.151 ns | `signoff_freeze`, `6e391e3` |
-| Hold, fast corner, 50 ps uncertainty | slack >= 0 | +0.096 ns (shift mode +0.098 ns) | `signoff_freeze`, `6e391e3` |
-| Register clock | 17.02 ns, synchronous, 100 ps pin skew allowed | crossings keep 0.115 ns of hold at the fast corner beyond the skew, and 0.418 ns at the slow one | `make signoff` project checks, `6e391e3` |
-| Stream port budgets (DMA) | 3.4 ns outside | sdc, constrained and clocks pass | `signoff_freeze`, `6e391e3` |
-| AXI4-Lite and interrupt budgets | 7.7 ns outside | sdc, constrained and clocks pass | `signoff_freeze`, `6e391e3` |
-| Modes | func, shift at 25 MHz | both timed at three corners; all 8 chains shift in the final netlist | `signoff_freeze`, `6e391e3` |
-| Outline | 1.4:1 at 56% utilization | 2,340.8 x 1,671.9 um (1.400:1); 55.0% placed, 55.6% final | `rtl_freeze`, `6e391e3` |
-| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | routing passes, 0 router violations | `signoff_freeze`, `6e391e3` |
-| Static IR drop | 3% per rail | 0.033% on VDD, 0.031% on VSS, with ideal supplies on the TopMetal1 pins | `signoff_freeze`, `6e391e3` |
-| Cells | 33,000 planned, size check at 99,000 logic cells | 95,555 logic cells at LANES = 3 | `signoff_freeze`, `6e391e3` |
-| SRAM macros | 7 | 7 | `signoff_freeze`, `6e391e3` |
-| History file | area and read-path slack reported | 456 cells, 28,958 um2; read paths +4.285 ns at the slow corner | `make signoff` project checks, `6e391e3` |
-| Pass 2 throughput (`lane_cycles_per_ksample`) | <= 6,030 | 6,000 | bench `test=workload`, `6e391e3` |
-| Pass 1 throughput (`decode_cycles_per_kresidual`) | <= 1,005 | 1,000 | bench `test=workload`, `6e391e3` |
-| Bench, coverage, mutants | 12 runs pass, 90% lines and branches, 85% and 70% of mutants | 12 of 12 pass; 97.0% of lines and 95.0% of branches; 29 of 30 and 17 of 20 mutants caught | `signoff_freeze`, `6e391e3` |
-| DRC and LVS, IHP decks | no marker | DRC 0 violations (590 rules, without the extra and density rules); LVS passes | `signoff_freeze`, `6e391e3` |
-| Power, workload at the typical corner | reported | 52.26 mW (`test=workload`, typical corner) | `signoff_freeze`, `6e391e3` |
+| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.51 ns, slack >= 0 | +0.197 ns | `signoff_closure`, `b9a2c42` |
+| Hold, fast corner, 50 ps uncertainty | slack >= 0 | +0.051 ns, a scan input into its chain's first flop (shift mode the same) | `signoff_closure`, `b9a2c42` |
+| Register clock | 17.02 ns, synchronous, 100 ps pin skew allowed | crossings keep 0.120 ns of hold at the fast corner beyond the skew, and 0.469 ns at the slow one | `make signoff` project checks, `b9a2c42` |
+| Stream port budgets (DMA) | 3.4 ns outside | sdc, constrained and clocks pass | `signoff_closure`, `b9a2c42` |
+| AXI4-Lite and interrupt budgets | 7.7 ns outside | sdc, constrained and clocks pass | `signoff_closure`, `b9a2c42` |
+| Modes | func, shift at 25 MHz | both timed at three corners; all 8 chains shift in the final netlist | `signoff_closure`, `b9a2c42` |
+| Outline | 1.4:1 at 56% utilization; die at most 3,914,000 um2 (locked at RTL freeze) | 2,340.8 x 1,671.9 um (1.400:1), 3,913,490 um2; 54.8% placed, 55.6% final | `signoff_closure`, `b9a2c42` |
+| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | routing passes, 0 router violations | `signoff_closure`, `b9a2c42` |
+| Static IR drop | 3% per rail | 0.029% on VDD, 0.028% on VSS, with ideal supplies on the TopMetal1 pins | `signoff_closure`, `b9a2c42` |
+| Cells | 33,000 planned, size check at 99,000 logic cells | 95,524 logic cells at LANES = 3 | `signoff_closure`, `b9a2c42` |
+| SRAM macros | 7 | 7 | `signoff_closure`, `b9a2c42` |
+| History file | area and read-path slack reported | 2,867 cells, 49,060 um2: 456 storage flops, 999 write-mux and 707 read-mux cells, 15 shared, 690 buffers on its nets; read paths +5.608 ns to the lanes and +5.385 ns to the carry gather at the slow corner | `make signoff` project checks, `b9a2c42` |
+| Pass 2 throughput (`lane_cycles_per_ksample`) | <= 6,030 | 6,000 | bench `test=workload`, `b9a2c42` |
+| Pass 1 throughput (`decode_cycles_per_kresidual`) | <= 1,005 | 1,000 | bench `test=workload`, `b9a2c42` |
+| Bench, coverage, mutants | 12 runs pass, 90% lines and branches, 85% and 70% of mutants | 12 of 12 pass; 97.0% of lines and 95.0% of branches; 29 of 30 and 17 of 20 mutants caught | `signoff_closure`, `b9a2c42` |
+| DRC and LVS, IHP decks | no marker | DRC 0 violations (590 rules, without the extra and density rules); LVS passes | `signoff_closure`, `b9a2c42` |
+| Power, workload at the typical corner | reported | 52.15 mW (`test=workload`, typical corner) | `signoff_closure`, `b9a2c42` |
 
 ## What is closed and what is open
 
@@ -46,17 +47,24 @@ RTL freeze is declared at commit `54c35fe`, and the outline that it fixes
 is given in `runs/rtl_freeze.rst`. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
 
-Nothing is open: `signoff/pending` is empty and has been removed. Four
-mutants survive and are listed with their reasons in `tb/README.rst`
-(section 4.1). The size check passes with 95,555 logic cells since each
-lane shares one product array and three weight updaters between two
-stages (`runs/lane_sharing.rst`), the third attempt at the size target.
+Nothing is open: there is no `signoff/pending`. Four mutants survive and
+are listed with their reasons in `tb/README.rst` (section 4.1). The size
+check passes with 95,524 logic cells since each lane shares one product
+array and three weight updaters between two stages
+(`runs/lane_sharing.rst`), the third attempt at the size target.
 
 The DRC of sign-off runs without the kit's extra rules and without the
 density rules, as sign-off does for a design of over 10,000 cells. The
 static IR drop is taken with ideal supplies on the block's TopMetal1 pin
 shapes, so the chip's own grid drop comes on top. The SRAM macros are
-black boxes to DRC and LVS.
+black boxes to DRC and LVS. The flow repairs hold with both corners
+loaded, which reads the scan input paths about 43 ps more hopeful than
+sign-off does; on this layout its 0.05 ns margin left +0.051 ns at
+sign-off (`runs/signoff_closure.rst`, section 5).
+
+The floorplan is drawn by unit in `runs/placement.png`, and the global
+route's use of the tracks in `runs/congestion.png`
+(`runs/signoff_closure.rst`, section 6).
 
 ## Running it
 
@@ -75,9 +83,12 @@ detailed placement with its timing and floorplan checks, the equivalence
 proofs of that flow's netlists against the RTL, and the early sign-off of the
 placed design. `make signoff` rebuilds the level to a routed GDS and the
 hand-off views (`make gds views`, into `build/hsd/` and `build/hsd/views/`)
-and runs the whole sign-off with the project's own checks. The layout
-took about 8 minutes on four to eight threads, and the sign-off run 36
-minutes (run `signoff_freeze`).
+and runs the whole sign-off with the project's own checks;
+`make signoff RELEASE=1` applies the release bars. From a fresh clone the
+whole of `make signoff` took 52 minutes, about 39 of them in the sign-off
+command (run `signoff_closure`). The hand-off views and what each holds
+are listed in `doc/integration.rst`, section 1, and `make check-views`
+checks them as they are handed off.
 
 ## Where things are
 
@@ -91,5 +102,5 @@ minutes (run `signoff_freeze`).
 | `flow/` | Layout scripts, one a stage, and their settings |
 | `signoff/` | Sign-off configuration and locked limits |
 | `doc/` | Specification, interface, integration notes and design review |
-| `runs/` | Run table, run records and the layout picture |
+| `runs/` | Run table, run records, the layout picture and the placement and congestion pictures |
 | `tools/` | Command lines and scripts of the team's tools |
