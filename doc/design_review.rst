@@ -15,7 +15,9 @@ from a second reading of the architecture, in which nothing was run. The
 lane stages that share one product array and three weight updaters
 (section 4.2) changed the architecture after the first layout, and were
 reviewed the same way against the requirements and the changed
-specification. Findings T1 to T3 come from that review. No requirement was
+specification. Findings T1 to T3 come from that review. Findings H1 to H5
+come from a reading of the signed-off layout of the frozen RTL and of its
+hand-off views against what chip integration needs. No requirement was
 eased.
 
 1 Findings
@@ -229,6 +231,62 @@ and of the RTL, and every test named passes on the RTL of commit
        section gives the shared-stage count. The stage 3 figure of the
        routed layout is given in section 9.
      - Runs ``lane_sharing`` and ``signoff_freeze``
+
+   * - H1
+     - The history file's area was reported as 456 cells and 28,958 um2:
+       exactly its storage flops, found by instance name. Synthesis
+       flattened the design, so the file's write and read muxes had lost
+       the name and were left out, against the specification's area of
+       flops and muxes together.
+     - Serious
+     - Synthesis keeps the file's border and writes every cell of it under
+       its instance path. A stage of its own reports the area by class
+       (storage flops, write muxes, read muxes, shared decode, buffers on
+       its nets) and the read paths to the lanes and to the carry gather
+       apart (section 4.3). The project's check needs every class.
+     - ``make signoff`` project checks (backend); the check's self-test
+       refuses a report of the flops alone; run ``signoff_closure``
+   * - H2
+     - The mode constraints source the sign-off command's procedure to
+       count the port budgets from the mean clock arrival. A view SDC that
+       keeps that line, or a path of the build machine, does not stand
+       alone at the chip.
+     - Serious
+     - Each mode's constraints are read on the final layout with both
+       corners and written out resolved: the budgets as numbers against
+       one reference register a clock, no ``source`` line, no path, no
+       driving cells (integration notes, section 4).
+     - ``make check-views``, and its self-test with a sourced helper and
+       a loose budget; run ``release_1_0``
+   * - H3
+     - An abstract without antenna figures lets the chip's router end a
+       long wire on one of the block's inputs unjudged. OpenROAD's abstract
+       of a hardened block gives none.
+     - Serious
+     - The flow's abstract writer gives on each pin the metal and cut area
+       of its net inside the block, the gate area behind each input and the
+       diffusion area on each output and on each input with a diode. The
+       check compares every input's gate area with the gates that its net
+       reaches in the final netlist (integration notes, section 9).
+     - ``make check-views``, and its self-test with an abstract without
+       antenna figures and one with a wrong gate area; run ``release_1_0``
+   * - H4
+     - The integration notes gave the allowed skew of the two clock pins
+       but no insertion delay or spread of either tree, which the chip
+       needs to balance them and its own registers.
+     - Minor
+     - The final report stage measures each clock's earliest and latest
+       arrival at both corners, and the hand-off SDC stage its mean
+       arrival; the integration notes give them (section 3).
+     - Run ``release_1_0``
+   * - H5
+     - No picture showed where each unit's cells sit, so the floorplan
+       could not be judged against the data flow.
+     - Minor
+     - ``make layout-pictures`` draws the placement by unit, with the
+       SRAMs and pins, and the global route's use of the tracks.
+     - ``runs/placement.png`` and ``runs/congestion.png``, read in run
+       ``signoff_closure``
 
 2 Checked and found sound
 =========================

@@ -398,6 +398,30 @@ Flops at 19 bits an entry             456           532
 The read muxes and their fan-out to every lane lie on the stage 1 path, so
 the history file is placed in the middle of the lanes.
 
+The sign-off reports give the area of the history file, flops and muxes
+together, and the worst slack of its read paths at the slow corner.
+Synthesis keeps ``hsd_history_file`` as a module of its own, so that no
+logic is merged across its border, and writes the flat netlist with the
+instance path ``u_predictor.u_history.`` in front of the name of every cell
+of the file. The area is then measured on the final layout, by class:
+
+* storage flops, the file's 19-bit entries;
+* write muxes, the cells of the file in front of the flops' data inputs;
+* read muxes, the cells of the file behind the flops up to the nets that
+  leave it;
+* decode shared by both, cells that lie in both cones;
+* buffers on its nets, the buffers, inverters and delay cells that the
+  layout flow adds (without the path in their names) whose input the file
+  drives or whose output reaches one of its cells, through other such
+  cells.
+
+The read paths are timed on the final extraction at the slow corner, from
+the storage flops to the lanes' operand registers and to the carry gather
+word apart. Any cell of the path that falls in none of the classes fails
+the project's check, as do storage flops other than 19 bits for each entry
+of the table above, or a missing class. The figures are given in the runs
+record "Run signoff_closure".
+
 4.4 Entropy decoder loop
 ------------------------
 
@@ -709,20 +733,23 @@ decoder loop         less about 0.55 ns of clock-to-output and setup        of l
 ===================  =====================================================  ==============
 
 Stage 3 holds the most logic of a lane since it shares the product array
-with stage 2. The worst routed path of each lane stage is given below, as
-the flow reads it on its own slow-corner parasitics for the layout of the
-runs record "Run signoff_freeze".
+with stage 2. The worst routed path into each lane stage's registers, over
+the three lanes, is given below, as the final report stage of the flow
+reads it on the flow's own slow-corner extraction, for the layout of the
+runs record "Run signoff_closure". Stage 6 includes the spectral weight
+update of the cycle after it, whose registers it shares.
 
 ============================================  ==============
-Path                                          Slack (ns)
+Path, by its end registers                    Slack (ns)
 ============================================  ==============
-Stage 2, directional products                 +1.944
-Stage 3, spectral products, addition, clip    +0.323
-Stage 4, bin limit                            +0.386
-Stage 5, dequantization                       +0.393
-Stage 6, representative, directional weights  +0.375
-Spectral weight update, cycle after stage 6   +0.820
-Decoder loop                                  +0.148
+Stage 1, local sums and differences           +0.612
+Stage 2, directional products                 +0.824
+Stage 3, spectral products, addition, clip    +0.321
+Stage 4, bin limit                            +0.419
+Stage 5, dequantization                       +0.512
+Stage 6, representative, weights              +0.624
+Decoder loop                                  +0.147
+SRAM read data to the capture registers       +0.399
 ============================================  ==============
 
 The stream ports' first and last registers stand at the west edge. The
