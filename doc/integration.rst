@@ -112,7 +112,13 @@ of the final layout, is given below (runs record "Run release_1_0"). Mean
 is sign-off's mean arrival over the rising-edge registers, midway between
 early and late with its 5% derating; earliest and latest are the extremes
 over all register and SRAM clock pins without derating, the SRAMs'
-internal clock delay included, and the spread is their difference.
+internal clock delay included, and the spread is their difference. All
+are taken with the sign-off constraints' ``sg13g2_buf_4`` driving the
+clock pins. With an ideal edge at the pins the mean arrivals are shorter:
+1.221 and 0.560 ns for ``clk`` and 1.251 and 0.538 ns for ``reg_clk`` at
+the slow and fast corners (the session that writes the hand-off SDC). The
+Liberty models' clock-tree arcs are tables of the input slew, so the chip
+can read the delay for its own driver.
 
 ===========  ======  =========  ========  ========  ========
 Clock        Corner  Mean (ns)  Earliest  Latest    Spread
@@ -158,9 +164,10 @@ Every port in shift mode                     10.0 ns      --           its chain
                                                                        clock
 ===========================================  ===========  ===========  ==========
 
-The reference registers of the final layout are ``u_predictor.u_line_store.g_lane[0].u_fifo.word[2][14]$_DFFE_PP_/CLK`` for ``clk``
-and ``u_regbank.read_data[31]$_DFFE_PP0P_/CLK`` for ``reg_clk`` (runs record "Run release_1_0", section
-4). The sign-off run drives every input with ``sg13g2_buf_4``; the hand-off
+The reference registers of the final layout are
+``u_predictor.u_line_store.g_lane[0].u_fifo.word[2][14]$_DFFE_PP_/CLK``
+for ``clk`` and ``u_regbank.read_data[31]$_DFFE_PP0P_/CLK`` for
+``reg_clk`` (runs record "Run release_1_0", section 3). The sign-off run drives every input with ``sg13g2_buf_4``; the hand-off
 SDC leaves the driving cells out, and the chip's own drivers take their
 place. The loads of the sign-off constraints stay: 20 fF on the stream
 outputs and 30 fF on AXI4-Lite and ``irq``.

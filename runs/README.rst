@@ -138,3 +138,13 @@ does not give.
      - --
      - 0
      - 1,388,450
+   * - release_1_0
+     - 9e6cc62
+     - Release 1.0: whole sign-off from a clean checkout with the release
+       bars, SIGNOFF PASS, hand-off views checked
+     - +0.197
+     - 0.000
+     - +0.051
+     - --
+     - 0
+     - 1,388,450

@@ -10,36 +10,50 @@ reconstructs the samples in three prediction lanes.
 
 ![Routed layout of hsd_top](runs/layout.png)
 
-The table below gives each target of the specification against the latest
-measured figure, with the run and the commit that made it. The figures of
-the whole sign-off run are those of `runs/signoff_closure.rst`: a fresh
-clone of commit `b9a2c42` with an empty build folder, through `make
-signoff`, against the locked limits with the outline of RTL freeze.
+## Release 1.0
 
-**The whole sign-off run gives `SIGNOFF PASS hsd: 29 passed`**, and the
-project's own checks of `make signoff` pass (scan shift through all eight
-chains, control outputs known after reset, utilization, history file and
-crossings).
+**Release 1.0 is commit `9e6cc62`, signed off by run `release_1_0`**: a
+fresh clone of that commit with an empty build folder, through `make
+signoff RELEASE=1`, gave `SIGNOFF PASS hsd: 30 passed` under the sign-off
+command's release bars, which allow nothing open, and the project's own
+checks of `make signoff` passed: scan shift through all eight chains,
+control outputs known after reset, utilization, the history file,
+crossings and the hand-off views (`runs/release_1_0.rst`). The commits
+after it add only its run record and documents; nothing that make builds
+from has changed.
+
+The hand-off views are built by `make views` into `build/hsd/views/`: GDS
+with the seven SRAMs merged, the LEF abstract with antenna figures, the
+netlist, Liberty and SPEF for the slow and the fast corner, and a
+standing-alone SDC for each of the modes `func` and `shift`.
+`doc/integration.rst` lists each with its corner and command, and gives
+what the chip must do with them.
+
+The table below gives each target of the specification against the
+release run's figure. The run judged the same layout, byte for byte, as
+run `signoff_closure` (`runs/signoff_closure.rst`), whose record gives the
+history file by class, the margins and the floorplan pictures.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.51 ns, slack >= 0 | +0.197 ns | `signoff_closure`, `b9a2c42` |
-| Hold, fast corner, 50 ps uncertainty | slack >= 0 | +0.051 ns, a scan input into its chain's first flop (shift mode the same) | `signoff_closure`, `b9a2c42` |
-| Register clock | 17.02 ns, synchronous, 100 ps pin skew allowed | crossings keep 0.120 ns of hold at the fast corner beyond the skew, and 0.469 ns at the slow one | `make signoff` project checks, `b9a2c42` |
-| Stream port budgets (DMA) | 3.4 ns outside | sdc, constrained and clocks pass | `signoff_closure`, `b9a2c42` |
-| AXI4-Lite and interrupt budgets | 7.7 ns outside | sdc, constrained and clocks pass | `signoff_closure`, `b9a2c42` |
-| Modes | func, shift at 25 MHz | both timed at three corners; all 8 chains shift in the final netlist | `signoff_closure`, `b9a2c42` |
-| Outline | 1.4:1 at 56% utilization; die at most 3,914,000 um2 (locked at RTL freeze) | 2,340.8 x 1,671.9 um (1.400:1), 3,913,490 um2; 54.8% placed, 55.6% final | `signoff_closure`, `b9a2c42` |
-| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | routing passes, 0 router violations | `signoff_closure`, `b9a2c42` |
-| Static IR drop | 3% per rail | 0.029% on VDD, 0.028% on VSS, with ideal supplies on the TopMetal1 pins | `signoff_closure`, `b9a2c42` |
-| Cells | 33,000 planned, size check at 99,000 logic cells | 95,524 logic cells at LANES = 3 | `signoff_closure`, `b9a2c42` |
-| SRAM macros | 7 | 7 | `signoff_closure`, `b9a2c42` |
-| History file | area and read-path slack reported | 2,867 cells, 49,060 um2: 456 storage flops, 999 write-mux and 707 read-mux cells, 15 shared, 690 buffers on its nets; read paths +5.608 ns to the lanes and +5.385 ns to the carry gather at the slow corner | `make signoff` project checks, `b9a2c42` |
-| Pass 2 throughput (`lane_cycles_per_ksample`) | <= 6,030 | 6,000 | bench `test=workload`, `b9a2c42` |
-| Pass 1 throughput (`decode_cycles_per_kresidual`) | <= 1,005 | 1,000 | bench `test=workload`, `b9a2c42` |
-| Bench, coverage, mutants | 12 runs pass, 90% lines and branches, 85% and 70% of mutants | 12 of 12 pass; 97.0% of lines and 95.0% of branches; 29 of 30 and 17 of 20 mutants caught | `signoff_closure`, `b9a2c42` |
-| DRC and LVS, IHP decks | no marker | DRC 0 violations (590 rules, without the extra and density rules); LVS passes | `signoff_closure`, `b9a2c42` |
-| Power, workload at the typical corner | reported | 52.15 mW (`test=workload`, typical corner) | `signoff_closure`, `b9a2c42` |
+| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.51 ns, slack >= 0 | +0.197 ns | `release_1_0`, `9e6cc62` |
+| Hold, fast corner, 50 ps uncertainty | slack >= 0 | +0.051 ns, a scan input into its chain's first flop (shift mode the same) | `release_1_0`, `9e6cc62` |
+| Register clock | 17.02 ns, synchronous, 100 ps pin skew allowed | crossings keep 0.120 ns of hold at the fast corner beyond the skew, and 0.469 ns at the slow one | `make signoff` project checks of `release_1_0`, `9e6cc62` |
+| Stream port budgets (DMA) | 3.4 ns outside | sdc, constrained and clocks pass | `release_1_0`, `9e6cc62` |
+| AXI4-Lite and interrupt budgets | 7.7 ns outside | sdc, constrained and clocks pass | `release_1_0`, `9e6cc62` |
+| Modes | func, shift at 25 MHz | both timed at three corners; all 8 chains shift in the final netlist | `release_1_0`, `9e6cc62` |
+| Outline | 1.4:1 at 56% utilization; die at most 3,914,000 um2 (locked at RTL freeze) | 2,340.8 x 1,671.9 um (1.400:1), 3,913,490 um2; 54.8% placed, 55.6% final | `release_1_0`, `9e6cc62` |
+| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | routing passes, 0 router violations | `release_1_0`, `9e6cc62` |
+| Static IR drop | 3% per rail | 0.029% on VDD, 0.028% on VSS, with ideal supplies on the TopMetal1 pins | `release_1_0`, `9e6cc62` |
+| Cells | 33,000 planned, size check at 99,000 logic cells | 95,524 logic cells at LANES = 3 | `release_1_0`, `9e6cc62` |
+| SRAM macros | 7 | 7 | `release_1_0`, `9e6cc62` |
+| History file | area and read-path slack reported | 2,867 cells, 49,060 um2: 456 storage flops, 999 write-mux and 707 read-mux cells, 15 shared, 690 buffers on its nets; read paths +5.608 ns to the lanes and +5.385 ns to the carry gather at the slow corner | `make signoff` project checks of `release_1_0`, `9e6cc62` |
+| Pass 2 throughput (`lane_cycles_per_ksample`) | <= 6,030 | 6,000 | bench `test=workload` in `release_1_0`, `9e6cc62` |
+| Pass 1 throughput (`decode_cycles_per_kresidual`) | <= 1,005 | 1,000 | bench `test=workload` in `release_1_0`, `9e6cc62` |
+| Bench, coverage, mutants | 12 runs pass, 90% lines and branches, 85% and 70% of mutants | 12 of 12 pass; 97.0% of lines and 95.0% of branches; 29 of 30 and 17 of 20 mutants caught | `release_1_0`, `9e6cc62` |
+| DRC and LVS, IHP decks | no marker | DRC 0 violations (590 rules, without the extra and density rules); LVS passes | `release_1_0`, `9e6cc62` |
+| Power, workload at the typical corner | reported | 52.15 mW (`test=workload`, typical corner) | `release_1_0`, `9e6cc62` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all nine files built; SDCs stand alone with the budgets; abstract gate areas match the netlist | `make check-views` in `release_1_0`, `9e6cc62` |
 
 ## What is closed and what is open
 
@@ -47,7 +61,8 @@ RTL freeze is declared at commit `54c35fe`, and the outline that it fixes
 is given in `runs/rtl_freeze.rst`. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
 
-Nothing is open: there is no `signoff/pending`. Four mutants survive and
+Closed: every target of the table, under the release bars. Nothing is
+open: there is no `signoff/pending`. Four mutants survive and
 are listed with their reasons in `tb/README.rst` (section 4.1). The size
 check passes with 95,524 logic cells since each lane shares one product
 array and three weight updaters between two stages
@@ -60,7 +75,10 @@ shapes, so the chip's own grid drop comes on top. The SRAM macros are
 black boxes to DRC and LVS. The flow repairs hold with both corners
 loaded, which reads the scan input paths about 43 ps more hopeful than
 sign-off does; on this layout its 0.05 ns margin left +0.051 ns at
-sign-off (`runs/signoff_closure.rst`, section 5).
+sign-off (`runs/signoff_closure.rst`, section 5); the next layout change
+must mend that. The chip-level checks that the block's run cannot make
+(the skew of the two clock pins, the reset assertion from the pads, scan
+shift at the chip) are listed in `doc/integration.rst`, section 9.
 
 The floorplan is drawn by unit in `runs/placement.png`, and the global
 route's use of the tracks in `runs/congestion.png`
@@ -85,8 +103,8 @@ placed design. `make signoff` rebuilds the level to a routed GDS and the
 hand-off views (`make gds views`, into `build/hsd/` and `build/hsd/views/`)
 and runs the whole sign-off with the project's own checks;
 `make signoff RELEASE=1` applies the release bars. From a fresh clone the
-whole of `make signoff` took 52 minutes, about 39 of them in the sign-off
-command (run `signoff_closure`). The hand-off views and what each holds
+whole of `make signoff RELEASE=1` took 42 minutes, about 29 of them in the
+sign-off command (run `release_1_0`). The hand-off views and what each holds
 are listed in `doc/integration.rst`, section 1, and `make check-views`
 checks them as they are handed off.
 
