@@ -10,8 +10,8 @@ Run release_1_0
 ====================
 
 Release 1.0 of ``hsd_top`` is commit ``9e6cc62``. A fresh clone of that
-commit, with an empty build folder and ``../shared`` holding only the
-locked limits, ran ``make signoff RELEASE=1``: the whole flow from
+commit, with an empty build folder and the locked limits beside the
+project, ran ``make signoff RELEASE=1``: the whole flow from
 synthesis to GDS, the hand-off views and the final report, the sign-off
 command with ``--release`` (which allows nothing open), and the project's
 own checks, ``make check-views`` among them. It started at 07:21 and ended
