@@ -157,3 +157,4 @@ clean:
 
 FORCE:
 include flow/backend.mk
+include flow/eco1.mk
