@@ -99,6 +99,8 @@ A reset of one domain alone acts as follows.
   ``STATUS.PASS`` shows the running pass.
 * No reset of either domain creates an event. A pass is never started, and
   DONE, ERROR or REFUSED is never raised, by a reset alone.
+* In release 1.1, ``ERROR_WORD`` follows ``WORDS_READ``: ``rst_n`` alone
+  keeps it and ``reg_rst_n`` alone returns it to 0 (section 4.1).
 
 No port accepts a transfer while the logic behind it is in reset. After a
 reset is released, every ``tready``, ``awready``, ``wready`` and ``arready``
@@ -211,8 +213,14 @@ Offset   Name               Access  Reset value   Function
 0x28     ``ENTROPY``        RW      0x0000_6110   Hybrid coder
 0x2C     ``SEGMENT_WORDS``  RW      0             Segment length in words
 0x30     ``WORDS_READ``     RO      0             Words taken in pass 1
+0x34     ``ERROR_WORD``     RO      0             Error position of pass 1
+                                                  (release 1.1 only)
 =======  =================  ======  ============  ==========================
-                   
+
+``ERROR_WORD`` belongs to release 1.1 (ECO 1) and is absent from release
+1.0. In release 1.0, 0x34 is an unmapped address and reads 0, so a host
+written for release 1.1 reads 0 there, the value of a pass without error.
+``ID`` is 0x4853_4401 in both releases and does not tell them apart.
 
 The fields are listed below. Bits not listed read 0 and ignore writes.
 
@@ -249,6 +257,9 @@ ENTROPY.GAMMASTAR    15:12    Rescaling counter size, max(4, GAMMA0+1)
                               to 11
 SEGMENT_WORDS        31:0     W, 1 or more
 WORDS_READ           31:0     Segment words taken by the last pass 1
+ERROR_WORD           31:0     Position of the word at which the last pass 1
+                              stopped on an error, 0 when it ended without
+                              one (release 1.1, section 4.1)
 ===================  =======  ============================================
 
 The error causes are listed below.
@@ -266,6 +277,98 @@ Cause  Name        Condition
                    stepped back below zero, or a low-entropy code still
                    held input symbols when the first sample was decoded
 =====  ==========  ========================================================
+
+4.1 Error position (``ERROR_WORD``, release 1.1)
+------------------------------------------------
+
+This section belongs to release 1.1 (ECO 1). Release 1.0 has no
+``ERROR_WORD``.
+
+``ERROR_WORD`` is loaded at the end of every pass 1, together with
+``WORDS_READ`` and ``STATUS.CAUSE``: 0 when the pass ended without an
+error, the error position otherwise. A refused start and pass 2 leave it
+unchanged. It is a function of the segment and the configuration alone,
+whatever the timing of ``s_code_tvalid`` and ``m_resid_tready``.
+
+Positions count the segment words in the order they are taken, 1 for the
+first word taken, which is the segment's last word (word W-1 of section
+3.1). Position ``p`` is word W-p of the segment.
+
+* LENGTH: the position of the faulty beat. It is always the last beat
+  taken, so ``ERROR_WORD`` equals ``WORDS_READ``.
+* UNDERRUN, OVERRUN and CODEWORD: the word that holds the next bit the
+  decoder would read when it stops, floor(c / 64) + 1 for c segment bits
+  read, counting the zero fill bits. When every bit was read it is W + 1.
+
+The decoder reads the segment in steps, each taken whole or not at all:
+the search for the tail marker in the first word taken, each final
+accumulator, each flushed prefix, and then each residual with its
+codeword, its escape value and its rescale bit. c counts the bits of the
+steps taken. Hence:
+
+* A step that needs bits beyond the segment stops at its own first bit
+  (UNDERRUN, or LENGTH where the bits lie in a faulty beat).
+* A first word taken without a tail marker stops at c = 0, position 1
+  (OVERRUN).
+* A residual above 65,535 or an accumulator that steps back below zero is
+  found after its step is taken, rescale bit included, and c counts that
+  step (CODEWORD). A residual above 65,535 whose rescale bit lies beyond
+  the segment or in a faulty beat stops at the step's first bit instead;
+  this rule is read from the RTL, and no test case of release 1.1 reaches
+  it.
+* Bits left over once the first residual is decoded stop at the end of
+  the last step (OVERRUN). A low-entropy code still holding input symbols
+  is found once every bit is read, at W + 1 (CODEWORD).
+* No CODEWORD can stop in word 1. The shortest tail, the marker, one
+  accumulator of 22 bits and the 16 flush codewords of 44 bits at least,
+  ends beyond it, so word 2 is the first word in which a residual step
+  starts.
+
+The positions below are those of the test cases of release 1.1 named in
+the table, from the reference model. The register read the same values in
+the testbench's ``segment_errors`` run on the RTL of release 1.1.
+
+============================================  ========  =====  =====  ==================
+Stop                                          Cause     W      Value  Test case
+============================================  ========  =====  =====  ==================
+Beat 0 carries ``tlast``, W above 1           LENGTH    33     1      err_length_first
+``tlast`` one beat early                      LENGTH    34     33     err_length
+Beat W-1 without ``tlast``                    LENGTH    33     33     err_length_last
+Final accumulator short, one word sent        UNDERRUN  1      1      err_underrun_first
+Three words missing                           UNDERRUN  30     30     err_truncated
+Step needed after every bit was read          UNDERRUN  8      9      err_underrun_end
+No tail marker in the first word taken        OVERRUN   34     1      err_padded
+A whole word left over                        OVERRUN   34     34     err_overlong
+Earliest word a CODEWORD can stop in          CODEWORD  8      2      err_codeword_first
+Found by the staged check in word W           CODEWORD  8      8      err_codeword_last
+Staged check after a residual whose step      CODEWORD  8      3      err_boundary
+runs from word 2 into word 3
+Staged check on a rescale step whose          CODEWORD  6      7      err_rescale
+rescale bit is the segment's last bit
+(6 without that bit)
+Staged check on a residual that reads no      CODEWORD  5      5      err_pending_step
+bit, a symbol its code still held
+Low-entropy code still holding symbols,       CODEWORD  8      9      err_corrupt
+every bit read
+Every bit read at the largest W               any but   2^32   0
+                                              LENGTH    - 1
+============================================  ========  =====  =====  ==================
+
+At the largest W, 2^32 - 1, a stop after every bit is read gives W + 1 =
+2^32, which wraps to 0 in 32 bits. The host tells it from a pass without
+error by ``STATUS.ERROR``. That value comes from the reference model's
+self-check; no segment of that length was simulated. On release 1.0 the
+register reads 0 after an error as well, so on a block whose release is
+not known a 0 with ``STATUS.ERROR`` set means either release 1.0 or this
+wrap.
+
+A reset of one domain alone acts on ``ERROR_WORD`` as on ``WORDS_READ``
+(section 2): ``rst_n`` alone keeps it, and a pass 1 abandoned by ``rst_n``
+does not load it, so it keeps the value of the last pass 1 that ended.
+``reg_rst_n`` alone returns it to 0. A pass 1 that runs through
+``reg_rst_n`` loads it when it ends, unless it ends while ``reg_rst_n`` is
+asserted or within 4 ``reg_clk`` cycles after the release, in which case
+it stays 0. A pass 2 that runs through ``reg_rst_n`` leaves it at 0.
 
 5 Pass sequencing
 =================
@@ -319,6 +422,12 @@ A new AR before the R handshake             Not taken: ``arready`` is low
                                             while a read response waits
 W1C of a flag in the cycle in which the     The flag stays set
 core raises it again
+Read of ``ERROR_WORD`` taken in the         The read returns the value
+``reg_clk`` cycle in which the end of       before the load. The load and
+pass 1 loads it (release 1.1)               ``STATUS.DONE`` take effect at
+                                            the same edge, so a read taken
+                                            after ``DONE`` is seen returns
+                                            the new value
 START during a pass                         Refused, the pass goes on
 START while the core is in reset            Refused
 START with both bits                        Refused
