@@ -415,6 +415,14 @@ dict for {net count} $gaining {
 }
 
 # ----------------------------------------------------------------------------
+# Placement of the new cells
+# ----------------------------------------------------------------------------
+
+# The clock and scan pins go to the leaves and chains nearest the legal
+# places, so the cells are legalized first
+legalize_new
+
+# ----------------------------------------------------------------------------
 # Clock and scan pins of the added registers
 # ----------------------------------------------------------------------------
 
@@ -475,46 +483,53 @@ foreach net [$block getNets] {
     set leaf_room([$net getName]) [expr {$CLOCK_LEAF_SINKS - $sinks}]
 }
 
-# A register farther than this from every leaf with room gets a new leaf:
-# a copy of the nearest leaf's driver on the same parent net, placed beside
-# the register, so that its arrival stays that of its neighbours
+# A register farther than this from every leaf with room gets a new leaf,
+# placed beside it on the nearest parent net with room, so that its arrival
+# stays that of its neighbours
 set CLOCK_REACH        50000
 set CLOCK_PARENT_SINKS 8
 set clock_leaves_added {}
 
 proc new_leaf {clock x y} {
-    global block clock_leaves_added CLOCK_PARENT_SINKS log all_leaves
+    global block clock_leaves_added CLOCK_PARENT_SINKS log all_leaves leaf_master
 
-    # The nearest existing leaf whose parent net has room for one more
+    # The parent net with room for one more leaf whose driver is nearest,
+    # among the parents of the tree's leaves
     set ranked {}
-    foreach {net cx cy} $all_leaves($clock) {
-        lappend ranked [list [expr {abs($cx - $x) + abs($cy - $y)}] $net]
-    }
-    set near ""
-    foreach item [lsort -integer -index 0 $ranked] {
-        set candidate [lindex $item 1]
-        set driver [[driver_of $candidate] getInst]
-        foreach iterm [$driver getITerms] {
+    set seen {}
+    foreach {leaf cx cy} $all_leaves($clock) {
+        set leaf_driver [[driver_of $leaf] getInst]
+        set parent_net ""
+        foreach iterm [$leaf_driver getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                set parent [$iterm getNet]
+                set parent_net [$iterm getNet]
             }
         }
+        if {$parent_net eq "" || [dict exists $seen [$parent_net getName]]} continue
+        dict set seen [$parent_net getName] 1
+        lassign [centre [[driver_of $parent_net] getInst]] px py
+        lappend ranked [list [expr {abs($px - $x) + abs($py - $y)}] $parent_net $leaf_driver]
+    }
+    set parent ""
+    foreach item [lsort -integer -index 0 $ranked] {
+        lassign $item distance candidate candidate_leaf
         set sinks 0
-        foreach iterm [$parent getITerms] {
+        foreach iterm [$candidate getITerms] {
             if {[$iterm isInputSignal]} {
                 incr sinks
             }
         }
         if {$sinks < $CLOCK_PARENT_SINKS} {
-            set near $candidate
+            set parent $candidate
+            set driver $candidate_leaf
             break
         }
     }
-    if {$near eq ""} {
+    if {$parent eq ""} {
         error "eco1: no parent net of $clock has room for a new leaf"
     }
     set index [expr {[llength $clock_leaves_added] + 1}]
-    set leaf_inst [odb::dbInst_create $block [$driver getMaster] "eco1_clock_leaf_$index"]
+    set leaf_inst [odb::dbInst_create $block $leaf_master($clock) "eco1_clock_leaf_$index"]
     set leaf_net  [odb::dbNet_create $block "eco1_clknet_$index"]
     $leaf_net setSigType CLOCK
     foreach iterm [$driver getITerms] {
@@ -527,9 +542,21 @@ proc new_leaf {clock x y} {
     $leaf_inst setLocation [expr {int($x)}] [expr {int($y)}]
     $leaf_inst setPlacementStatus PLACED
     lappend clock_leaves_added [$leaf_inst getName]
-    puts "eco1: new clock leaf [$leaf_inst getName] on [$parent getName], beside [$near getName]"
-    puts $log "leaf: [$leaf_inst getName] on [$parent getName], beside [$near getName]"
+    puts "eco1: new clock leaf [$leaf_inst getName] on [$parent getName], beside [$driver getName]"
+    puts $log "leaf: [$leaf_inst getName] on [$parent getName], beside [$driver getName]"
     return $leaf_net
+}
+
+# A new leaf takes the cell that drives most leaves of its tree, not that
+# of its neighbour, which can be a small inverter with one or two sinks
+foreach clock {clk reg_clk} {
+    set counts {}
+    foreach {net cx cy} $all_leaves($clock) {
+        dict incr counts [[[[driver_of $net] getInst] getMaster] getName]
+    }
+    set ranked [lsort -integer -decreasing -stride 2 -index 1 $counts]
+    set leaf_master($clock) [$db findMaster [lindex $ranked 0]]
+    puts "eco1: new $clock leaves are [lindex $ranked 0]"
 }
 
 # Scan enable nets behind the enable port's buffers
@@ -613,7 +640,7 @@ foreach {inst inputs outputs} $added {
 }
 
 # ----------------------------------------------------------------------------
-# Placement of the new cells
+# Placement of the new clock leaves
 # ----------------------------------------------------------------------------
 
 legalize_new
