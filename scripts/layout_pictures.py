@@ -37,6 +37,7 @@ UNITS = [
 ]
 OTHER_CELLS = ("repair, clock and other cells", (200, 200, 200))
 SKIPPED_MASTERS = ("sg13g2_fill_", "sg13g2_decap_")
+NEW_CELL = (0, 0, 0)
 SRAM_FILL = (90, 90, 90)
 SRAM_EDGE = (20, 20, 20)
 DIE_EDGE = (0, 0, 0)
@@ -275,9 +276,10 @@ def unit_colour(label):
     return OTHER_CELLS[1]
 
 
-def paint_placement(die, components, pins, sizes, units, scale, path):
+def paint_placement(die, components, pins, sizes, units, scale, path, new_cells=None):
     canvas = Canvas(die, scale)
     macros = []
+    marked = []
     unknown = set()
     for name, master, x, y, orient in components:
         if master.startswith(SKIPPED_MASTERS):
@@ -289,12 +291,25 @@ def paint_placement(die, components, pins, sizes, units, scale, path):
         if master.startswith("RM_IHPSG13_"):
             macros.append(rect)
             continue
-        canvas.fill(rect, unit_colour(units.get(name)))
+        if new_cells is not None and name in new_cells:
+            marked.append(rect)
+            continue
+        colour = unit_colour(units.get(name))
+        if new_cells is not None:
+            colour = tuple(255 - (255 - part) // 3 for part in colour)
+        canvas.fill(rect, colour)
     if unknown:
         raise PictureError(f"no LEF size for {sorted(unknown)[:5]}")
     for rect in macros:
         canvas.fill(rect, SRAM_FILL)
         canvas.outline(rect, SRAM_EDGE, 2)
+
+    # Cells that the start layout lacks, drawn at least 3 pixels wide over
+    # the faded units
+    for x0, y0, x1, y1 in marked:
+        cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
+        half = max((x1 - x0) / 2, 1.5 * scale)
+        canvas.fill((cx - half, cy - half, cx + half, cy + half), NEW_CELL)
     canvas.outline(die, DIE_EDGE, 2)
     # Pins as short bars across the die edge, 8 pixels long
     reach = 8 * scale
@@ -382,6 +397,7 @@ def legend():
         lines.append(f"  {label}: rgb{colour}")
     lines.append(f"  {OTHER_CELLS[0]}: rgb{OTHER_CELLS[1]}")
     lines.append(f"  SRAMs: rgb{SRAM_FILL}, outlined")
+    lines.append(f"  with --start: cells that the start layout lacks rgb{NEW_CELL}, the other cells faded")
     for label, _pattern, colour in PIN_GROUPS:
         lines.append(f"  pins, {label}: rgb{colour}")
     lines.append("congestion picture: for each gcell the larger of the horizontal (Metal3, Metal5) and the "
@@ -405,6 +421,7 @@ def main():
     parser.add_argument("--gcell", type=float, default=7.2)
     parser.add_argument("--scale", type=float, default=2.0, help="microns a pixel")
     parser.add_argument("--legend", action="store_true")
+    parser.add_argument("--start", help="DEF of an ECO's start layout: cells that it lacks are marked")
     args = parser.parse_args()
     if args.legend:
         print(legend())
@@ -415,7 +432,14 @@ def main():
         if args.placement:
             drivers, loads, masters = read_netlist(args.netlist, outputs)
             units = attribute_units(masters, drivers, loads)
-            paint_placement(die, components, pins, sizes, units, args.scale, args.placement)
+            new_cells = None
+            if args.start:
+                _die, start_components, _pins = read_def(args.start)
+                new_cells = ({item[0] for item in components if not item[1].startswith(SKIPPED_MASTERS)}
+                             - {item[0] for item in start_components})
+            paint_placement(die, components, pins, sizes, units, args.scale, args.placement, new_cells)
+            if new_cells is not None:
+                print(f"pictures: {len(new_cells)} cells that the start layout lacks are marked")
             named = sum(1 for name in masters if unit_label(name) is not None)
             counts = {}
             for label in units.values():
