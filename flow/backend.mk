@@ -142,10 +142,13 @@ layout-pictures: $(BUILD)/final.def $(BUILD)/route_global.guide scripts/layout_p
 # Sign-off
 # ============================================================================
 
+# Release 1.0 and the ECO built on its routed database, each signed off
+# with the project's own checks; every part runs even after one failed
 signoff: gds views final-report
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) signoff-checks || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 signoff-run:

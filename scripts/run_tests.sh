@@ -45,6 +45,22 @@ timeout 2700 signoff run signoff/hsd.toml --only lock,design,bench,coverage,muta
 bench=$!
 
 # ----------------------------------------------------------------------------
+# ECO 1: patches, its cases and its bench on the patched RTL
+# ----------------------------------------------------------------------------
+
+step eco_src       120 make eco-src
+step eco_cases     300 bash -c 'rm -rf build/eco1/cases && cp -r build/eco1/src build/eco1/cases &&
+                                cd build/eco1/cases && python3 tests/make_cases.py > ../cases.log &&
+                                diff -r ../src/tests/cases tests/cases'
+
+# The ECO's bench and mutants share the cores with the base bench and the
+# flow, four threads each
+eco_bench_start=$SECONDS
+timeout 2700 signoff run signoff/hsd_eco1.toml --only lock,design,bench,coverage,mutants -j 4 \
+    --out build/signoff/hsd_eco1.bench > "$LOGS/eco_bench.log" 2>&1 &
+eco_bench=$!
+
+# ----------------------------------------------------------------------------
 # Model, test cases and unit benches
 # ----------------------------------------------------------------------------
 
@@ -73,6 +89,12 @@ status=$?
 echo "=== bench: signoff run signoff/hsd.toml --only lock,design,bench,coverage,mutants"
 cat "$LOGS/bench.log"
 record bench $status $((SECONDS - bench_start))
+
+wait $eco_bench
+status=$?
+echo "=== eco_bench: signoff run signoff/hsd_eco1.toml --only lock,design,bench,coverage,mutants"
+cat "$LOGS/eco_bench.log"
+record eco_bench $status $((SECONDS - eco_bench_start))
 
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${missed[*]}"
