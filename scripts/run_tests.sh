@@ -53,13 +53,6 @@ step eco_cases     300 bash -c 'rm -rf build/eco1/cases && cp -r build/eco1/src 
                                 cd build/eco1/cases && python3 tests/make_cases.py > ../cases.log &&
                                 diff -r ../src/tests/cases tests/cases'
 
-# The ECO's bench and mutants share the cores with the base bench and the
-# flow, four threads each
-eco_bench_start=$SECONDS
-timeout 2700 signoff run signoff/hsd_eco1.toml --only lock,design,bench,coverage,mutants -j 4 \
-    --out build/signoff/hsd_eco1.bench > "$LOGS/eco_bench.log" 2>&1 &
-eco_bench=$!
-
 # ----------------------------------------------------------------------------
 # Model, test cases and unit benches
 # ----------------------------------------------------------------------------
@@ -90,7 +83,11 @@ echo "=== bench: signoff run signoff/hsd.toml --only lock,design,bench,coverage,
 cat "$LOGS/bench.log"
 record bench $status $((SECONDS - bench_start))
 
-wait $eco_bench
+# The ECO's bench and mutants run once the base bench is done: with both
+# beside the flow, a mutant's bench once failed to start (text file busy)
+eco_bench_start=$SECONDS
+timeout 2700 signoff run signoff/hsd_eco1.toml --only lock,design,bench,coverage,mutants -j 6 \
+    --out build/signoff/hsd_eco1.bench > "$LOGS/eco_bench.log" 2>&1
 status=$?
 echo "=== eco_bench: signoff run signoff/hsd_eco1.toml --only lock,design,bench,coverage,mutants"
 cat "$LOGS/eco_bench.log"
