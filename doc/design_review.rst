@@ -17,8 +17,9 @@ lane stages that share one product array and three weight updaters
 reviewed the same way against the requirements and the changed
 specification. Findings T1 to T3 come from that review. Findings H1 to H5
 come from a reading of the signed-off layout of the frozen RTL and of its
-hand-off views against what chip integration needs. No requirement was
-eased.
+hand-off views against what chip integration needs. Findings E1 to E12
+come from the review of ECO 1 on release 1.0 (section 3). No requirement
+was eased.
 
 1 Findings
 ==========
@@ -307,3 +308,139 @@ with stored weights, Nx = 1 with the group hold at three and four lanes,
 Nz at most LANES, the end of a pass, and the write data taken from the
 updaters against the weight SRAM's input setup were worked through and
 found sound.
+
+3 Review of ECO 1
+=================
+
+ECO 1 adds the read-only register ``ERROR_WORD`` (interface specification,
+section 4.1) on the routed database of release 1.0, which stays frozen. Its
+plan was reviewed once against the released RTL, the run records and the
+frozen-layout rules of the sign-off command, before any trial. Findings E1
+to E5 were serious and findings E6 to E12 minor; each is listed below in
+the form of section 1, and its fix is part of the plan and of the ECO.
+Tests are runs of the patched testbench; runs are named by their record in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - The position rule gave two values or none. A codeword on bits
+       64w+60 to 64w+67 starts in one word and is first read in the next; a
+       CODEWORD found by the staged check one cycle after the step sees the
+       read pointer past the codeword; a fault from a low-entropy code's
+       held symbols belongs to a codeword read long before (tracking it
+       would need 16 codes of 32 bits, about 33,000 um2 against 15,400 um2
+       of room); OVERRUN and a short tail have no failing codeword.
+     - Serious
+     - LENGTH gives ``WORDS_READ``, since the faulty beat is the last one
+       taken. Every other cause gives the word that holds the next bit the
+       decoder would read when it stops, floor(c/64) + 1 for c bits read,
+       W + 1 when every bit was read (interface specification, section
+       4.1, with a table of cases).
+     - test=segment_errors with each cause at its first and last word and
+       across a word boundary, against the model
+   * - E2
+     - A register loaded on the decoder's failure signal shares the cone of
+       ``error_cause``, whose path from the bit window kept +0.202 ns at
+       sign-off, in the region of the global route's hot spot; its copy
+       would bring the decoder loop into the new cone and 32 more loads
+       onto ``fail``.
+     - Serious
+     - The decoder loads the word count and a step of -2 to +1 from its
+       registered count, buffer flag and fill in the first drain cycle;
+       the register bank adds the two in its read path. The frozen nets
+       that gain loads and the read-data cone are listed by the plan
+       before the layout runs.
+     - Run ``eco1``, sections 2 and 4: the loop's slack before and after,
+       and the worst paths through the new logic
+   * - E3
+     - Bounds on added cells and rerouted nets, set before any trial,
+       could not hold: the copied read-mux cones, hold cells on the
+       crossings, repair and clock buffers and diodes all count as added
+       cells, and the router moves neighbours.
+     - Serious
+     - The bounds are set from the first complete trial, with each class
+       of added cell counted and explained; repair is allowed on any path
+       whose slack the ECO reduced.
+     - Run ``eco1``, section 3; goals ``cells_added``, ``cells_moved``
+       and ``nets_rerouted`` in ``signoff/hsd_eco1.toml``
+   * - E4
+     - The flow's hopeful hold reading on the scan input paths (run
+       ``signoff_closure``, section 5) cannot be mended inside a frozen
+       ECO: those paths are frozen and untouched by the patch, a 0.1 ns
+       margin would reroute them, and a fast-corner session alone repairs
+       nothing.
+     - Serious
+     - The weakness stays listed for the next full layout change. The ECO
+       record gives its hold figure as the flow and as sign-off read it.
+     - Run ``eco1``, section 4
+   * - E5
+     - The project's own checks had no ECO inputs: the backend check reads
+       a placed DEF and the scan simulation a chain report that the ECO
+       would not write, and copies of release 1.0's files would judge the
+       wrong layout.
+     - Serious
+     - The ECO stage writes its own legalized DEF, chain report, crossing
+       reports and final report, in the base flow's formats, into
+       ``build/eco1``; ``make eco-signoff`` runs every check on them.
+     - ``make signoff`` in run ``release_1_1``
+   * - E6
+     - The frozen table takes one reason for all its exceptions.
+     - Minor
+     - Each exception carries its reason in a comment beside it, in the
+       generated ``signoff/hsd_eco1.frozen.toml``.
+     - Run ``release_1_1``, check frozen
+   * - E7
+     - TopMetal1 as a frozen layer passes trivially, since no signal runs
+       above Metal5.
+     - Minor
+     - No layer is frozen; placement, pins, pin order, outline and clock
+       tree are.
+     - Run ``release_1_1``, check frozen
+   * - E8
+     - Clock-tree leaves have room for about one register each, and the
+       register clock's core-to-register hold keeps only 20 ps over its
+       0.1 ns skew allowance at the fast corner.
+     - Minor
+     - A new register takes a leaf with room within 50 um, or a new leaf,
+       a copy of its neighbour's driver on the same parent net, listed as
+       an exception; crossing paths are repaired to 0.1 ns of hold.
+     - Run ``eco1``, section 3; ``make eco-signoff`` crossings check
+   * - E9
+     - Clearing the register at a start disagrees with ``WORDS_READ`` and
+       ``STATUS.CAUSE`` after an abandoned pass.
+     - Minor
+     - The register is loaded at the end of every pass 1, like
+       ``WORDS_READ``, and kept through a core reset alone.
+     - test=reset_alone
+   * - E10
+     - The integration notes gave no chain lengths or timing arcs of the
+       changed block.
+     - Minor
+     - The notes give both releases' views, the new chain lengths, the
+       changed arcs and reference pins.
+     - Integration notes, section 11
+   * - E11
+     - CI ran coverage and mutants on the frozen RTL alone, and the ECO's
+       cases could drift from their generator.
+     - Minor
+     - CI applies the patches, regenerates the ECO's cases with the
+       patched generator and compares them, and runs the bench, coverage
+       and mutants on the ECO's configuration.
+     - ``make test``, steps ``eco_src``, ``eco_cases`` and ``eco_bench``
+   * - E12
+     - Resynthesis keeps or drops constant table registers (6,344 against
+       6,347 seen), which a register-by-register proof would meet as
+       unmatched.
+     - Minor
+     - The plan leaves out a register of the patched netlist whose signal
+       has other bits in the frozen database, and the equivalence checks
+       of sign-off meet the rest; the frozen RTL is not edited.
+     - Run ``release_1_1``, checks equiv and rtl

@@ -13,8 +13,10 @@ give what the chip needs beyond the interface specification: the views,
 the pins, the clocks and their insertion delay, the port budgets, the
 resets, scan, the supply and the block's state of sign-off.
 
-Every figure below comes from the final layout of release 1.0 and names
-the run record that gives it; the README gives the release's commit.
+Every figure in sections 1 to 10 comes from the final layout of release
+1.0 and names the run record that gives it. Release 1.1 adds one register
+by an ECO on that layout; section 11 lists what it changes at the
+boundary. The README gives each release's commit.
 
 1 Views
 =======
@@ -289,3 +291,64 @@ The release is signed off by the whole sign-off run with the release bars
 (runs record "Run release_1_0"), and the project's own checks of ``make
 signoff`` passed with it. The README's table of targets against results
 gives its figures.
+
+11 Release 1.1 (ECO 1)
+======================
+
+Release 1.1 is release 1.0 with the read-only register ``ERROR_WORD``
+added by an ECO on release 1.0's routed database (interface
+specification, section 4.1; runs record "ECO 1"). Every cell of release
+1.0 stays where it was, and the outline, the pins and their order are
+unchanged. ``make eco-views`` writes release 1.1's views into
+``build/eco1/views/``, with the same files, corners and commands as in
+section 1, and ``make eco-check-views`` checks them; ``build/hsd/views/``
+keeps release 1.0's. The chip takes one set or the other, never a mix.
+
+What changed at the block's boundary is listed below. The figures come
+from the views of run "ECO 1".
+
+=======================  ======================  ======================
+Item                     Release 1.0             Release 1.1
+=======================  ======================  ======================
+Register map             0x00 to 0x30            0x34 ``ERROR_WORD``
+                                                 added (read-only)
+Scan chain 0 (``clk``)   873 flops               942 flops
+Scan chains 1 to 6       873 (chain 6: 867)      unchanged
+Scan chain 7             242 flops               276 flops
+(``reg_clk``)
+``clk`` mean arrival,    1.221 / 0.560 ns        1.229 / 0.563 ns
+slow / fast
+``reg_clk`` mean         1.251 / 0.538 ns        1.274 / 0.547 ns
+arrival, slow / fast
+``clk`` reference pin    ``u_predictor.          ``u_predictor.
+                         u_line_store.g_lane     u_carry_store.u_high.
+                         [0].u_fifo.word[2]      read_data[20]
+                         [14]$_DFFE_PP_/CLK``    $_DFFE_PP_/CLK``
+``reg_clk`` reference    ``u_regbank.            ``u_regbank.
+pin                      read_data[31]           data_held
+                         $_DFFE_PP0P_/CLK``      $_DFFE_PP0P_/CLK``
+=======================  ======================  ======================
+
+The 103 new flops are scan flops. The 69 on ``clk`` were inserted into
+chain 0 beside their logic and the 34 on ``reg_clk`` into chain 7, so a
+shift now takes 942 cycles instead of 873.
+
+Every other Liberty arc moved by 0.121 ns or less at the slow corner. The
+arcs of the register bank's read path, which now sums the error position,
+moved more, as listed below.
+
+==================================  ==========  ==========  ==========
+Arc (slow corner, largest value)    Release     Release     Change
+                                    1.0 (ns)    1.1 (ns)
+==================================  ==========  ==========  ==========
+``reg_clk`` minimum period          5.000       14.860      +9.860
+``s_axil_araddr`` setup             2.512       4.439       +1.927
+``s_axil_arvalid`` setup            1.669       4.201       +2.532
+``s_axil_araddr`` hold              0.940       0.694       -0.246
+``s_axil_arvalid`` hold             0.832       1.128       +0.296
+==================================  ==========  ==========  ==========
+
+The minimum period of 14.860 ns stays under the 17.02 ns of ``reg_clk``,
+and the AXI4-Lite setup of 4.439 ns with the 7.7 ns outside stays within
+the period. The arcs were compared table by table, by their largest
+value; the fast corner's changes go the same way and are smaller.

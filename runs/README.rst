@@ -16,7 +16,11 @@ corners. Figures of unrouted stages use estimated wire parasitics.
 The table gives the stage reached, the worst setup slack (WNS), its total
 (TNS), the worst hold slack, the global-route overflow, the router's DRC
 count and the standard-cell area. A dash marks a figure that the stage
-does not give.
+does not give. The overflow is the count of gcell edges over their
+adjusted capacity in the global route's last congestion report, with the
+gcells of its congestion file where they were counted. The routed runs
+before ``signoff_closure`` did not keep their global-route logs, and
+their overflow was not recorded.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +76,7 @@ does not give.
      - +0.141
      - 0.000
      - +0.094
-     - --
+     - not kept
      - 0
      - 1,498,605
    * - signoff_first
@@ -81,7 +85,7 @@ does not give.
      - -0.428
      - -12.48
      - met
-     - --
+     - not kept
      - 0
      - 1,498,605
    * - eco_signoff_parasitics
@@ -90,7 +94,7 @@ does not give.
      - +0.140
      - 0.000
      - +0.089
-     - --
+     - not kept
      - 0
      - 1,507,440
    * - parasitics_correlation
@@ -99,7 +103,7 @@ does not give.
      - +0.152
      - 0.000
      - +0.097
-     - --
+     - not kept
      - 0
      - 1,511,364
    * - signoff_second
@@ -108,7 +112,7 @@ does not give.
      - +0.150
      - 0.000
      - +0.093
-     - --
+     - not kept
      - 0
      - 1,503,724
    * - lane_sharing
@@ -126,7 +130,7 @@ does not give.
      - +0.151
      - 0.000
      - +0.096
-     - --
+     - not kept
      - 0
      - 1,388,624
    * - signoff_closure
@@ -135,7 +139,7 @@ does not give.
      - +0.197
      - 0.000
      - +0.051
-     - --
+     - 139 edges (135 gcells)
      - 0
      - 1,388,450
    * - release_1_0
@@ -145,6 +149,17 @@ does not give.
      - +0.197
      - 0.000
      - +0.051
-     - --
+     - 139 edges (135 gcells)
      - 0
      - 1,388,450
+   * - eco1
+     - 64a1022
+     - ECO 1 on the routed database of release 1.0, incremental global and
+       detailed route; sign-off on the layout gave setup +0.198 and hold
+       +0.052 ns
+     - +0.138
+     - 0.000
+     - +0.094
+     - 28 edges, all with free tracks
+     - 0
+     - 1,400,296
