@@ -289,7 +289,8 @@ inputs) give no gate area.
 
 The release is signed off by the whole sign-off run with the release bars
 (runs record "Run release_1_0"), and the project's own checks of ``make
-signoff`` passed with it. The README's table of targets against results
+signoff`` passed with it. Release 1.1 is signed off the same way, together
+with release 1.0 rebuilt as its base (runs record "Run release_1_1"). The README's table of targets against results
 gives its figures.
 
 11 Release 1.1 (ECO 1)

@@ -163,3 +163,14 @@ their overflow was not recorded.
      - 28 edges, all with free tracks
      - 0
      - 1,400,296
+   * - release_1_1
+     - 9bdfda1
+     - Release 1.1: release 1.0 rebuilt and ECO 1 built on it from a clean
+       checkout, whole sign-off of both with the release bars, SIGNOFF
+       PASS twice, project checks passed
+     - +0.198
+     - 0.000
+     - +0.052
+     - 28 edges, all with free tracks
+     - 0
+     - 1,400,296

@@ -10,7 +10,47 @@ reconstructs the samples in three prediction lanes.
 
 ![Routed layout of hsd_top](runs/layout.png)
 
-## Release 1.0
+## Release 1.1
+
+**Release 1.1 is commit `9bdfda1`, signed off by run `release_1_1`**. It is
+release 1.0 with one read-only register added, `ERROR_WORD` at 0x34, which
+gives the word at which a pass 1 stopped on an error (interface
+specification, section 4.1). The change was made as a functional ECO on
+release 1.0's routed database, which stays frozen and is the base that
+release 1.1 is built on: the RTL, bench, model and cases of the change
+are patches in `eco/`, and `make` rebuilds release 1.0 unchanged and then
+ECO 1 on top of it (`runs/eco1.rst`). Every cell of release 1.0 stays in
+its place; 847 cells were added and 207 dead cells removed.
+
+A fresh clone of that commit, through `make signoff RELEASE=1`, gave
+SIGNOFF PASS under the release bars for both configurations, `hsd`
+(release 1.0) and `hsd_eco1` (release 1.1), and the project's own checks
+passed on both layouts (`runs/release_1_1.rst`). Release 1.1's hand-off
+views are built by `make eco-views` into `build/eco1/views/`; what they
+change at the block's edge is listed in `doc/integration.rst`, section 11.
+
+The table below gives each target against release 1.1's figures, from the
+sign-off command's run on the ECO's layout and the project checks of
+`make eco-signoff`.
+
+| Target | Specification | Release 1.1 | Run, commit |
+|---|---|---|---|
+| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.51 ns, slack >= 0 | +0.198 ns (release 1.0: +0.197) | `release_1_1`, `9bdfda1` |
+| Hold, fast corner, 50 ps uncertainty | slack >= 0 | +0.052 ns, the frozen scan input path of release 1.0 | `release_1_1`, `9bdfda1` |
+| Register clock | 17.02 ns, synchronous, 100 ps pin skew allowed | crossings keep 0.153 ns of hold at the fast corner beyond the skew, and 0.555 ns at the slow one | `make eco-signoff` in `release_1_1`, `9bdfda1` |
+| Stream, AXI4-Lite and interrupt budgets | 3.4 ns and 7.7 ns outside | sdc, constrained and clocks pass | `release_1_1`, `9bdfda1` |
+| Modes | func, shift at 25 MHz | both timed at three corners; all 8 chains shift (chain 0 942 flops, chain 7 276) | `release_1_1`, `9bdfda1` |
+| Outline | die at most 3,914,000 um2, locked | unchanged: 3,913,490 um2; 55.9% utilization | `release_1_1`, `9bdfda1` |
+| Frozen layout of release 1.0 | placement, pins, pin order, outline, clock tree kept | 0 cells moved or resized; 847 added (at most 900), 207 removed, 1,692 nets rerouted (at most 1,800), each exception named | `release_1_1`, `9bdfda1` |
+| Static IR drop | 3% per rail | 0.029%, ideal supplies on the TopMetal1 pins | `release_1_1`, `9bdfda1` |
+| Cells | size check at 99,000 logic cells | 96,704 logic cells | `release_1_1`, `9bdfda1` |
+| Throughput | <= 6,030 and <= 1,005 cycles | 6,000 and 1,000 | `release_1_1`, `9bdfda1` |
+| Bench, coverage, mutants | 12 runs, 90% lines and branches, 85% and 70% of mutants | 12 of 12 pass; 97.6% and 95.6%; 29 of 30 and 17 of 20 | `release_1_1`, `9bdfda1` |
+| DRC and LVS, IHP decks | no marker | DRC 0 violations (without the extra and density rules); LVS passes | `release_1_1`, `9bdfda1` |
+| Power, workload at the typical corner | reported | 52.75 mW | `release_1_1`, `9bdfda1` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built into `build/eco1/views/`; `make eco-check-views` passes | `release_1_1`, `9bdfda1` |
+
+## Release 1.0, the base
 
 **Release 1.0 is commit `9e6cc62`, signed off by run `release_1_0`**: a
 fresh clone of that commit with an empty build folder, through `make
@@ -61,7 +101,7 @@ RTL freeze is declared at commit `54c35fe`, and the outline that it fixes
 is given in `runs/rtl_freeze.rst`. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
 
-Closed: every target of the table, under the release bars. Nothing is
+Closed: every target of both tables, under the release bars. Nothing is
 open: there is no `signoff/pending`. Four mutants survive and
 are listed with their reasons in `tb/README.rst` (section 4.1). The size
 check passes with 95,524 logic cells since each lane shares one product
@@ -79,6 +119,15 @@ sign-off (`runs/signoff_closure.rst`, section 5); the next layout change
 must mend that. The chip-level checks that the block's run cannot make
 (the skew of the two clock pins, the reset assertion from the pads, scan
 shift at the chip) are listed in `doc/integration.rst`, section 9.
+
+Listed for release 1.1 and not mended: `ID` reads the same in both
+releases, so a host cannot tell them apart, and a 0 at 0x34 with
+`STATUS.ERROR` set means release 1.0 or the wrap of the position at the
+largest segment (interface specification, section 4.1). The new flops
+were put into chains 0 and 7, which are now 942 and 276 flops long against
+873. One rule of the position (a residual over 65,535 whose rescale bit
+lies beyond the segment) is read from the RTL and reached by no test. The
+flow's hopeful hold reading of the scan inputs stays as in release 1.0.
 
 The floorplan is drawn by unit in `runs/placement.png`, and the global
 route's use of the tracks in `runs/congestion.png`
@@ -99,12 +148,14 @@ It runs the bench with its coverage and mutants, the model's self-check, the
 test-case regeneration, the control unit bench, the layout flow through
 detailed placement with its timing and floorplan checks, the equivalence
 proofs of that flow's netlists against the RTL, and the early sign-off of the
-placed design. `make signoff` rebuilds the level to a routed GDS and the
-hand-off views (`make gds views`, into `build/hsd/` and `build/hsd/views/`)
-and runs the whole sign-off with the project's own checks;
-`make signoff RELEASE=1` applies the release bars. From a fresh clone the
-whole of `make signoff RELEASE=1` took 42 minutes, about 29 of them in the
-sign-off command (run `release_1_0`). The hand-off views and what each holds
+placed design, and for ECO 1 the patches, the regeneration of its cases
+and its bench with coverage and mutants. `make signoff` rebuilds the level
+to a routed GDS and the hand-off views (`make gds views`, into `build/hsd/`
+and `build/hsd/views/`), builds ECO 1 on that routed database
+(`build/eco1/`), and runs the whole sign-off on both with the project's own
+checks; `make signoff RELEASE=1` applies the release bars. From a fresh
+clone the whole of `make signoff RELEASE=1` took 103 minutes, about 74 of them in the two sign-off runs (run
+`release_1_1`). The hand-off views and what each holds
 are listed in `doc/integration.rst`, section 1, and `make check-views`
 checks them as they are handed off.
 
@@ -121,4 +172,5 @@ checks them as they are handed off.
 | `signoff/` | Sign-off configuration and locked limits |
 | `doc/` | Specification, interface, integration notes and design review |
 | `runs/` | Run table, run records, the layout picture and the placement and congestion pictures |
+| `eco/` | Patches of ECO 1 (release 1.1) against the frozen files |
 | `tools/` | Command lines and scripts of the team's tools |
