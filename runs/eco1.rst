@@ -174,6 +174,22 @@ against +0.197 and +0.0515 ns for release 1.0, and passed the checks
 frozen, clocks, electrical, slack and routing (``--only``). The whole run
 with the release bars is recorded in ``runs/release_1_1.rst``.
 
+The worst slack of the functional mode at each of the sign-off command's
+corners is listed below, before (release 1.0) and after (release 1.1),
+from the ``report.json`` of both configurations in run ``release_1_1``.
+
+======================  ===========  ===========  ===========  ===========
+Corner                  Setup 1.0    Setup 1.1    Hold 1.0     Hold 1.1
+                        (ns)         (ns)         (ns)         (ns)
+======================  ===========  ===========  ===========  ===========
+slow, 1.08 V, 125 C     +0.1968      +0.1980      +0.2318      +0.2335
+typical, 1.20 V, 25 C   +2.2660      +2.2647      +0.1198      +0.1208
+fast, 1.32 V, -40 C     +3.1836      +3.1827      +0.0515      +0.0521
+======================  ===========  ===========  ===========  ===========
+
+In the shift mode the worst setup slack went from +21.824 to +21.490 ns
+at the slow corner; the hold figures are those of the functional mode.
+
 6 Placement
 ===========
 
