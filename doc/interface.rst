@@ -313,9 +313,10 @@ steps taken. Hence:
 * A residual above 65,535 or an accumulator that steps back below zero is
   found after its step is taken, rescale bit included, and c counts that
   step (CODEWORD). A residual above 65,535 whose rescale bit lies beyond
-  the segment or in a faulty beat stops at the step's first bit instead;
-  this rule is read from the RTL, and no test case of release 1.1 reaches
-  it.
+  the segment or in a faulty beat stops at the step's first bit instead,
+  since the step is not taken whole. Its cause is CODEWORD and not
+  UNDERRUN or LENGTH, because the residual is decoded before its rescale
+  bit is needed, and the first cause met ends the pass.
 * Bits left over once the first residual is decoded stop at the end of
   the last step (OVERRUN). A low-entropy code still holding input symbols
   is found once every bit is read, at W + 1 (CODEWORD).
@@ -324,9 +325,11 @@ steps taken. Hence:
   ends beyond it, so word 2 is the first word in which a residual step
   starts.
 
-The positions below are those of the test cases of release 1.1 named in
-the table, from the reference model. The register read the same values in
-the testbench's ``segment_errors`` run on the RTL of release 1.1.
+The positions below are those of the test cases named in the table, from
+the reference model. The register read the same values in the
+testbench's ``segment_errors`` run on the RTL of release 1.1. The cases
+err_rescale_beyond and err_rescale_length were added after release 1.1's
+sign-off run, with the RTL unchanged.
 
 ============================================  ========  =====  =====  ==================
 Stop                                          Cause     W      Value  Test case
@@ -348,6 +351,11 @@ rescale bit is the segment's last bit
 (6 without that bit)
 Staged check on a residual that reads no      CODEWORD  5      5      err_pending_step
 bit, a symbol its code still held
+Residual above 65,535 whose codeword ends     CODEWORD  8      8      err_rescale_beyond
+at b[0], rescale bit beyond the segment
+(9 if the step were taken)
+Residual above 65,535 whose rescale bit lies  CODEWORD  9      8      err_rescale_length
+in a faulty beat, beat W-1 without ``tlast``
 Low-entropy code still holding symbols,       CODEWORD  8      9      err_corrupt
 every bit read
 Every bit read at the largest W               any but   2^32   0

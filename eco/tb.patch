@@ -29,7 +29,7 @@
  fewer residual beats than the file holds, and each one it sends must
  match. The exception is an error found after the last residual, which the
  file shows as an even number of samples and every residual decoded
-@@ -263,3 +272,176 @@
+@@ -263,3 +272,182 @@
                                            gives the value of the ``phase[0]`` load, and the
                                            register is read only in frames with ``run`` high.
  ========================================  ===================================================
@@ -43,7 +43,8 @@
 +``counts.hex``. The times in section 3 are those of release 1.0; with
 +these changes the twelve runs took 11.9 s together in one pass of
 +``tests/run_bench.sh`` on the patched RTL, ``segment_errors`` 0.9 s and
-+``reset_alone`` 0.3 s of it.
++``reset_alone`` 0.3 s of it. With err_rescale_beyond and err_rescale_length
++added, ``segment_errors`` alone took 1.0 s.
 +
 +* Every pass 1 check reads ``ERROR_WORD`` after ``WORDS_READ``: the
 +  model's position after an error pass, 0 after every other pass 1, in
@@ -52,17 +53,19 @@
 +  to it with the other read-only registers. The unmapped addresses start at
 +  0x38. Each refused start also checks that ``ERROR_WORD`` is unchanged,
 +  and pass 2 of first_sample is followed by a read of it.
-+* ``segment_errors`` runs 14 error cases: the five of release 1.0 and
++* ``segment_errors`` runs 16 error cases: the five of release 1.0 and
 +  err_length_first, err_length_last, err_underrun_first, err_underrun_end,
-+  err_codeword_first, err_codeword_last, err_boundary, err_rescale and
-+  err_pending_step ("HSD decoder: test cases", section 1). These hold each
-+  cause at its first and its last word (word 2 for CODEWORD, which cannot
-+  stop in word 1), every bit read, a residual step across a word boundary,
-+  CODEWORDs found by the staged check, a rescale bit that decides the
-+  word, a residual that reads no bit, and a low-entropy code still holding
++  err_codeword_first, err_codeword_last, err_boundary, err_rescale,
++  err_pending_step, err_rescale_beyond and err_rescale_length ("HSD
++  decoder: test cases", section 1). These hold each cause at its first and
++  its last word (word 2 for CODEWORD, which cannot stop in word 1), every
++  bit read, a residual step across a word boundary, CODEWORDs found by the
++  staged check, a rescale bit that decides the word, a residual that reads
++  no bit, a residual above 65,535 whose rescale bit lies beyond the
++  segment or in a faulty beat, and a low-entropy code still holding
 +  symbols at the end (err_corrupt). Each is followed by a lossless pass,
 +  which must read 0. After err_truncated a write to ``ERROR_WORD``, a
-+  refused start and pass 2 must leave it unchanged. The 14 cases then run
++  refused start and pass 2 must leave it unchanged. The 16 cases then run
 +  again with segment words offered in 3 to 40 % of the cycles and random
 +  ``m_resid_tready``, and err_padded, err_codeword_first and err_boundary,
 +  which stop before the last word, 16 times each with random timing, so
@@ -90,7 +93,11 @@
 +line 13 of err_underrun_first changed from 1 to 2 stops ``segment_errors``
 +with "err_underrun_first ERROR_WORD: register 0x34 reads 0x00000001,
 +expected 0x00000002", and one with line 13 of err_padded removed stops it
-+with "does not hold 13 values".
++with "does not hold 13 values". Line 13 of err_rescale_beyond changed from
++8 to 9, the position that the step would give if it were taken, stops it
++with "err_rescale_beyond ERROR_WORD: register 0x34 reads 0x00000008,
++expected 0x00000009", and the same change in err_rescale_length stops it
++in the same way.
 +
 +The unit bench of the pass 1 decoder (``tests/unit/entropy``) checks the
 +decoder's word count plus its step (``error_word`` and ``error_step``,
@@ -100,7 +107,9 @@
 +and zero words added at either end. All 1,662 gave the model's position
 +in three runs of the unit bench, with source and sink rates of 100 % and
 +100 %, 20 % and 50 %, and 5 % and 100 %, two passes each, and every case
-+of ``tests/cases`` did at 100 % and 100 % and at 30 % and 40 %. A model
++of ``tests/cases`` did at 100 % and 100 % and at 30 % and 40 %
++(err_rescale_beyond and err_rescale_length were run on their own at both
++rates, at 30 % and 40 % with two passes). A model
 +that counts the bits read up to the failing bit, instead of stopping at
 +the start of the failing step, differs from the decoder in 279 of the
 +1,662. The control unit bench's decoder stand-in gives a word count of its
@@ -115,22 +124,25 @@
 +--------------------
 +
 +Sign-off of the patched copy (``make eco-src``, then ``signoff run
-+signoff/hsd_eco1.toml --only lock,design,bench,coverage,mutants -j 6``,
-+output ``build/signoff/hsd_eco1.bench``), on the bench, cases and RTL of
-+release 1.1 as given here:
++signoff/hsd_eco1.toml --only lock,design,bench,coverage,mutants -j 6``),
++on the bench, cases and RTL of release 1.1 with err_rescale_beyond and
++err_rescale_length added:
 +
 +================================  =======================================
 +Check                             Result
 +================================  =======================================
 +Runs                              12 of 12 pass
 +Lines                             97.6 %, 1,639 of 1,679 (at least 90 %)
-+Branches                          95.6 %, 823 of 861 (at least 90 %)
++Branches                          95.7 %, 824 of 861 (at least 90 %)
 +Mutants, all modules              29 of 30 caught (at least 85 %)
 +Mutants, control logic            17 of 20 caught (at least 70 %)
 +================================  =======================================
 +
-+Every line and branch of the logic that ECO 1 adds is reached. The four
-+survivors are those of release 1.0 in section 4.1: ``memory_enable`` of a
++The same check in release 1.1's sign-off run, before those two cases
++were added, reached 823 of 861 branches (95.6 %). The branch gained is
++the CODEWORD arm for a residual above 65,535 whose rescale bit cannot be
++read (``cause_d`` in the decoder's DECODE state). Every line and branch
++of the logic that ECO 1 adds is reached. The four survivors are those of release 1.0 in section 4.1: ``memory_enable`` of a
 +line SRAM stuck at 1, ``start_take`` inverted as the enable of
 +``cfg_vmin`` and of ``cfg_vmax``, and ``phase[0] & run`` stuck at 1 for
 +``diff_north_west``. No drawn mutant lies in the ECO's logic (section
@@ -191,12 +203,6 @@
 +5.3 Known misses of release 1.1
 +-------------------------------
 +
-+* A residual above 65,535 whose codeword fits but whose rescale bit lies
-+  beyond the segment or in a faulty beat stops at the first bit of its
-+  step. No test case and none of the 1,662 segments of
-+  ``make_positions.py`` reaches it, and the coverage run lists the
-+  CODEWORD arm of that condition as not reached. The model's rule for it
-+  comes from reading the RTL only.
 +* The largest W, 2^32 - 1, is not simulated. That every bit read then
 +  gives 0 comes from the reference model's self-check and from reading the
 +  RTL's 32-bit sum.
@@ -244,18 +250,19 @@
          if (clear) clear_flags(STATUS_DONE | STATUS_ERROR);
          stop_streams();
      endtask
-@@ -813,17 +817,131 @@
+@@ -813,17 +817,132 @@
      // ------------------------------------------------------------------------
  
      task automatic test_segment_errors();
 -        string names [5];
 -        names = '{"err_truncated", "err_length", "err_padded", "err_overlong", "err_corrupt"};
-+        string       names [14];
++        string       names [16];
 +        logic [31:0] position;
 +        names = '{"err_truncated", "err_length", "err_padded", "err_overlong", "err_corrupt",
 +                  "err_length_first", "err_length_last", "err_underrun_first",
 +                  "err_underrun_end", "err_codeword_first", "err_codeword_last",
-+                  "err_boundary", "err_rescale", "err_pending_step"};
++                  "err_boundary", "err_rescale", "err_pending_step", "err_rescale_beyond",
++                  "err_rescale_length"};
          foreach (names[i]) begin
              load_case(names[i]);
              check(counts[COUNT_ERROR] != 0, $sformatf("%s is not an error case", names[i]));
@@ -292,7 +299,7 @@
 +            program_case();
 +            run_pass1();
 +        end
-+        $display("14 error cases passed again with segment words in 3 to 40%% of the cycles");
++        $display("16 error cases passed again with segment words in 3 to 40%% of the cycles");
 +
 +        // The cases that stop before the last word, 16 times each with other
 +        // stream timings, so that a word is also taken in the cycle in which
@@ -380,7 +387,7 @@
      endtask
  
      // ------------------------------------------------------------------------
-@@ -882,6 +1000,7 @@
+@@ -882,6 +1001,7 @@
          for (int i = 0; i < RW_COUNT; i++)
              expect_reg(RW_ADDRESS[i], RW_RESET[i], {what, ", read-write register"});
          expect_reg(REG_WORDS_READ, 32'h0, {what, ", WORDS_READ"});
@@ -388,7 +395,7 @@
      endtask
  
      // Sampled in the low half of the reg_clk cycle after the write response
-@@ -903,8 +1022,10 @@
+@@ -903,8 +1023,10 @@
          logic [31:0] previous;
          logic [31:0] status;
          logic [31:0] words;
@@ -399,7 +406,7 @@
          reg_write(REG_CONTROL, command);
          wait_reg_cycles(12);
          read_status(status);
-@@ -912,6 +1033,7 @@
+@@ -912,6 +1034,7 @@
              (status & STATUS_PASS) !== (previous & STATUS_PASS))
              fail($sformatf("%s: STATUS 0x%08h after a start that must be refused", what, status));
          expect_reg(REG_WORDS_READ, words, {what, ", WORDS_READ after the refused start"});
@@ -407,7 +414,7 @@
          clear_flags(STATUS_REFUSED);
      endtask
  
-@@ -950,17 +1072,18 @@
+@@ -950,17 +1073,18 @@
          for (int low = 1; low < 4; low++)
              expect_reg(REG_ID | low, ID_VALUE, "ID with address bits 1:0 set");
          expect_reg(REG_WEIGHT | 8'h2, 32'h0000_0695, "WEIGHT with address bit 1 set");
@@ -429,7 +436,7 @@
              expect_reg(address, 32'h0, "unmapped address after a write");
  
          // Read-write fields and byte strobes
-@@ -1089,6 +1212,7 @@
+@@ -1089,6 +1213,7 @@
          finish_pass2(0);
          expect_irq(1'b1, "DONE set and enabled");
          expect_reg(REG_WORDS_READ, counts[COUNT_WORDS_READ], "WORDS_READ after pass 2");
@@ -437,7 +444,7 @@
          reg_write(REG_STATUS, STATUS_DONE);
          expect_irq(1'b0, "DONE cleared");
  
-@@ -1253,6 +1377,13 @@
+@@ -1253,6 +1378,13 @@
  
      task automatic test_reset_alone();
          logic [31:0] status;
@@ -451,7 +458,7 @@
  
          load_case("lossless");
          program_case();
-@@ -1284,6 +1415,7 @@
+@@ -1284,6 +1416,7 @@
          code_hold = 1'b0;
          wait_reg_cycles(24);
          expect_quiet("after rst_n during pass 1");
@@ -459,7 +466,7 @@
          irq_quiet = 0;
          u_resid_out.start(count_of(COUNT_RESID_OUT), 100, stream_seed());
          start_pass(1);
-@@ -1373,6 +1505,87 @@
+@@ -1373,6 +1506,87 @@
          program_case();
          run_pass1();
          $display("each reset alone with no pass running: no event, next passes correct");

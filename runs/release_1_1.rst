@@ -163,4 +163,6 @@ Nets rerouted              --               1,692
 * The flow's hopeful hold reading of the scan inputs (run
   ``signoff_closure``, section 5) stays for the next full layout change.
 * The position rule for a residual over 65,535 whose rescale bit lies
-  beyond the segment is reached by no test.
+  beyond the segment is reached by no test. The cases err_rescale_beyond
+  and err_rescale_length, added after this run with the RTL unchanged,
+  reach it (interface specification, section 4.1).

@@ -126,8 +126,11 @@ releases, so a host cannot tell them apart, and a 0 at 0x34 with
 largest segment (interface specification, section 4.1). The new flops
 were put into chains 0 and 7, which are now 942 and 276 flops long against
 873. One rule of the position (a residual over 65,535 whose rescale bit
-lies beyond the segment) is read from the RTL and reached by no test. The
-flow's hopeful hold reading of the scan inputs stays as in release 1.0.
+lies beyond the segment or in a faulty beat) was reached by no test in run
+`release_1_1`. Two cases added after that run, with the RTL unchanged,
+reach it, and the bench reads the model's CODEWORD and position from both
+(interface specification, section 4.1). The flow's hopeful hold reading
+of the scan inputs stays as in release 1.0.
 
 The floorplan is drawn by unit in `runs/placement.png`, and the global
 route's use of the tracks in `runs/congestion.png`
