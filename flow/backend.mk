@@ -25,6 +25,7 @@ STAMP_final_report := $(BUILD)/eco_spef.stamp flow/final_report.tcl flow/final_p
                       flow/path_groups.tcl $(BACKEND_COMMON)
 
 .PHONY: cts route_global route_detail eco route final-report gds views check-views check-views-selftest \
+        antenna-strict-selftest \
         layout-picture layout-pictures signoff signoff-run signoff-checks
 
 # ============================================================================
@@ -117,6 +118,11 @@ check-views: views
 
 check-views-selftest:
 	python3 scripts/check_views.py --selftest
+
+# The strict antenna deck must flag a plate whose diode joins only through
+# Metal3, which the kit's deck passes
+antenna-strict-selftest:
+	$(PYTHON_EXE) scripts/antenna_strict.py --selftest --out $(BUILD)/antenna_selftest
 
 # ============================================================================
 # Layout picture

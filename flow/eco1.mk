@@ -20,7 +20,7 @@ ECO_RTL      := $(addprefix $(ECO_SRC)/,$(DESIGN_FILES))
 
 .PHONY: eco-src eco-synth eco-plan eco-layout eco-final-report eco-gds eco-views eco-check-views \
         eco-signoff eco-signoff-run eco-signoff-checks eco-scan-sim eco-control-sim \
-        eco-picture eco-frozen
+        eco-picture eco-frozen eco-antenna-strict
 
 # The base flow's stages run for the ECO in a second make with BUILD set to
 # the ECO's folder, where the rules below would stand in their way
@@ -121,6 +121,12 @@ $(ECO_VIEWS)/$(TOP).gds: $(ECO_BUILD)/final.gds
 eco-check-views: eco-views
 	python3 scripts/check_views.py --views $(ECO_VIEWS) --top $(TOP) --netlist $(ECO_BUILD)/final.v \
 	    $(addprefix --lef ,$(GDS_LEFS))
+
+# The kit's antenna rules with a diode credited only on the layers that
+# already join it, outside sign-off; about 90 minutes at 8 threads
+eco-antenna-strict:
+	$(PYTHON_EXE) scripts/antenna_strict.py --gds $(ECO_BUILD)/final.gds --top $(TOP) \
+	    --out $(ECO_BUILD)/antenna_strict --threads 8
 
 # ============================================================================
 # Sign-off of the ECO
