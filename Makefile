@@ -10,6 +10,7 @@ TOP          := hsd_top
 LANES        ?= 3
 BUILD        ?= build/hsd
 SIGNOFF_OUT  ?= build/signoff
+PYTHON_EXE   ?= python3
 RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC     := constraints/hsd_func.sdc
 SDC_SHIFT    := constraints/hsd_shift.sdc
