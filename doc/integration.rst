@@ -284,6 +284,13 @@ the block on each layer, and the inputs that drive no gate (the two low
 address bits of each AXI4-Lite address and the two unread ``tlast``
 inputs) give no gate area.
 
+Release 1.1's GDS was also run with the kit's antenna deck changed so that
+a diode counts only from the layer at which it joins the net (``make
+eco-antenna-strict``, runs record "Run antenna_strict"). It gave no
+marker, the inputs' nets included, with no credit for a driver in the
+chip. The chip's own metal on those nets is judged by the chip's check
+from the abstract's figures.
+
 10 Sign-off state
 =================
 

@@ -123,7 +123,7 @@ eco-check-views: eco-views
 	    $(addprefix --lef ,$(GDS_LEFS))
 
 # The kit's antenna rules with a diode credited only on the layers that
-# already join it, outside sign-off; about 90 minutes at 8 threads
+# already join it, outside sign-off; about 75 minutes, mostly on one core
 eco-antenna-strict:
 	$(PYTHON_EXE) scripts/antenna_strict.py --gds $(ECO_BUILD)/final.gds --top $(TOP) \
 	    --out $(ECO_BUILD)/antenna_strict --threads 8

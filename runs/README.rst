@@ -174,3 +174,13 @@ their overflow was not recorded.
      - 28 edges, all with free tracks
      - 0
      - 1,400,296
+   * - antenna_strict
+     - 2852dab
+     - Kit's antenna deck with diodes counted per layer on release 1.1's
+       GDS, 0 markers in 31 rules
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 1,400,296

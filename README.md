@@ -112,7 +112,10 @@ The DRC of sign-off runs without the kit's extra rules and without the
 density rules, as sign-off does for a design of over 10,000 cells. The
 static IR drop is taken with ideal supplies on the block's TopMetal1 pin
 shapes, so the chip's own grid drop comes on top. The SRAM macros are
-black boxes to DRC and LVS. The flow repairs hold with both corners
+black boxes to DRC and LVS. The kit's antenna deck, changed to count a
+diode only from the layer at which it joins the net, found no marker on
+release 1.1's GDS (`make eco-antenna-strict`, `runs/antenna_strict.rst`);
+it runs outside `make signoff`. The flow repairs hold with both corners
 loaded, which reads the scan input paths about 43 ps more hopeful than
 sign-off does; on this layout its 0.05 ns margin left +0.051 ns at
 sign-off (`runs/signoff_closure.rst`, section 5); the next layout change
