@@ -153,8 +153,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs the bench with its coverage and mutants, the model's self-check, the
 test-case regeneration, the control unit bench, the layout flow through
 detailed placement with its timing and floorplan checks, the equivalence
-proofs of that flow's netlists against the RTL, and the early sign-off of the
-placed design, and for ECO 1 the patches, the regeneration of its cases
+proofs of that flow's netlists against the RTL, the early sign-off of the
+placed design, the self-tests of the project's checks (the strict antenna
+deck's among them), and for ECO 1 the patches, the regeneration of its cases
 and its bench with coverage and mutants. `make signoff` rebuilds the level
 to a routed GDS and the hand-off views (`make gds views`, into `build/hsd/`
 and `build/hsd/views/`), builds ECO 1 on that routed database
