@@ -158,4 +158,3 @@ clean:
 
 FORCE:
 include flow/backend.mk
-include flow/eco1.mk

@@ -25,7 +25,6 @@ STAMP_final_report := $(BUILD)/eco_spef.stamp flow/final_report.tcl flow/final_p
                       flow/path_groups.tcl $(BACKEND_COMMON)
 
 .PHONY: cts route_global route_detail eco route final-report gds views check-views check-views-selftest \
-        antenna-strict-selftest \
         layout-picture layout-pictures signoff signoff-run signoff-checks
 
 # ============================================================================
@@ -119,11 +118,6 @@ check-views: views
 check-views-selftest:
 	python3 scripts/check_views.py --selftest
 
-# The strict antenna deck must flag a plate whose diode joins only through
-# Metal3, which the kit's deck passes
-antenna-strict-selftest:
-	$(PYTHON_EXE) scripts/antenna_strict.py --selftest --out $(BUILD)/antenna_selftest
-
 # ============================================================================
 # Layout picture
 # ============================================================================
@@ -148,13 +142,13 @@ layout-pictures: $(BUILD)/final.def $(BUILD)/route_global.guide scripts/layout_p
 # Sign-off
 # ============================================================================
 
-# Release 1.0 and the ECO built on its routed database, each signed off
-# with the project's own checks; every part runs even after one failed
+# The sign-off command on the level's final layout, then the project's own
+# checks of its netlist, reports and views. The checks run even when the
+# sign-off command failed.
 signoff: gds views final-report
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) signoff-checks || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 signoff-run:

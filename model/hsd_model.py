@@ -499,13 +499,32 @@ class DecodeError(Exception):
 
 
 class SegmentReader:
-    """Backward bit reader over s_code beats (tlast, word), last word first."""
+    """Backward bit reader over s_code beats (tlast, word), last word first.
+
+    The decoder reads the segment in steps: the tail marker, each final
+    accumulator, each flushed prefix, and each residual with its codeword,
+    escape and rescale bit. A step is taken whole or not at all, so where
+    one does not fit the decode stops at the step's first bit. mark holds
+    the stop position: begin() sets it at the start of each step, and
+    taken_whole() after a step whose fault is found once it is taken.
+    step_start keeps the start of the last step begun.
+    """
 
     def __init__(self, beats, words):
         self.beats = beats
         self.words = words
         self.taken = 0
         self.position = 64 * words
+        self.mark = self.position
+        self.step_start = self.position
+        self.length_word = 0
+
+        # Beats before the first faulty one hold the bits that can be read
+        self.usable_beats = min(words, len(beats))
+        for index in range(self.usable_beats):
+            if bool(beats[index][0]) != (index == words - 1):
+                self.usable_beats = index
+                break
 
     def take(self, check=True):
         index = self.taken
@@ -514,6 +533,7 @@ class SegmentReader:
         last, _ = self.beats[index]
         self.taken += 1
         if check and bool(last) != (index == self.words - 1):
+            self.length_word = self.taken
             raise DecodeError(LENGTH)
 
     def drain(self):
@@ -521,6 +541,29 @@ class SegmentReader:
             if self.taken > 0 and self.beats[self.taken - 1][0]:
                 break
             self.take(check=False)
+
+    def begin(self):
+        """Start of a step: the decode stops here if the step does not fit."""
+        self.mark = self.position
+        self.step_start = self.position
+
+    def taken_whole(self):
+        """End of a step that was taken: a fault found now stops the decode here."""
+        self.mark = self.position
+
+    def usable(self, count):
+        """Whether the next count bits lie in the segment before any faulty beat."""
+        if count > self.position:
+            return False
+        return count == 0 or self.words - 1 - (self.position - count) // 64 < self.usable_beats
+
+    def consumed(self):
+        """Bits read up to the stop position."""
+        return 64 * self.words - self.mark
+
+    def step_consumed(self):
+        """Bits read before the last step begun."""
+        return 64 * self.words - self.step_start
 
     def bit(self):
         if self.position == 0:
@@ -563,6 +606,21 @@ class Decoded:
     words_read: int
     warnings:   list
     trace:      list
+    error_word: int = 0
+    error_bits: int = 0
+    step_bits:  int = 0
+
+
+def error_position(reader, cause):
+    """ERROR_WORD: the word of the next bit to read, counted from 1 in taking order.
+
+    For LENGTH it is the faulty beat, always the last one taken. Otherwise
+    it is floor(c / 64) + 1 for c bits read before the stop, W + 1 when
+    every bit was read, in 32 bits.
+    """
+    if cause == LENGTH:
+        return reader.length_word
+    return (reader.consumed() // 64 + 1) & 0xFFFF_FFFF
 
 
 def decode(cfg, beats, words=None, trace=False):
@@ -578,7 +636,8 @@ def decode(cfg, beats, words=None, trace=False):
     sigma = [0] * cfg.nz
 
     try:
-        # Zero fill and tail marker
+        # Zero fill and tail marker, searched in the last word as one step
+        reader.begin()
         for _ in range(64):
             if reader.bit():
                 break
@@ -587,8 +646,10 @@ def decode(cfg, beats, words=None, trace=False):
 
         # Final accumulators and flushed prefixes
         for z in range(cfg.nz - 1, -1, -1):
+            reader.begin()
             sigma[z] = reader.field(cfg.accumulator_bits)
         for i in range(15, -1, -1):
+            reader.begin()
             pending[i] = list(reader.codeword(TABLES.decode_flush[i]))
 
         # Residuals, last sample first
@@ -597,6 +658,7 @@ def decode(cfg, beats, words=None, trace=False):
                 for x in range(cfg.nx - 1, -1, -1):
                     t = y * cfg.nx + x
                     start = reader.position
+                    reader.begin()
                     accumulator = sigma[z]
 
                     if t == 0:
@@ -618,17 +680,25 @@ def decode(cfg, beats, words=None, trace=False):
                             value = symbol
                             kind = "low i=%d" % i
 
-                    # A valid segment never gives these
+                    # A valid segment never gives these. A residual above
+                    # 65,535 is found after its step, rescale bit included,
+                    # where the whole step fits, else at the step's start.
+                    rescaled = t > 0 and rescales(cfg, gamma, t)
                     if value > S_MAX:
+                        if not rescaled or reader.usable(1):
+                            if rescaled:
+                                reader.bit()
+                            reader.taken_whole()
                         raise DecodeError(CODEWORD)
 
                     # Accumulator step back
                     if t > 0:
-                        if rescales(cfg, gamma, t):
+                        if rescaled:
                             sigma[z] = 2 * accumulator - reader.bit() - 4 * value
                         else:
                             sigma[z] = accumulator - 4 * value
                         if sigma[z] < 0:
+                            reader.taken_whole()
                             raise DecodeError(CODEWORD)
 
                     residuals.append(value)
@@ -637,6 +707,7 @@ def decode(cfg, beats, words=None, trace=False):
                                         start - reader.position, value))
 
         # Every bit used
+        reader.begin()
         if reader.position != 0:
             raise DecodeError(OVERRUN)
         for i in range(16):
@@ -645,8 +716,10 @@ def decode(cfg, beats, words=None, trace=False):
         return Decoded(residuals, False, 0, reader.taken, warnings, records)
 
     except DecodeError as failure:
+        position = error_position(reader, failure.cause)
         reader.drain()
-        return Decoded(residuals, True, failure.cause, reader.taken, warnings, records)
+        return Decoded(residuals, True, failure.cause, reader.taken, warnings, records, position,
+                       reader.consumed(), reader.step_consumed())
 
 
 # ============================================================================

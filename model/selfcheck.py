@@ -9,8 +9,9 @@ import sys
 import time
 from fractions import Fraction
 
-from hsd_model import (CAUSE_NAMES, S_MAX, SYMBOL_LIMITS, TABLES, Config, Predictor, Sample,
-                       bil_order, clip, decode, entropy_encode, forward_residuals,
+from hsd_model import (CAUSE_NAMES, CODEWORD, LENGTH, OVERRUN, S_MAX, SYMBOL_LIMITS, TABLES,
+                       UNDERRUN, Config, Predictor, Sample, SegmentReader, bil_order, clip,
+                       decode, entropy_encode, error_position, forward_residuals,
                        predict_encode, reconstruct, reverse_residuals)
 from lowentropy_tables import CODES, FLUSH
 import streams
@@ -126,6 +127,8 @@ def round_trip(kind, cfg, rng, inject):
     check(decoded.residuals == expected, "%s: pass 1 residuals differ" % label)
     check(decoded.words_read == len(words), "%s: WORDS_READ %d of %d"
           % (label, decoded.words_read, len(words)))
+    check(decoded.error_word == 0, "%s: ERROR_WORD %d without an error"
+          % (label, decoded.error_word))
     check(not decoded.warnings, "%s: %s" % (label, decoded.warnings))
     resid_out = streams.resid_out_stream(expected)
     check(streams.unpack_resid_out(cfg, resid_out) == expected, "%s: m_resid packing" % label)
@@ -177,6 +180,27 @@ def check_errors(rng):
     check(not outside, "flips of b%s left the residuals unchanged" % outside)
 
 
+def check_positions():
+    """ERROR_WORD of chosen stops, up to the largest segment."""
+    for words, stop, expected in ((1, 0, 1), (1, 63, 1), (1, 64, 2), (34, 64 * 33, 34),
+                                  (34, 64 * 34 - 1, 34), (34, 64 * 34, 35),
+                                  ((1 << 32) - 1, 64 * ((1 << 32) - 2), (1 << 32) - 1),
+                                  ((1 << 32) - 1, 64 * ((1 << 32) - 1), 0)):
+        reader = SegmentReader([], words)
+        reader.mark = 64 * words - stop
+        for cause in (UNDERRUN, OVERRUN, CODEWORD):
+            found = error_position(reader, cause)
+            check(found == expected, "W = %d, %d bits read, %s: ERROR_WORD %d, expected %d"
+                  % (words, stop, CAUSE_NAMES[cause], found, expected))
+    reader = SegmentReader([(0, 0), (1, 0)], 3)
+    reader.length_word = 2
+    check(error_position(reader, LENGTH) == 2, "LENGTH: ERROR_WORD is not the faulty beat")
+    reader = SegmentReader([], (1 << 32) - 1)
+    reader.mark = 0
+    print("  every bit of W = 2^32 - 1 words read: ERROR_WORD %d"
+          % error_position(reader, UNDERRUN))
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -198,6 +222,8 @@ def main():
         round_trip(kind, cfg, rng, args.inject)
     print("single bit flips")
     check_errors(rng)
+    print("error positions")
+    check_positions()
 
     print("%d failures, %.1f s" % (len(failures), time.time() - start))
     sys.exit(1 if failures else 0)

@@ -28,6 +28,7 @@ module hsd_bit_window (
     output wire         stream_done,
     output wire         bits_left,
     output wire         drained,
+    output wire         buffered,
     output reg  [31:0]  words_read
 );
 
@@ -130,5 +131,6 @@ module hsd_bit_window (
     assign stream_done = ended && !buffer_valid;
     assign bits_left   = (fill != 8'd0) || buffer_valid || (words_read != cfg_segment_words);
     assign drained     = ended;
+    assign buffered    = buffer_valid;
 
 endmodule

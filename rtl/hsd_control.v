@@ -33,6 +33,8 @@ module hsd_control (
     output reg         error,
     output reg  [1:0]  error_cause,
     output reg  [31:0] words_read,
+    output reg  [31:0] error_word,
+    output reg  [1:0]  error_step,
 
     // Pass units
     output reg         decode_start,
@@ -55,6 +57,8 @@ module hsd_control (
     input  wire        decode_error,
     input  wire [1:0]  decode_error_cause,
     input  wire [31:0] decode_words_read,
+    input  wire [31:0] decode_error_word,
+    input  wire [1:0]  decode_error_step,
     input  wire        reconstruct_done
 );
 
@@ -96,6 +100,8 @@ module hsd_control (
             error <= 1'b0;
             error_cause <= 2'd0;
             words_read <= 32'd0;
+            error_word <= 32'd0;
+            error_step <= 2'd0;
         end else begin
             if (start_take) begin
                 busy <= 1'b1;
@@ -114,6 +120,8 @@ module hsd_control (
 
             if (pass_end && !pass) begin
                 words_read <= decode_words_read;
+                error_word <= decode_error_word;
+                error_step <= decode_error_step;
             end
         end
     end

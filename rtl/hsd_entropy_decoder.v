@@ -23,6 +23,8 @@ module hsd_entropy_decoder (
     output reg         error,
     output reg  [1:0]  error_cause,
     output wire [31:0] words_read,
+    output reg  [31:0] error_word,
+    output reg  [1:0]  error_step,
 
     // Compressed segment in, last word first
     input  wire [63:0] s_code_tdata,
@@ -114,6 +116,7 @@ module hsd_entropy_decoder (
     wire         stream_done;
     wire         bits_left;
     wire         drained;
+    wire         buffered;
     reg  [6:0]   shift;
 
     hsd_bit_window u_window (
@@ -136,6 +139,7 @@ module hsd_entropy_decoder (
         .stream_done       (stream_done),
         .bits_left         (bits_left),
         .drained           (drained),
+        .buffered          (buffered),
         .words_read        (words_read)
     );
 
@@ -871,6 +875,46 @@ module hsd_entropy_decoder (
     end
 
     assign busy = state != IDLE;
+
+    // ========================================================================
+    // Error position
+    // ========================================================================
+
+    // The word of the next segment bit, counted in the order taken from 1,
+    // is the word count plus one, less the buffered word and the words that
+    // the window's unread bits reach into. The count and that step (-2 to
+    // +1) are loaded in the first drain cycle from registered state alone,
+    // before the words taken while draining; the register bank adds them in
+    // its read path, which has a whole register clock period. A bad beat is
+    // always the last one taken, so a length fault takes the count alone.
+    reg         position_taken;
+    reg  [1:0]  window_step;
+
+    always @(*) begin
+        if (fill > 8'd64) begin
+            window_step = buffered ? 2'b10 : 2'b11;
+        end else if (fill != 8'd0) begin
+            window_step = buffered ? 2'b11 : 2'b00;
+        end else begin
+            window_step = buffered ? 2'b00 : 2'b01;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            position_taken <= 1'b0;
+            error_word     <= 32'd0;
+            error_step     <= 2'd0;
+        end else if (start) begin
+            position_taken <= 1'b0;
+            error_word     <= 32'd0;
+            error_step     <= 2'd0;
+        end else if (state == DRAIN && !position_taken) begin
+            position_taken <= 1'b1;
+            error_word     <= words_read;
+            error_step     <= error_cause == LENGTH ? 2'b00 : window_step;
+        end
+    end
 
     // ========================================================================
     // Residual beats

@@ -37,6 +37,8 @@ module hsd_regbank #(
     input  wire        core_error,
     input  wire [1:0]  core_error_cause,
     input  wire [31:0] core_words_read,
+    input  wire [31:0] core_error_word,
+    input  wire [1:0]  core_error_step,
 
     // Pass request and configuration to the core
     output reg         start_toggle,
@@ -74,6 +76,7 @@ module hsd_regbank #(
     localparam [5:0] WORD_ENTROPY       = 6'h0A;
     localparam [5:0] WORD_SEGMENT_WORDS = 6'h0B;
     localparam [5:0] WORD_WORDS_READ    = 6'h0C;
+    localparam [5:0] WORD_ERROR_WORD    = 6'h0D;
 
     localparam [31:0] BLOCK_ID    = 32'h4853_4401;
     localparam [2:0]  LANES_FIELD = LANES;
@@ -328,6 +331,8 @@ module hsd_regbank #(
     reg [1:0]  status_cause;
     reg [2:0]  irq_enable;
     reg [31:0] words_read;
+    reg [31:0] error_word;
+    reg [1:0]  error_step;
 
     // A flag raised and cleared in one cycle stays set
     wire done_next    = done_event | (status_done & ~(write_status & write_data[8]));
@@ -346,6 +351,8 @@ module hsd_regbank #(
             status_cause <= 2'd0;
             irq_enable <= 3'd0;
             words_read <= 32'd0;
+            error_word <= 32'd0;
+            error_step <= 2'd0;
             irq <= 1'b0;
         end else begin
             if (start_accept) begin
@@ -371,6 +378,8 @@ module hsd_regbank #(
 
             if (done_event && !status_pass) begin
                 words_read <= core_words_read;
+                error_word <= core_error_word;
+                error_step <= core_error_step;
             end
 
             irq_enable <= irq_enable_next;
@@ -385,6 +394,9 @@ module hsd_regbank #(
     // ------------------------------------------------------------------------
 
     wire status_busy       = busy & core_reset_seen_n;
+
+    // The error position is summed here, from the word count and its step
+    wire [31:0] error_position = error_word + {{30{error_step[1]}}, error_step};
     wire status_core_reset = ~core_reset_seen_n;
 
     always @(*) begin
@@ -425,6 +437,9 @@ module hsd_regbank #(
             end
             WORD_WORDS_READ: begin
                 read_value = words_read;
+            end
+            WORD_ERROR_WORD: begin
+                read_value = error_position;
             end
             default: begin
                 read_value = 32'd0;

@@ -134,6 +134,8 @@ module hsd_top #(
     wire        core_error;
     wire [1:0]  core_error_cause;
     wire [31:0] core_words_read;
+    wire [31:0] core_error_word;
+    wire [1:0]  core_error_step;
 
     hsd_regbank #(
         .LANES (LANES)
@@ -166,6 +168,8 @@ module hsd_top #(
         .core_error         (core_error),
         .core_error_cause   (core_error_cause),
         .core_words_read    (core_words_read),
+        .core_error_word    (core_error_word),
+        .core_error_step    (core_error_step),
         .start_toggle       (start_toggle),
         .start_pass         (start_pass),
         .image_x            (image_x),
@@ -208,6 +212,8 @@ module hsd_top #(
     wire        decode_error;
     wire [1:0]  decode_error_cause;
     wire [31:0] decode_words_read;
+    wire [31:0] decode_error_word;
+    wire [1:0]  decode_error_step;
     wire        reconstruct_done;
 
     hsd_control u_control (
@@ -237,6 +243,8 @@ module hsd_top #(
         .error                  (core_error),
         .error_cause            (core_error_cause),
         .words_read             (core_words_read),
+        .error_word             (core_error_word),
+        .error_step             (core_error_step),
         .decode_start           (decode_start),
         .reconstruct_start      (reconstruct_start),
         .cfg_nx                 (cfg_nx),
@@ -257,6 +265,8 @@ module hsd_top #(
         .decode_error           (decode_error),
         .decode_error_cause     (decode_error_cause),
         .decode_words_read      (decode_words_read),
+        .decode_error_word      (decode_error_word),
+        .decode_error_step      (decode_error_step),
         .reconstruct_done       (reconstruct_done)
     );
 
@@ -281,6 +291,8 @@ module hsd_top #(
         .error             (decode_error),
         .error_cause       (decode_error_cause),
         .words_read        (decode_words_read),
+        .error_word        (decode_error_word),
+        .error_step        (decode_error_step),
         .s_code_tdata      (s_code_tdata),
         .s_code_tvalid     (s_code_tvalid),
         .s_code_tready     (s_code_tready),

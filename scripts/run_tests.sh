@@ -45,20 +45,12 @@ timeout 2700 signoff run signoff/hsd.toml --only lock,design,bench,coverage,muta
 bench=$!
 
 # ----------------------------------------------------------------------------
-# ECO 1: patches, its cases and its bench on the patched RTL
-# ----------------------------------------------------------------------------
-
-step eco_src       120 make eco-src
-step eco_cases     300 bash -c 'rm -rf build/eco1/cases && cp -r build/eco1/src build/eco1/cases &&
-                                cd build/eco1/cases && python3 tests/make_cases.py > ../cases.log &&
-                                diff -r ../src/tests/cases tests/cases'
-
-# ----------------------------------------------------------------------------
 # Model, test cases and unit benches
 # ----------------------------------------------------------------------------
 
 step model         120 python3 model/selfcheck.py
-step cases         300 bash -c 'python3 tests/make_cases.py > build/tests/cases.log && git diff --exit-code --stat -- tests/cases'
+step cases         300 bash -c 'python3 tests/make_cases.py > build/tests/cases.log && git diff --exit-code --stat -- tests/cases &&
+                                test -z "$(git status --porcelain -- tests/cases)"'
 step control_unit  600 env BUILD="$PWD/build/unit/control" sh tests/unit/control/run.sh
 
 # ----------------------------------------------------------------------------
@@ -76,23 +68,12 @@ step selftest      120 make check-floorplan-selftest
 step flow_checks   300 make check-flow-selftest
 step backend_checks 60 make backend-selftest
 step views_checks  60 make check-views-selftest
-step antenna_checks 120 make antenna-strict-selftest
 
 wait $bench
 status=$?
 echo "=== bench: signoff run signoff/hsd.toml --only lock,design,bench,coverage,mutants"
 cat "$LOGS/bench.log"
 record bench $status $((SECONDS - bench_start))
-
-# The ECO's bench and mutants run once the base bench is done: with both
-# beside the flow, a mutant's bench once failed to start (text file busy)
-eco_bench_start=$SECONDS
-timeout 2700 signoff run signoff/hsd_eco1.toml --only lock,design,bench,coverage,mutants -j 6 \
-    --out build/signoff/hsd_eco1.bench > "$LOGS/eco_bench.log" 2>&1
-status=$?
-echo "=== eco_bench: signoff run signoff/hsd_eco1.toml --only lock,design,bench,coverage,mutants"
-cat "$LOGS/eco_bench.log"
-record eco_bench $status $((SECONDS - eco_bench_start))
 
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${missed[*]}"

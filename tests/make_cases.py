@@ -400,7 +400,20 @@ CASE_TABLE = {
     "longcodes":    longcodes,
 }
 
-ERROR_CASES = ("err_truncated", "err_length", "err_padded", "err_overlong", "err_corrupt")
+ERROR_CASES = ("err_truncated", "err_length", "err_padded", "err_overlong", "err_corrupt",
+               "err_length_first", "err_length_last", "err_underrun_first", "err_underrun_end",
+               "err_codeword_first", "err_codeword_last", "err_boundary", "err_rescale",
+               "err_pending_step", "err_rescale_beyond", "err_rescale_length")
+
+# Error cases made from one flipped bit of an image of their own
+SEARCHED = ("err_rescale", "err_pending_step", "err_rescale_beyond", "err_rescale_length")
+
+# Searched cases that take the image and flip of another
+SEARCH_SHARED = {"err_rescale_length": "err_rescale_beyond"}
+
+# Error cases made from the lossless segment, the rest from flipped bits
+LOSSLESS_ERRORS = ("err_truncated", "err_length", "err_padded", "err_overlong",
+                   "err_length_first", "err_length_last", "err_underrun_first")
 
 # ============================================================================
 # Case writer
@@ -459,7 +472,8 @@ def write_case(name, cfg, delta, predictor, beats, segment_words, decoded, trace
         if samples is not None:
             write_trace(os.path.join(TRACES, name + "_pass2.csv"), samples=samples)
 
-    counts += [int(decoded.error), decoded.cause, decoded.words_read, cfg.samples]
+    counts += [int(decoded.error), decoded.cause, decoded.words_read, cfg.samples,
+               decoded.error_word]
     streams.write_values(os.path.join(folder, "counts.hex"), counts, 8)
     if trace:
         write_trace(os.path.join(TRACES, name + "_pass1.csv"), records=decoded.trace)
@@ -525,6 +539,7 @@ def error_case(name, base, corrupt, trace):
     cfg, image, initial, delta, predictor, encoded = base
     words = list(encoded.words)
     count = len(words)
+    flip = None
 
     if name == "err_truncated":
         words = words[3:]
@@ -545,41 +560,244 @@ def error_case(name, base, corrupt, trace):
         beats = streams.code_stream(words)
         segment_words = count + 1
         wanted = OVERRUN
+    elif name == "err_length_first":
+        beats = [(1, words[-1])]
+        segment_words = count
+        wanted = LENGTH
+    elif name == "err_length_last":
+        beats = [(0, word) for _, word in streams.code_stream(words)]
+        segment_words = count
+        wanted = LENGTH
+    elif name == "err_underrun_first":
+        beats = streams.code_stream(words[-1:])
+        segment_words = 1
+        wanted = UNDERRUN
     else:
         cfg, image, initial, delta, predictor, encoded = corrupt
-        beats, segment_words, wanted, flip = find_corruption(cfg, encoded)
+        beats, segment_words, wanted, flip = find_corruption(name, cfg, encoded)
+        if name in ("err_rescale_beyond", "err_rescale_length"):
+            check_rescale_unread(name, cfg, beats, decode(cfg, beats, segment_words))
+
+        # Rescale bit in an added word, sent as beat W-1 without tlast
+        if name == "err_rescale_length":
+            beats = [(0, word) for _, word in beats] + [(0, 0)]
+            segment_words += 1
 
     decoded = decode(cfg, beats, segment_words, trace)
     found = CAUSE_NAMES[decoded.cause] if decoded.error else "no error"
     expect(decoded.error and decoded.cause == wanted,
            "%s: expected %s, model gives %s" % (name, CAUSE_NAMES[wanted], found))
+    expect(decoded.cause != LENGTH or decoded.error_word == decoded.words_read,
+           "%s: ERROR_WORD %d differs from WORDS_READ %d" % (name, decoded.error_word,
+                                                              decoded.words_read))
+    check_position(name, decoded, segment_words)
     write_case(name, cfg, delta, predictor, beats, segment_words, decoded, trace)
-    note = "%s after %d residuals, WORDS_READ %d" % (
-        CAUSE_NAMES[decoded.cause], len(decoded.residuals), decoded.words_read)
-    if name == "err_corrupt":
+    note = "%s after %d residuals, WORDS_READ %d, ERROR_WORD %d of W = %d" % (
+        CAUSE_NAMES[decoded.cause], len(decoded.residuals), decoded.words_read,
+        decoded.error_word, segment_words)
+    if flip is not None:
         note += ", bit b[%d] flipped" % flip
     return note
 
 
-def find_corruption(cfg, encoded):
-    """Single bit flip with the latest error in the decode, CODEWORD first."""
-    count = len(encoded.words)
-    causes = {}
-    for position in range(encoded.bits):
-        words = list(encoded.words)
-        words[position // 64] ^= 1 << (63 - position % 64)
-        decoded = decode(cfg, streams.code_stream(words), count)
-        if decoded.error:
-            causes.setdefault(decoded.cause, []).append((len(decoded.residuals), position))
-    print("    single flips: %s" % ", ".join(
-        "%s %d" % (CAUSE_NAMES[c], len(v)) for c, v in sorted(causes.items())))
-    for cause in (CODEWORD, UNDERRUN, OVERRUN):
-        if cause in causes:
-            _, position = max(causes[cause])
+# Error position each case is made for, from the decoded segment and W
+POSITIONS = {
+    "err_length_first":   ("word 1", lambda d, w: d.error_word == 1),
+    "err_length_last":    ("word W", lambda d, w: d.error_word == w),
+    "err_underrun_first": ("word 1", lambda d, w: d.error_word == 1),
+    "err_truncated":      ("word W", lambda d, w: d.error_word == w),
+    "err_underrun_end":   ("word W + 1, every bit read", lambda d, w: d.error_word == w + 1),
+    "err_padded":         ("word 1", lambda d, w: d.error_word == 1),
+    "err_overlong":       ("word W", lambda d, w: d.error_word == w),
+    "err_codeword_first": ("word 2", lambda d, w: d.error_word == 2),
+    "err_codeword_last":  ("word W", lambda d, w: d.error_word == w),
+    "err_corrupt":        ("word W + 1, every bit read", lambda d, w: d.error_word == w + 1),
+    "err_rescale":        ("word W + 1, every bit read", lambda d, w: d.error_word == w + 1),
+    "err_pending_step":   ("word W", lambda d, w: d.error_word == w),
+    "err_rescale_beyond": ("the step's first bit", lambda d, w: at_step_start(d)),
+    "err_rescale_length": ("the step's first bit", lambda d, w: at_step_start(d)),
+}
+
+
+def check_position(name, decoded, segment_words):
+    if name in POSITIONS:
+        where, holds = POSITIONS[name]
+        expect(holds(decoded, segment_words), "%s: ERROR_WORD %d of W = %d, expected %s" % (
+            name, decoded.error_word, segment_words, where))
+
+
+def failing_sample(cfg, decoded):
+    """t of the residual at which the decode stopped, None after the last."""
+    order = list(reversed(list(bil_order(cfg))))
+    if len(decoded.residuals) >= len(order):
+        return None
+    z, y, x = order[len(decoded.residuals)]
+    return y * cfg.nx + x
+
+
+def staged(decoded):
+    """The fault was found after its step was taken, not at the step's start."""
+    return decoded.error_bits != decoded.step_bits
+
+
+def at_step_start(decoded):
+    return not staged(decoded) and decoded.error_word == decoded.step_bits // 64 + 1
+
+
+def crossing(decoded):
+    """The step taken before the stop ends in a later word than it starts."""
+    return staged(decoded) and decoded.error_bits // 64 != decoded.step_bits // 64
+
+
+def rescale_bit_last(cfg, decoded):
+    """A rescale step whose rescale bit is the last bit of a word."""
+    t = failing_sample(cfg, decoded)
+    return (staged(decoded) and t is not None and rescales(cfg, counters(cfg), t)
+            and decoded.error_bits % 64 == 0 and decoded.error_bits - 1 > decoded.step_bits)
+
+
+# Single flips wanted by each case: cause and condition on the decode and W.
+# err_codeword_first stops at word 2: the shortest tail (marker, one
+# accumulator of 22 bits, 16 flush codewords of 44 bits at least) ends past
+# word 1, so no residual step and no CODEWORD can stop in it.
+FLIPS = {
+    "err_corrupt":        (None, None),
+    "err_codeword_first": (CODEWORD, lambda c, d, w: d.error_word == 2),
+    "err_codeword_last":  (CODEWORD, lambda c, d, w: d.error_word == w and staged(d)),
+    "err_boundary":       (CODEWORD, lambda c, d, w: d.error_word <= w and crossing(d)),
+    "err_underrun_end":   (UNDERRUN, lambda c, d, w: d.error_word == w + 1),
+    "err_rescale":        (CODEWORD, lambda c, d, w: rescale_bit_last(c, d)),
+    "err_pending_step":   (CODEWORD, lambda c, d, w: pending_step(c, d)),
+    "err_rescale_beyond": (CODEWORD, lambda c, d, w: rescale_unread(c, d)),
+    "err_rescale_length": (CODEWORD, lambda c, d, w: rescale_unread(c, d)),
+}
+
+FLIP_CACHE = {}
+
+
+def single_flips(cfg, encoded):
+    """Every single bit flip of the segment words, fill bits included, that the
+    decode finds, with its result."""
+    key = id(encoded)
+    if key not in FLIP_CACHE:
+        count = len(encoded.words)
+        found = []
+        for position in range(64 * count):
             words = list(encoded.words)
             words[position // 64] ^= 1 << (63 - position % 64)
-            return streams.code_stream(words), count, cause, position
-    raise Failure("err_corrupt: no single flip is detected")
+            decoded = decode(cfg, streams.code_stream(words), count)
+            if decoded.error:
+                found.append((position, decoded))
+        FLIP_CACHE[key] = (encoded, found)
+    return FLIP_CACHE[key][1]
+
+
+def find_corruption(name, cfg, encoded):
+    """Single bit flip with the latest error in the decode that the case wants.
+
+    err_corrupt takes CODEWORD first, then UNDERRUN, then OVERRUN, among the
+    flips of the segment's bits, fill bits left out.
+    """
+    count = len(encoded.words)
+    found = single_flips(cfg, encoded)
+    wanted, holds = FLIPS[name]
+    if wanted is None:
+        causes = {}
+        for position, decoded in found:
+            if position >= encoded.bits:
+                continue
+            causes.setdefault(decoded.cause, []).append((len(decoded.residuals), position))
+        print("    single flips: %s" % ", ".join(
+            "%s %d" % (CAUSE_NAMES[c], len(v)) for c, v in sorted(causes.items())))
+        for cause in (CODEWORD, UNDERRUN, OVERRUN):
+            if cause in causes:
+                _, position = max(causes[cause])
+                break
+        else:
+            raise Failure("%s: no single flip is detected" % name)
+    else:
+        chosen = [(len(d.residuals), position) for position, d in found
+                  if d.cause == wanted and holds(cfg, d, count)]
+        expect(chosen, "%s: no single flip gives %s where wanted" % (name, CAUSE_NAMES[wanted]))
+        _, position = max(chosen)
+        cause = wanted
+    words = list(encoded.words)
+    words[position // 64] ^= 1 << (63 - position % 64)
+    return streams.code_stream(words), count, cause, position
+
+
+def pending_step(cfg, decoded):
+    """A residual that reads no bit, a symbol still held by its low-entropy
+    code on a step without rescale bit, found bad by the staged check."""
+    t = failing_sample(cfg, decoded)
+    return (not staged(decoded) and t is not None
+            and not rescales(cfg, counters(cfg), t))
+
+
+def rescale_unread(cfg, decoded):
+    """A rescale step stopped at its start by CODEWORD. Every code is complete,
+    so this is a residual above 65,535 whose rescale bit cannot be read."""
+    t = failing_sample(cfg, decoded)
+    return (not staged(decoded) and t is not None
+            and rescales(cfg, counters(cfg), t))
+
+
+def check_rescale_unread(name, cfg, beats, decoded):
+    """The same segment with one more word below word 0 must stop at the same
+    step, now taken whole with the new word's first bit as rescale bit, and
+    by CODEWORD whatever that bit. The short segment, which stops at the
+    step's start by CODEWORD and not by UNDERRUN, then holds a residual
+    above 65,535 whose codeword ends at b[0]."""
+    words = [word for _, word in reversed(beats)]
+    for extra in (0, (1 << 64) - 1):
+        longer = decode(cfg, streams.code_stream([extra] + words), len(words) + 1)
+        expect(longer.error and longer.cause == CODEWORD
+               and len(longer.residuals) == len(decoded.residuals)
+               and longer.step_bits == decoded.step_bits
+               and longer.error_bits == 64 * len(words) + 1,
+               "%s: with word %016x added the decode stops at c = %d, step at %d" % (
+                   name, extra, longer.error_bits, longer.step_bits))
+
+
+def spiked(cfg, rng):
+    return flat(cfg, rng, spikes=8, sizes=(1, 12))
+
+
+def noisy_edge(cfg, rng):
+    """Noise around 32,769, with band 0 starting on two samples of 32,769.
+
+    The first sample maps to 2 and the second to 0, coded with k = 8 from
+    the initial accumulator of 3,072. The segment read backward then ends
+    in nine zeros, a one and 14 zeros, so a high-entropy step with k = 14
+    that starts on one of the upper six zeros ends at b[0] with a residual
+    of 4 x 2^14 or more.
+    """
+    image = np.rint(32769 + rng.normal(0.0, 10.0, (cfg.nz, cfg.ny, cfg.nx)))
+    image[0, 0, :2] = 32769
+    return np.clip(image, 0, 65535).astype(np.int64)
+
+
+# Searched images: configuration, image and initial accumulator
+SEARCH_IMAGES = {
+    "err_rescale":        (Config(16, 2, 2, gamma0=1, gammastar=4), spiked, 0),
+    "err_pending_step":   (Config(16, 2, 2, gamma0=1, gammastar=4), spiked, 0),
+    "err_rescale_beyond": (Config(16, 4, 1, gamma0=1, gammastar=4), noisy_edge, 3072),
+}
+
+
+def searched_base(name):
+    """Image of the case's kind, the first of seeds 0 to 63 with a single
+    flip that the case wants."""
+    cfg, build, initial = SEARCH_IMAGES[name]
+    wanted, holds = FLIPS[name]
+    for seed in range(64):
+        image = build(cfg, generator("%s%d" % (name, seed)))
+        encoded = encode_case(cfg, image, initial)[2]
+        if any(d.cause == wanted and holds(cfg, d, len(encoded.words))
+               for _, d in single_flips(cfg, encoded)):
+            print("    image of seed %d" % seed)
+            return cfg, image, initial
+    raise Failure("%s: no image of seeds 0 to 63 gives the flip" % name)
 
 
 # ============================================================================
@@ -606,9 +824,15 @@ def main():
                 if "lossless" not in built:
                     built["lossless"] = build_case("lossless", False)[1]
                 corrupt = None
-                if name == "err_corrupt":
-                    cfg, image, initial = corrupt_base(name)
-                    corrupt = (cfg, image, initial) + encode_case(cfg, image, initial)
+                if name not in LOSSLESS_ERRORS:
+                    base = SEARCH_SHARED.get(name, name) if name in SEARCHED else "corrupt"
+                    if base not in built:
+                        if name in SEARCHED:
+                            cfg, image, initial = searched_base(base)
+                        else:
+                            cfg, image, initial = corrupt_base("err_corrupt")
+                        built[base] = (cfg, image, initial) + encode_case(cfg, image, initial)
+                    corrupt = built[base]
                 note = error_case(name, built["lossless"], corrupt, args.trace)
             else:
                 raise Failure("unknown case %s" % name)

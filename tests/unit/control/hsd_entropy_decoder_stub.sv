@@ -4,6 +4,9 @@
 
 // The pass lasts cfg_segment_words[15:0] cycles. Bit 31 asks for an error
 // with the cause in bits 30:29, and words_read is cfg_segment_words + 1.
+// After an error error_word is cfg_segment_words + 3 and error_step is -1,
+// so that ERROR_WORD reads cfg_segment_words + 2; both are 0 without an
+// error and are cleared at the start, as the decoder's are.
 module hsd_entropy_decoder (
     input  wire        clk,
     input  wire        rst_n,
@@ -21,6 +24,8 @@ module hsd_entropy_decoder (
     output reg         error,
     output reg  [1:0]  error_cause,
     output reg  [31:0] words_read,
+    output reg  [31:0] error_word,
+    output reg  [1:0]  error_step,
     input  wire [63:0] s_code_tdata,
     input  wire        s_code_tvalid,
     output wire        s_code_tready,
@@ -58,6 +63,8 @@ module hsd_entropy_decoder (
             error <= 1'b0;
             error_cause <= 2'd0;
             words_read <= 32'd0;
+            error_word <= 32'd0;
+            error_step <= 2'd0;
             remaining <= 16'd0;
         end else begin
             done <= 1'b0;
@@ -66,6 +73,8 @@ module hsd_entropy_decoder (
                 starts <= starts + 1;
                 config_at_start <= config_now;
                 busy <= 1'b1;
+                error_word <= 32'd0;
+                error_step <= 2'd0;
                 remaining <= cfg_segment_words[15:0];
             end else if (busy) begin
                 if (config_now != config_at_start) begin
@@ -78,6 +87,8 @@ module hsd_entropy_decoder (
                     error <= cfg_segment_words[31];
                     error_cause <= cfg_segment_words[30:29];
                     words_read <= cfg_segment_words + 32'd1;
+                    error_word <= cfg_segment_words[31] ? cfg_segment_words + 32'd3 : 32'd0;
+                    error_step <= cfg_segment_words[31] ? 2'b11 : 2'b00;
                 end else begin
                     remaining <= remaining - 16'd1;
                 end

@@ -44,6 +44,7 @@ module tb_control #(
     localparam [7:0] ENTROPY       = 8'h28;
     localparam [7:0] SEGMENT_WORDS = 8'h2C;
     localparam [7:0] WORDS_READ    = 8'h30;
+    localparam [7:0] ERROR_WORD    = 8'h34;
 
     localparam int BUSY        = 0;
     localparam int PASS        = 1;
@@ -554,7 +555,8 @@ module tb_control #(
         expect_register(ENTROPY, 32'h0000_6110);
         expect_register(SEGMENT_WORDS, 32'd0);
         expect_register(WORDS_READ, 32'd0);
-        expect_register(8'h34, 32'd0);
+        expect_register(ERROR_WORD, 32'd0);
+        expect_register(8'h38, 32'd0);
         expect_register(8'h80, 32'd0);
         expect_register(8'hFC, 32'd0);
         expect_register(8'h01, 32'h4853_4401);
@@ -595,12 +597,14 @@ module tb_control #(
         write_register(ID, 32'd0);
         write_register(CONFIG, 32'd0);
         write_register(WORDS_READ, 32'hFFFF_FFFF);
-        write_register(8'h34, 32'hFFFF_FFFF);
+        write_register(ERROR_WORD, 32'hFFFF_FFFF);
+        write_register(8'h38, 32'hFFFF_FFFF);
         write_register(8'hFC, 32'hFFFF_FFFF);
         expect_register(ID, 32'h4853_4401);
         expect_register(CONFIG, LANES);
         expect_register(WORDS_READ, 32'd0);
-        expect_register(8'h34, 32'd0);
+        expect_register(ERROR_WORD, 32'd0);
+        expect_register(8'h38, 32'd0);
         expect_register(8'hFC, 32'd0);
         write_register(8'h17, 32'd77);
         expect_register(IMAGE_X, 32'd77);
@@ -824,6 +828,7 @@ module tb_control #(
         check(dut.u_decoder.config_changes == 0, "configuration held during the pass");
         check(config_tears == 0, "configuration copied whole");
         expect_register(WORDS_READ, 32'd61);
+        expect_register(ERROR_WORD, 32'd0);
 
         // irq falls with the flag, in the cycle after the write
         fork
@@ -862,12 +867,31 @@ module tb_control #(
         check(status[13:12] == 2'd2, $sformatf("CAUSE %0d", status[13:12]));
         check(irq, "irq on ERROR");
         expect_register(WORDS_READ, 32'hC000_0029);
+        expect_register(ERROR_WORD, 32'hC000_002A);
         write_register(STATUS, 32'h0000_0100);
         check(irq, "irq stays while ERROR is set");
         write_register(STATUS, 32'h0000_0200);
         check(!irq, "irq low after ERROR cleared");
         read_status(status);
         check(status[13:12] == 2'd2, "CAUSE kept after the flags are cleared");
+
+        // The control unit's copy of the error position changes only at the
+        // end of pass 1, and the core's sampled reset level clears it
+        check(dut.u_control.error_word == 32'hC000_002B && dut.u_control.error_step == 2'b11,
+              "error position copied at the pass end");
+        program_config(config_a(32'd300));
+        write_register(CONTROL, 32'd1);
+        repeat (40) @(posedge reg_clk);
+        check(dut.u_control.error_word == 32'hC000_002B && dut.u_control.error_step == 2'b11,
+              "error position of the last pass kept while the next one runs");
+        #1.9;
+        rst_n = 1'b0;
+        #(CORE_RESET);
+        rst_n = 1'b1;
+        repeat (40) @(posedge reg_clk);
+        check(dut.u_control.error_word == 32'd0 && dut.u_control.error_step == 2'd0,
+              "error position cleared by the core reset");
+        expect_register(ERROR_WORD, 32'hC000_002A);
         end_test();
     endtask
 

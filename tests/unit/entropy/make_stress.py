@@ -37,7 +37,8 @@ def write_case(folder, cfg, words):
     resid_out = streams.resid_out_stream(decoded.residuals, not decoded.error)
     streams.write_beats(os.path.join(folder, "resid_out.hex"), resid_out, 8)
     counts = [len(beats), len(resid_out)] + [0] * 6
-    counts += [int(decoded.error), decoded.cause, decoded.words_read, cfg.samples]
+    counts += [int(decoded.error), decoded.cause, decoded.words_read, cfg.samples,
+               decoded.error_word]
     streams.write_values(os.path.join(folder, "counts.hex"), counts, 8)
     return decoded
 

@@ -16,6 +16,7 @@ module tb_entropy_decoder;
     reg  [64:0] code      [0:DEPTH-1];
     reg  [32:0] expected  [0:DEPTH-1];
     reg  [31:0] counts    [0:15];
+    reg  [32:0] positions [0:15];
 
     reg  [9:0]  nx;
     reg  [15:0] ny;
@@ -43,6 +44,12 @@ module tb_entropy_decoder;
     wire        error;
     wire [1:0]  error_cause;
     wire [31:0] words_read;
+    wire [31:0] error_word;
+    wire [1:0]  error_step;
+    wire [31:0] error_position;
+
+    // The register bank sums the word count and its step into ERROR_WORD
+    assign error_position = error_word + {{30{error_step[1]}}, error_step};
     reg  [63:0] s_code_tdata;
     reg         s_code_tvalid;
     wire        s_code_tready;
@@ -71,6 +78,8 @@ module tb_entropy_decoder;
         .error             (error),
         .error_cause       (error_cause),
         .words_read        (words_read),
+        .error_word        (error_word),
+        .error_step        (error_step),
         .s_code_tdata      (s_code_tdata),
         .s_code_tvalid     (s_code_tvalid),
         .s_code_tready     (s_code_tready),
@@ -195,10 +204,15 @@ module tb_entropy_decoder;
             registers[n] = 40'd0;
             counts[n]    = 32'd0;
         end
+        // The error position is line 13 of counts.hex; bit 32 marks it missing
+        for (n = 0; n < 16; n = n + 1) begin
+            positions[n] = {1'b1, 32'd0};
+        end
         $readmemh({folder, "/cfg.hex"}, registers);
         $readmemh({folder, "/code.hex"}, code);
         $readmemh({folder, "/resid_out.hex"}, expected);
         $readmemh({folder, "/counts.hex"}, counts);
+        $readmemh({folder, "/counts.hex"}, positions);
 
         for (n = 0; n < 16; n = n + 1) begin
             case (registers[n][39:32])
@@ -260,6 +274,14 @@ module tb_entropy_decoder;
             end
             if (words_read !== counts[10]) begin
                 $display("words read %0d, expected %0d", words_read, counts[10]);
+                failures = failures + 1;
+            end
+            // Error position, 0 after a pass without error
+            if (positions[12][32]) begin
+                $display("counts.hex holds no error position (line 13)");
+                failures = failures + 1;
+            end else if (error_position !== positions[12][31:0]) begin
+                $display("error word %0d, expected %0d", error_position, positions[12][31:0]);
                 failures = failures + 1;
             end
             if (received > 1) begin
