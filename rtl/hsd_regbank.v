@@ -78,7 +78,7 @@ module hsd_regbank #(
     localparam [5:0] WORD_WORDS_READ    = 6'h0C;
     localparam [5:0] WORD_ERROR_WORD    = 6'h0D;
 
-    localparam [31:0] BLOCK_ID    = 32'h4853_4401;
+    localparam [31:0] BLOCK_ID    = 32'h4853_4402;
     localparam [2:0]  LANES_FIELD = LANES;
 
     // ------------------------------------------------------------------------
