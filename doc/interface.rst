@@ -13,8 +13,10 @@ returns the mapped residuals in reverse sample order. In pass 2
 (reconstruct) the block reads the residuals in forward order together with
 the previous line's sample representatives, and returns the reconstructed
 samples and their representatives. One pass runs at a time. This document
-gives everything that can be seen at the ports and registers. The algorithm
-and the image parameters are those of the specification, sections 1 and 2.
+gives everything that can be seen at the ports and registers of release
+2.0; section 4 gives the ``ID`` value of each release and the releases that
+have ``ERROR_WORD``. The algorithm and the image parameters are those of
+the specification, sections 1 and 2.
 
 1 Ports
 =======
@@ -99,8 +101,8 @@ A reset of one domain alone acts as follows.
   ``STATUS.PASS`` shows the running pass.
 * No reset of either domain creates an event. A pass is never started, and
   DONE, ERROR or REFUSED is never raised, by a reset alone.
-* In release 1.1, ``ERROR_WORD`` follows ``WORDS_READ``: ``rst_n`` alone
-  keeps it and ``reg_rst_n`` alone returns it to 0 (section 4.1).
+* ``ERROR_WORD`` follows ``WORDS_READ``: ``rst_n`` alone keeps it and
+  ``reg_rst_n`` alone returns it to 0 (section 4.1).
 
 No port accepts a transfer while the logic behind it is in reset. After a
 reset is released, every ``tready``, ``awready``, ``wready`` and ``arready``
@@ -200,7 +202,7 @@ Unmapped addresses read 0 and ignore writes. The map is given below.
 =======  =================  ======  ============  ==========================
 Offset   Name               Access  Reset value   Function
 =======  =================  ======  ============  ==========================
-0x00     ``ID``             RO      0x4853_4401   Block identifier
+0x00     ``ID``             RO      0x4853_4402   Block identifier
 0x04     ``CONFIG``         RO      LANES         Build parameters
 0x08     ``CONTROL``        WO      0             Pass start commands
 0x0C     ``STATUS``         RO/W1C  0             Pass state and events
@@ -214,13 +216,22 @@ Offset   Name               Access  Reset value   Function
 0x2C     ``SEGMENT_WORDS``  RW      0             Segment length in words
 0x30     ``WORDS_READ``     RO      0             Words taken in pass 1
 0x34     ``ERROR_WORD``     RO      0             Error position of pass 1
-                                                  (release 1.1 only)
 =======  =================  ======  ============  ==========================
 
-``ERROR_WORD`` belongs to release 1.1 (ECO 1) and is absent from release
-1.0. In release 1.0, 0x34 is an unmapped address and reads 0, so a host
-written for release 1.1 reads 0 there, the value of a pass without error.
-``ID`` is 0x4853_4401 in both releases and does not tell them apart.
+The ``ID`` value of each release, and whether it has ``ERROR_WORD``, are
+given below.
+
+=======  ============  ===================================================
+Release  ``ID``        ``ERROR_WORD``
+=======  ============  ===================================================
+1.0      0x4853_4401   Absent: 0x34 is an unmapped address and reads 0
+1.1      0x4853_4401   Present
+2.0      0x4853_4402   Present
+=======  ============  ===================================================
+
+A host tells release 2.0 from releases 1.0 and 1.1 by ``ID``, but cannot
+tell release 1.0 from release 1.1 by it. On release 1.0 a host reads 0 at
+0x34, the value of a pass without error.
 
 The fields are listed below. Bits not listed read 0 and ignore writes.
 
@@ -259,7 +270,7 @@ SEGMENT_WORDS        31:0     W, 1 or more
 WORDS_READ           31:0     Segment words taken by the last pass 1
 ERROR_WORD           31:0     Position of the word at which the last pass 1
                               stopped on an error, 0 when it ended without
-                              one (release 1.1, section 4.1)
+                              one (section 4.1)
 ===================  =======  ============================================
 
 The error causes are listed below.
@@ -278,11 +289,8 @@ Cause  Name        Condition
                    held input symbols when the first sample was decoded
 =====  ==========  ========================================================
 
-4.1 Error position (``ERROR_WORD``, release 1.1)
-------------------------------------------------
-
-This section belongs to release 1.1 (ECO 1). Release 1.0 has no
-``ERROR_WORD``.
+4.1 Error position (``ERROR_WORD``)
+-----------------------------------
 
 ``ERROR_WORD`` is loaded at the end of every pass 1, together with
 ``WORDS_READ`` and ``STATUS.CAUSE``: 0 when the pass ended without an
@@ -327,9 +335,10 @@ steps taken. Hence:
 
 The positions below are those of the test cases named in the table, from
 the reference model. The register read the same values in the
-testbench's ``segment_errors`` run on the RTL of release 1.1. The cases
-err_rescale_beyond and err_rescale_length were added after release 1.1's
-sign-off run, with the RTL unchanged.
+testbench's ``segment_errors`` run on the RTL of release 1.1, and in that
+run on the RTL of release 2.0. The cases err_rescale_beyond and
+err_rescale_length were added after release 1.1's sign-off run, with the
+RTL unchanged, and are part of the run on release 2.0.
 
 ============================================  ========  =====  =====  ==================
 Stop                                          Cause     W      Value  Test case
@@ -366,9 +375,9 @@ At the largest W, 2^32 - 1, a stop after every bit is read gives W + 1 =
 2^32, which wraps to 0 in 32 bits. The host tells it from a pass without
 error by ``STATUS.ERROR``. That value comes from the reference model's
 self-check; no segment of that length was simulated. On release 1.0 the
-register reads 0 after an error as well, so on a block whose release is
-not known a 0 with ``STATUS.ERROR`` set means either release 1.0 or this
-wrap.
+register reads 0 after an error as well, so on a block whose ``ID`` reads
+0x4853_4401 (release 1.0 or 1.1) a 0 with ``STATUS.ERROR`` set means
+either release 1.0 or this wrap.
 
 A reset of one domain alone acts on ``ERROR_WORD`` as on ``WORDS_READ``
 (section 2): ``rst_n`` alone keeps it, and a pass 1 abandoned by ``rst_n``
@@ -432,7 +441,7 @@ W1C of a flag in the cycle in which the     The flag stays set
 core raises it again
 Read of ``ERROR_WORD`` taken in the         The read returns the value
 ``reg_clk`` cycle in which the end of       before the load. The load and
-pass 1 loads it (release 1.1)               ``STATUS.DONE`` take effect at
+pass 1 loads it                             ``STATUS.DONE`` take effect at
                                             the same edge, so a read taken
                                             after ``DONE`` is seen returns
                                             the new value

@@ -20,6 +20,10 @@ WEIGHT_MIN  = -(1 << (OMEGA + 2))
 WEIGHT_MAX  = (1 << (OMEGA + 2)) - 1
 ESCAPE      = 16
 
+# Value of the read-only ID register at 0x00 in release 2.0. Releases 1.0
+# and 1.1 read 0x4853_4401.
+BLOCK_ID    = 0x4853_4402
+
 LENGTH      = 0
 UNDERRUN    = 1
 OVERRUN     = 2
@@ -723,7 +727,7 @@ def decode(cfg, beats, words=None, trace=False):
 
 
 # ============================================================================
-# Helpers
+# Utilities
 # ============================================================================
 
 def forward_residuals(cfg, reverse):

@@ -16,14 +16,15 @@ import numpy as np
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from hsd_model import (CAUSE_NAMES, CODEWORD, ESCAPE, LENGTH, OVERRUN, TABLES, UNDERRUN,
-                       Config, bil_order, code_index, counters, decode, entropy_encode,
+from hsd_model import (BLOCK_ID, CAUSE_NAMES, CODEWORD, ESCAPE, LENGTH, OVERRUN, TABLES,
+                       UNDERRUN, Config, bil_order, code_index, counters, decode, entropy_encode,
                        high_entropy, predict_encode, reconstruct, rescales,
                        reverse_residuals, write_trace)
 from lowentropy_tables import SYMBOL_LIMITS, THRESHOLDS
 import streams
 
 CASES = os.path.join(ROOT, "tests", "cases")
+ID_FILE = os.path.join(CASES, "id.hex")
 TRACES = os.path.join(ROOT, "build", "model", "trace")
 LANE_COUNTS = (3, 4)
 
@@ -480,6 +481,13 @@ def write_case(name, cfg, delta, predictor, beats, segment_words, decoded, trace
     return counts
 
 
+def write_id():
+    """Expected value of the ID register, one word, read by the testbench."""
+    os.makedirs(CASES, exist_ok=True)
+    streams.write_values(ID_FILE, [BLOCK_ID], 8)
+    return "ID 0x%08X" % BLOCK_ID
+
+
 def check_image(name, cfg, image, predictor):
     worst = max(abs(predictor.value[z][y][x] - int(image[z, y, x]))
                 for z, y, x in bil_order(cfg))
@@ -814,6 +822,7 @@ def main():
     if args.trace:
         os.makedirs(TRACES, exist_ok=True)
 
+    print("%-14s %s" % ("id.hex", write_id()))
     failures = 0
     built = {}
     for name in names:

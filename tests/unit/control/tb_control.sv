@@ -46,6 +46,9 @@ module tb_control #(
     localparam [7:0] WORDS_READ    = 8'h30;
     localparam [7:0] ERROR_WORD    = 8'h34;
 
+    // ID read in release 2.0 (interface specification, section 4)
+    localparam [31:0] ID_VALUE     = 32'h4853_4402;
+
     localparam int BUSY        = 0;
     localparam int PASS        = 1;
     localparam int CORE_RESET_BIT = 2;
@@ -542,7 +545,7 @@ module tb_control #(
         check(!$isunknown({awready, wready, arready, bvalid, rvalid, rdata, bresp, rresp, irq,
                            scan_out}), "no unknown register port after reset");
         check(irq == 1'b0, "irq low after reset");
-        expect_register(ID, 32'h4853_4401);
+        expect_register(ID, ID_VALUE);
         expect_register(CONFIG, LANES);
         expect_register(CONTROL, 32'd0);
         expect_register(STATUS, 32'd0);
@@ -559,7 +562,7 @@ module tb_control #(
         expect_register(8'h38, 32'd0);
         expect_register(8'h80, 32'd0);
         expect_register(8'hFC, 32'd0);
-        expect_register(8'h01, 32'h4853_4401);
+        expect_register(8'h01, ID_VALUE);
         expect_register(8'h07, LANES);
         end_test();
     endtask
@@ -600,7 +603,7 @@ module tb_control #(
         write_register(ERROR_WORD, 32'hFFFF_FFFF);
         write_register(8'h38, 32'hFFFF_FFFF);
         write_register(8'hFC, 32'hFFFF_FFFF);
-        expect_register(ID, 32'h4853_4401);
+        expect_register(ID, ID_VALUE);
         expect_register(CONFIG, LANES);
         expect_register(WORDS_READ, 32'd0);
         expect_register(ERROR_WORD, 32'd0);
@@ -668,9 +671,9 @@ module tb_control #(
         expect_register(IMAGE_Y, 32'd600);
 
         write_ordered(IMAGE_Z, 32'd9, 4'hF, 1, ok);
-        check(ok, "AW-first helper");
+        check(ok, "AW-first ordered write");
         write_ordered(IMAGE_X, 32'd8, 4'hF, 2, ok);
-        check(ok, "W-first helper");
+        check(ok, "W-first ordered write");
         expect_register(IMAGE_Z, 32'd9);
         expect_register(IMAGE_X, 32'd8);
 
