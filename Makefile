@@ -158,3 +158,4 @@ clean:
 
 FORCE:
 include flow/backend.mk
+include tools/release.mk
