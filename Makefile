@@ -29,7 +29,7 @@ export TMPDIR          := /tmp
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan scan pdn place stitch detail paths ir pictures early equivalence \
+.PHONY: all synth floorplan scan pdn place spares stitch detail paths ir pictures early equivalence \
         check-floorplan check-floorplan-selftest check-flow-selftest test ci clean FORCE
 
 all: detail
@@ -45,7 +45,8 @@ STAMP_floorplan   := $(BUILD)/synth.stamp flow/floorplan.tcl $(FLOW_COMMON)
 STAMP_scan_swap   := $(BUILD)/floorplan.stamp flow/scan_swap.tcl $(FLOW_COMMON)
 STAMP_pdn         := $(BUILD)/scan_swap.stamp flow/pdn.tcl $(FLOW_COMMON)
 STAMP_place_global := $(BUILD)/pdn.stamp flow/place_global.tcl $(FLOW_COMMON)
-STAMP_scan_stitch := $(BUILD)/place_global.stamp flow/scan_stitch.tcl $(FLOW_COMMON)
+STAMP_spares      := $(BUILD)/place_global.stamp flow/spares.tcl $(FLOW_COMMON)
+STAMP_scan_stitch := $(BUILD)/spares.stamp flow/scan_stitch.tcl $(FLOW_COMMON)
 STAMP_place_detail := $(BUILD)/scan_stitch.stamp flow/place_detail.tcl $(FLOW_COMMON)
 
 .SECONDEXPANSION:
@@ -65,6 +66,7 @@ floorplan: $(BUILD)/floorplan.odb
 scan: $(BUILD)/scan_swap.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place_global.odb
+spares: $(BUILD)/spares.odb
 stitch: $(BUILD)/scan_stitch.odb
 detail: $(BUILD)/place_detail.odb
 
@@ -89,7 +91,11 @@ $(BUILD)/place_global.odb: $(BUILD)/place_global.stamp $(BUILD)/pdn.odb
 	$(call run_layout,flow/place_global.tcl,$(BUILD)/place_global.log)
 	grep -h "^worst slack\|^tns" $(BUILD)/place_global.log
 
-$(BUILD)/scan_stitch.odb: $(BUILD)/scan_stitch.stamp $(BUILD)/place_global.odb
+$(BUILD)/spares.odb: $(BUILD)/spares.stamp $(BUILD)/place_global.odb
+	$(call run_layout,flow/spares.tcl,$(BUILD)/spares.log)
+	grep -h "^spares:" $(BUILD)/spares.log
+
+$(BUILD)/scan_stitch.odb: $(BUILD)/scan_stitch.stamp $(BUILD)/spares.odb
 	$(call run_layout,flow/scan_stitch.tcl,$(BUILD)/scan_stitch.log)
 
 $(BUILD)/place_detail.odb: $(BUILD)/place_detail.stamp $(BUILD)/scan_stitch.odb

@@ -681,7 +681,49 @@ under the accumulator. Pass 2 stream logic sits on the south half of the
 west edge next to line memory 0. The lanes fill the centre between the line
 memories, weight memory 1 and carry memory 0, with the history file in
 their middle. The register bank sits in the north-west corner under the
-AXI4-Lite pins. The pins are placed as given below.
+AXI4-Lite pins.
+
+Global placement starts with each lane and the history file inside a
+placement region of its own, given below. A lane holds its named
+registers and the unnamed logic whose nearest named load is one of them.
+The history file holds its own cells, which synthesis names under its
+instance. The fill is the unit's cell area at placement over the
+region's area.
+
+========  ==============================  ===========  =====  ===========================
+Region    Place                           Area (um2)   Fill   Kept
+========  ==============================  ===========  =====  ===========================
+Lane 0    North centre, under the         322,900      69%    First placement only
+          accumulator and west of
+          weight memory 1
+Lane 1    East, between the two stacks    383,500      59%    First placement only
+Lane 2    South centre, east of the line  344,000      63%    First placement only
+          memories
+History   Where the three lanes meet      72,800       61%    Whole of placement
+========  ==============================  ===========  =====  ===========================
+
+The lane regions are sized for about 65% of their cells, near the
+placement's target density of 62%, so that each lane forms one compact
+patch. Lane 1 takes the room between the east stacks, since that room is
+the one part of the centre that no other unit needs, and lanes 0 and 2 the
+centre north and south of the history file. Their regions are lifted after
+the first placement and the placement settles from where it stands, so
+that the logic between the units can mix at their borders. Fenced for the
+whole placement, the lanes lengthened the wires by 21%, and the settled
+placement gave back all but 1% of that while every lane stayed in one
+piece (runs record "Release 2.0 placement trials"). The regions leave
+bands of 50 um free in front of the SRAM pin keep-outs for the capture
+registers, and the mouths of the east channels free too.
+
+The history file keeps its region, so that it stays in one patch where the
+lanes meet. The entropy decoder has no region. Its sixteen low-entropy
+tables all read the head of the bit window, so their wires are the
+densest of the block although their cells are not. Placed for a routing
+demand of at most 80% of the capacity instead of 100%, the placement
+spreads that logic, and the global route after the clock tree ends without
+overflow.
+
+The pins are placed as given below.
 
 =====  =====================================================  =====
 Edge   Pins                                                   Count
@@ -705,6 +747,35 @@ at most 3% on each rail. In a hierarchy this limit is shared out between
 the levels, because their drops add. The block is signed off flat as one
 level, so the whole 3% applies to its own grid, and the chip shares its
 total out between its own levels.
+
+8.5 Spare cells
+---------------
+
+Spare gates are placed for later metal-only ECOs. They stand in groups on
+the points of a 270 um grid over the core, each at the free place nearest
+its point, so that every standard cell has a group within 200 um. The
+placement stage stops when a cell lies farther than that from every
+group. Each group holds the cells below, with every input tied by the
+group's own tie cells and every output open.
+
+==========================  ================  =====
+Cell                        Master            Count
+==========================  ================  =====
+Inverter                    sg13g2_inv_1      2
+NAND2                       sg13g2_nand2_1    1
+NOR2                        sg13g2_nor2_1     1
+Multiplexer                 sg13g2_mux2_1     1
+AND-OR-invert               sg13g2_a21oi_1    1
+Flop with reset             sg13g2_dfrbpq_1   1
+Tie cells                   sg13g2_tielo,     3
+                            sg13g2_tiehi
+==========================  ================  =====
+
+The spare flop is a plain flop. Its clock pin is on ``clk``, so the clock
+tree reaches it, its reset is tied high and its data input low. It is on
+no scan chain, and the scan checks know it by its name (``spare_*``). The
+spare gates are kept from the timing repairs. Groups, cell count, area and
+spacing of the release are given in the integration notes, section 6.
 
 9 Timing budgets
 ================

@@ -26,6 +26,14 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $SETUP_MARGIN
 detailed_placement
+
+# The setup repair sizes whole cones together and leaves slack well past
+# its margin. Cells on paths with slack to spare are sized down again,
+# which took back 38,000 um2 here on the first layout with unit regions;
+# the repairs on routed wires later spend part of it again
+estimate_parasitics -placement
+repair_timing -recover_power 100
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

@@ -20,20 +20,178 @@ check_constraints */$SCAN_DATA_PIN
 # Ports
 # ----------------------------------------------------------------------------
 
+# Synthesis buffers its nets before any cell has a place. They are taken
+# out, and the repair after placement buffers by the cells' places, which
+# saved 24,000 um2 of cells at the detailed placement of the first layout
+# with unit regions
+remove_buffers
+
 # Every port that switches gets its own buffer. The scan data ports get
 # theirs at the stitch
 buffer_ports -inputs  -buffer_cell $PORT_BUFFER
 buffer_ports -outputs -buffer_cell $PORT_BUFFER
 
 # ----------------------------------------------------------------------------
+# Unit regions
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# Named cells by unit; any other named cell is a bound of the search
+set frontier {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp {^_[0-9]+_$} $name]} continue
+    set unit($inst) other
+    foreach {region pattern members phase boxes} $PLACE_REGIONS {
+        if {[string match $pattern $name]} {
+            set unit($inst) $region
+            if {$members eq "fan_in"} {
+                lappend frontier $inst
+            }
+            break
+        }
+    }
+}
+
+# Backwards from the named cells of these units at once, one level a round,
+# so that an unnamed cell joins the unit of the nearest named cell that it
+# drives
+while {[llength $frontier]} {
+    set following {}
+    foreach inst $frontier {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [info exists searched($net)]} continue
+            set searched($net) 1
+            set source [$net getFirstOutput]
+            if {$source eq "NULL"} continue
+            set driver [$source getInst]
+            if {[info exists unit($driver)] || [[$driver getMaster] isBlock]} continue
+            set unit($driver) $unit($inst)
+            lappend following $driver
+        }
+    }
+    set frontier $following
+}
+
+set groups {}
+foreach {region pattern members phase boxes} $PLACE_REGIONS {
+    set db_region [odb::dbRegion_create $block $region]
+    set area 0.0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $db_region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+        set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+    }
+    set group [odb::dbGroup_create $db_region $region]
+    set members 0
+    set cell_area 0.0
+    foreach inst [array names unit] {
+        if {$unit($inst) ne $region} continue
+        $group addInst $inst
+        set master [$inst getMaster]
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        incr members
+    }
+    lappend groups $phase $group $db_region
+    puts [format "place: region %-8s %6d cells, %8.0f um2 of cells in %8.0f um2, %.0f%%" \
+              $region $members $cell_area $area [expr {100.0 * $cell_area / $area}]]
+}
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY \
-    -random_seed $PLACE_SEED
+    -routability_target_rc_metric $PLACE_ROUTE_TARGET -random_seed $PLACE_SEED
+
+# The lanes' regions are lifted and the placement settles from where it
+# stands, so that the logic between the units can mix at their borders.
+# The history file keeps its region until the end of placement, and no
+# region stays after it: repair, clock and hold cells join no group, and
+# the legalizer would move them out of a region
+foreach {phase group db_region} $groups {
+    if {$phase eq "first"} {
+        odb::dbGroup_destroy $group
+        odb::dbRegion_destroy $db_region
+    }
+}
+global_placement -incremental -timing_driven -routability_driven -density $PLACE_DENSITY \
+    -routability_target_rc_metric $PLACE_ROUTE_TARGET -random_seed $PLACE_SEED
+foreach {phase group db_region} $groups {
+    if {$phase eq "whole"} {
+        odb::dbGroup_destroy $group
+        odb::dbRegion_destroy $db_region
+    }
+}
 
 estimate_parasitics -placement
 repair_design
+
+# ----------------------------------------------------------------------------
+# SRAM tie cells
+# ----------------------------------------------------------------------------
+
+# The repair gives every tied SRAM input its own tie cell, 1,356 of them.
+# Neighbouring pins of one SRAM and one value share a tie cell instead, up
+# to the fanout limit of 8 and within 40 um along the edge. The shared tie
+# cells are kept from the later repairs, which would split them again
+set TIE_FANOUT         8
+set TIE_SPAN           40
+
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_tie* $master]} continue
+    set output [lindex [$inst getITerms] 0]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output $iterm
+        }
+    }
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $output && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} continue
+    set load [lindex $loads 0]
+    lassign [$load getAvgXY] found x y
+    lappend tied([[$load getInst] getName],$master) [list $x $inst $net $load]
+}
+
+set tie_count 0
+set tie_removed 0
+foreach key [array names tied] {
+    set pins [lsort -integer -index 0 $tied($key)]
+    set at 0
+    while {$at < [llength $pins]} {
+        lassign [lindex $pins $at] first_x keep keep_net
+        $keep setDoNotTouch 1
+        incr tie_count
+        set taken 1
+        incr at
+        while {$at < [llength $pins] && $taken < $TIE_FANOUT} {
+            lassign [lindex $pins $at] x inst net load
+            if {$x - $first_x > $TIE_SPAN * $dbu} break
+            $load disconnect
+            $load connect $keep_net
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr tie_removed
+            incr taken
+            incr at
+        }
+    }
+}
+puts "place: SRAM inputs on $tie_count shared tie cells, $tie_removed tie cells removed"
 
 # ----------------------------------------------------------------------------
 # Reports and checkpoint

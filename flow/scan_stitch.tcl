@@ -5,7 +5,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-load_stage place_global
+load_stage spares
 unset_case_analysis [get_ports scan_en]
 
 set block [ord::get_db_block]
@@ -16,6 +16,7 @@ set dbu   [$block getDefUnits]
 # Scan flops by clock domain
 # ----------------------------------------------------------------------------
 
+# Spare flops keep their plain master, so they join no chain
 set scan_masters {}
 foreach {plain scan} $SCAN_CELLS {
     lappend scan_masters $scan
@@ -59,7 +60,9 @@ proc first_stage {inst} {
 }
 
 # Bands from north to south, each run west along its upper half and back
-# east along its lower half, so that both ends face the scan pins
+# east along its lower half, so that both ends face the scan pins. The
+# first bands take one flop more where the count does not divide evenly,
+# so the chains differ by one flop at most
 proc order_chains {insts count} {
     set keyed {}
     foreach inst $insts {
@@ -67,10 +70,14 @@ proc order_chains {insts count} {
         lappend keyed [list $inst $x $y]
     }
     set keyed [lsort -integer -decreasing -index 2 $keyed]
-    set size  [expr {int(ceil([llength $keyed] / double($count)))}]
+    set size  [expr {[llength $keyed] / $count}]
+    set extra [expr {[llength $keyed] % $count}]
+    set start 0
     set chains {}
     for {set band 0} {$band < $count} {incr band} {
-        set part  [lrange $keyed [expr {$band * $size}] [expr {($band + 1) * $size - 1}]]
+        set length [expr {$size + ($band < $extra)}]
+        set part   [lrange $keyed $start [expr {$start + $length - 1}]]
+        incr start $length
         set half  [expr {[llength $part] / 2}]
         set upper [lsort -integer -decreasing -index 1 [lrange $part 0 [expr {$half - 1}]]]
         set lower [lsort -integer -increasing -index 1 [lrange $part $half end]]

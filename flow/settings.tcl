@@ -127,6 +127,32 @@ set SYNC_FIRST_STAGE   {*.stage_first*}
 # ----------------------------------------------------------------------------
 
 set PLACE_DENSITY      0.62
+
+# Routing demand over capacity that routability-driven placement aims for.
+# At the default of 1.0 the entropy decoder's low-entropy tables, which all
+# read the head of the bit window, overflowed the global route by 16 to 53
+# gcell edges after the clock tree; at 0.8 the placement's own global
+# route left one
+set PLACE_ROUTE_TARGET 0.8
+
+# Global placement first keeps each lane, and the history file, inside a
+# region of its own, given as boxes in um (x0 y0 x1 y1) on the frozen
+# outline and sized for about 65% of the unit's cells. The lanes fill the
+# centre between the line SRAMs, weight SRAM 1 and carry SRAM 0, and the
+# history file stands where the three lanes meet, at the west end of the
+# room between the east stacks. A lane also takes the unnamed logic whose
+# nearest named load is one of its registers. The history file keeps its
+# hierarchy, so its own cells are named, and the lane logic that only it
+# loads stays free. The lanes' regions are then lifted and the placement
+# settles, which gave back all but 1% of the wirelength that the regions
+# cost while every lane stayed in one piece
+set PLACE_REGIONS {
+    lane_0   {u_predictor.g_lane\[0\].*}  fan_in  first  {{900 1000 1600 1253} {900 1253 1500 1430} {1040 880 1370 1000}}
+    lane_1   {u_predictor.g_lane\[1\].*}  fan_in  first  {{1660 640 2310 1230}}
+    lane_2   {u_predictor.g_lane\[2\].*}  fan_in  first  {{900 420 1600 720} {960 280 1540 420} {1040 720 1370 880}}
+    history  {u_predictor.u_history.*}    named   whole  {{1370 720 1630 1000}}
+}
+
 set SETUP_MARGIN       0.05
 
 # Worst setup slack that placement may leave, about 5% of the clk period
@@ -134,6 +160,43 @@ set SETUP_SLACK_TARGET -0.43
 set PLACE_SEED         1
 set PORT_BUFFER        sg13g2_buf_4
 set DONT_USE_CELLS     {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# One group on each point of a grid over the core, pitch in um. Groups
+# whose point falls on an SRAM move to its edge, which leaves the cells
+# beside them farther out than the grid alone would. On the trial
+# placement a pitch of 280 um left one cell 205 um from its nearest
+# group, 270 um left 191 um. The stage stops when a cell lies farther
+# than SPARE_REACH from every group
+set SPARE_PITCH        270
+set SPARE_REACH        200
+
+# Gates of a group by name and master
+set SPARE_GATES {
+    inv_0   sg13g2_inv_1
+    inv_1   sg13g2_inv_1
+    nand2   sg13g2_nand2_1
+    nor2    sg13g2_nor2_1
+    mux2    sg13g2_mux2_1
+    aoi21   sg13g2_a21oi_1
+    flop    sg13g2_dfrbpq_1
+}
+
+# Inputs that are not tied low. The flop stays on the clock net, so that
+# the clock tree reaches it
+set SPARE_PIN_NETS {
+    CLK      clock
+    RESET_B  high
+}
+set SPARE_CLOCK        clk
+set SPARE_TIE_LOW      sg13g2_tielo
+set SPARE_TIE_HIGH     sg13g2_tiehi
+
+# Loads on one tie output, the default_max_fanout of the kit's Liberty
+set SPARE_TIE_FANOUT   8
 
 # ----------------------------------------------------------------------------
 # Path groups

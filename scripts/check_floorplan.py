@@ -28,6 +28,7 @@ HALO_PIN_EDGE_UM = 20.0
 HALO_OTHER_UM = 10.0
 FLUSH_UM = 4.0
 CHAIN_COUNT = 8
+CORE_CLOCK = "clk"
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 SUPPLY_PIN_LAYER = "TopMetal1"
 
@@ -381,6 +382,8 @@ def macro_in_place(role, boxes, core, channel):
 def check_chains(report, settings, layout, masters):
     """Trace each chain from its scan input and hold it to one clock domain."""
     scan_masters = settings["SCAN_CELLS"].split()[1::2]
+    plain_masters = settings["SCAN_CELLS"].split()[0::2]
+    spare_clock = settings.get("SPARE_CLOCK", "clk")
     data_pin = settings["SCAN_DATA_PIN"]
     first_stage = [re.compile("^" + re.escape(p).replace(r"\*", ".*").replace(r"\?", ".") + "$")
                    for p in settings["SYNC_FIRST_STAGE"].split()]
@@ -466,6 +469,18 @@ def check_chains(report, settings, layout, masters):
 
     total = sum(1 for c in components.values() if c["master"] in scan_masters)
     stitched = sum(len(members) for members in chains)
+
+    # Plain flops: spare flops on their clock, and nothing else
+    plain = sorted(name for name, c in components.items() if c["master"] in plain_masters)
+    spares = [name for name in plain if name.startswith("spare_")]
+    strays = [name for name in plain if not name.startswith("spare_")]
+    if strays:
+        problems.append("%d plain flops are not spares (%s)"
+                        % (len(strays), " ".join(strays[:3])))
+    unclocked = [name for name in spares if clock_of(name) != spare_clock]
+    if unclocked:
+        problems.append("%d spare flops not on %s (%s)" % (len(unclocked), spare_clock, " ".join(unclocked[:3])))
+
     for index, members in enumerate(chains):
         if not members:
             problems.append("chain %d is empty" % index)
@@ -480,9 +495,18 @@ def check_chains(report, settings, layout, masters):
         if not reaches:
             problems.append("chain %d does not reach scan_out[%d]" % (index, index))
     report.check("scan_chains", not problems and stitched == total,
-                 "%d chains, %d of %d scan flops, lengths %s%s"
-                 % (len(chains), stitched, total, " ".join(str(len(m)) for m in chains),
+                 "%d chains, %d of %d scan flops, lengths %s, %d spare flops%s"
+                 % (len(chains), stitched, total, " ".join(str(len(m)) for m in chains), len(spares),
                     ("; " + "; ".join(problems[:4])) if problems else ""))
+
+    # Chains of the core clock within one flop of each other
+    core = [len(members) for members in chains
+            if members and {clock_of(inst) for inst in members} == {CORE_CLOCK}]
+    spread = max(core) - min(core) if core else None
+    report.check("chain_balance", spread is not None and spread <= 1,
+                 "%d %s chains, lengths %s, spread %s flops"
+                 % (len(core), CORE_CLOCK, " ".join(str(length) for length in core) or "none",
+                    "none" if spread is None else spread))
 
 
 # ============================================================================

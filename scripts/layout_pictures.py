@@ -38,6 +38,8 @@ UNITS = [
 OTHER_CELLS = ("repair, clock and other cells", (200, 200, 200))
 SKIPPED_MASTERS = ("sg13g2_fill_", "sg13g2_decap_")
 NEW_CELL = (0, 0, 0)
+SPARE_CELL = (0, 0, 0)
+SPARE_PREFIX = "spare_"
 SRAM_FILL = (90, 90, 90)
 SRAM_EDGE = (20, 20, 20)
 DIE_EDGE = (0, 0, 0)
@@ -291,7 +293,7 @@ def paint_placement(die, components, pins, sizes, units, scale, path, new_cells=
         if master.startswith("RM_IHPSG13_"):
             macros.append(rect)
             continue
-        if new_cells is not None and name in new_cells:
+        if (new_cells is not None and name in new_cells) or name.startswith(SPARE_PREFIX):
             marked.append(rect)
             continue
         colour = unit_colour(units.get(name))
@@ -304,8 +306,8 @@ def paint_placement(die, components, pins, sizes, units, scale, path, new_cells=
         canvas.fill(rect, SRAM_FILL)
         canvas.outline(rect, SRAM_EDGE, 2)
 
-    # Cells that the start layout lacks, drawn at least 3 pixels wide over
-    # the faded units
+    # Spare cells, and cells that the start layout lacks, drawn at least 3
+    # pixels wide
     for x0, y0, x1, y1 in marked:
         cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
         half = max((x1 - x0) / 2, 1.5 * scale)
@@ -397,6 +399,7 @@ def legend():
         lines.append(f"  {label}: rgb{colour}")
     lines.append(f"  {OTHER_CELLS[0]}: rgb{OTHER_CELLS[1]}")
     lines.append(f"  SRAMs: rgb{SRAM_FILL}, outlined")
+    lines.append(f"  spare cells (names {SPARE_PREFIX}*): rgb{SPARE_CELL}, at least 3 pixels wide")
     lines.append(f"  with --start: cells that the start layout lacks rgb{NEW_CELL}, the other cells faded")
     for label, _pattern, colour in PIN_GROUPS:
         lines.append(f"  pins, {label}: rgb{colour}")

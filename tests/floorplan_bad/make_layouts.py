@@ -6,7 +6,8 @@
 
 Writes good.def, one DEF for each bad case and standin.lef. The layouts have
 the flow's outline and SRAM places; one stand-in cell carries the area of
-the standard cells, and one scan flop forms each chain."""
+the standard cells, one scan flop forms each chain, and one spare flop
+stands outside them."""
 
 import os
 import re
@@ -93,6 +94,7 @@ def chains():
 
 def write(path, change=None):
     layout = {"macros": macros(), "pins": pins(), "chains": chains(),
+              "plain_flops": [("spare_0_0_flop", "clk")],
               "cells": [("standin", "standin_cells", 100.0, 260.0)],
               "supply_layer": "TopMetal1", "extra_nets": []}
     if change:
@@ -112,6 +114,9 @@ def write(path, change=None):
     for index, (name, clock) in enumerate(flop for chain in layout["chains"] for flop in chain):
         components.append("- %s sg13g2_sdfrbpq_1 + PLACED ( %d %d ) N ;"
                           % (name, dbu(1400.0 + 10 * index), dbu(900.0)))
+    for index, (name, clock) in enumerate(layout["plain_flops"]):
+        components.append("- %s sg13g2_dfrbpq_1 + PLACED ( %d %d ) N ;"
+                          % (name, dbu(1400.0 + 20 * index), dbu(950.0)))
     lines.append("COMPONENTS %d ;" % len(components))
     lines += components
     lines.append("END COMPONENTS")
@@ -135,6 +140,8 @@ def write(path, change=None):
             nets.append("- scan_net_%s ( %s ) ( %s SCD ) ;" % (name, previous, name))
             previous = "%s Q" % name
         nets.append("- scan_out_net_%d ( PIN scan_out[%d] ) ( %s ) ;" % (port, port, previous))
+    for name, clock in layout["plain_flops"]:
+        clocks.setdefault(clock, []).append(name)
     for clock, flops in clocks.items():
         nets.append("- %s ( PIN %s ) %s ;" % (clock, clock, " ".join("( %s CLK )" % flop for flop in flops)))
     nets += layout["extra_nets"]
@@ -168,6 +175,14 @@ def end_on_synchronizer(layout):
     layout["chains"][2].append(("u_core_reset_level.stage_first$_DFF_P_", "clk"))
 
 
+def leave_plain_flop(layout):
+    layout["plain_flops"].append(("u_decoder.gamma_plain", "clk"))
+
+
+def lengthen_chain(layout):
+    layout["chains"][0] += [("u_predictor.chain_0_%d" % index, "clk") for index in (1, 2)]
+
+
 def intrude(layout):
     carry_top = CORE_Y0 + 2 * 219.77 + CHANNEL
     layout["cells"].append(("intruder", "sg13g2_buf_1", CORE_X1 - 300.0, carry_top + 5.0))
@@ -182,7 +197,8 @@ def main():
     os.makedirs(folder, exist_ok=True)
     write(os.path.join(folder, "good.def"))
     for name, change in (("rotated_macro", rotate_macro), ("pin_side", move_pin), ("chain_domains", mix_domains),
-                         ("chain_end", end_on_synchronizer), ("keepout", intrude), ("supply_layer", supply_on_top)):
+                         ("chain_end", end_on_synchronizer), ("plain_flop", leave_plain_flop),
+                         ("chain_lengths", lengthen_chain), ("keepout", intrude), ("supply_layer", supply_on_top)):
         write(os.path.join(folder, name + ".def"), change)
     with open(os.path.join(folder, "standin.lef"), "w") as target:
         target.write("VERSION 5.8 ;\nMACRO standin_cells\n  CLASS CORE ;\n  SIZE %.2f BY %.2f ;\nEND standin_cells\n"
