@@ -21,7 +21,10 @@ STAMP_route_global := $(BUILD)/cts.stamp flow/route_global.tcl $(BACKEND_COMMON)
 STAMP_route_detail := $(BUILD)/route_global.stamp flow/route_detail.tcl $(BACKEND_COMMON)
 STAMP_eco          := $(BUILD)/route_detail.stamp flow/eco.tcl $(BACKEND_COMMON)
 STAMP_eco_spef     := $(BUILD)/eco.stamp flow/eco_spef.tcl $(BACKEND_COMMON)
-STAMP_final_report := $(BUILD)/eco_spef.stamp flow/final_report.tcl flow/final_paths.tcl \
+STAMP_hold_func    := $(BUILD)/eco_spef.stamp flow/hold_fast.tcl $(BACKEND_COMMON)
+STAMP_hold_shift   := $(BUILD)/hold_func.stamp flow/hold_fast.tcl $(BACKEND_COMMON)
+STAMP_final        := $(BUILD)/hold_shift.stamp flow/final.tcl $(BACKEND_COMMON)
+STAMP_final_report := $(BUILD)/final.stamp flow/final_report.tcl flow/final_paths.tcl \
                       flow/path_groups.tcl $(BACKEND_COMMON)
 
 .PHONY: cts route_global route_detail eco route final-report gds views check-views check-views-selftest \
@@ -47,7 +50,9 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp $(BUILD)/place_detail.odb
 
 $(BUILD)/route_global.odb: $(BUILD)/route_global.stamp $(BUILD)/cts.odb
 	$(call run_layout,flow/route_global.tcl,$(BUILD)/route_global.log)
-	grep -h "overflow\|GRT-0096\|^route_global" $(BUILD)/route_global.log | tail -6
+	grep -h "^Total " $(BUILD)/route_global.log | tail -1 | \
+	    awk '{edges = $$NF} END {print "route_global: last global route overflows " edges " gcell edges"; \
+	         exit (edges == "" || edges != 0)}'
 
 $(BUILD)/route_detail.odb: $(BUILD)/route_detail.stamp $(BUILD)/route_global.odb
 	$(call run_layout,flow/route_detail.tcl,$(BUILD)/route_detail.log)
@@ -57,10 +62,24 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp $(BUILD)/route_detail.odb
 	$(call run_layout,flow/eco.tcl,$(BUILD)/eco.log)
 	grep -h "^eco:\|violations" $(BUILD)/eco.log | tail -3
 
-# Second ECO on the parasitics of each corner, which gives the final database
-$(BUILD)/final.odb $(BUILD)/final.def &: $(BUILD)/eco_spef.stamp $(BUILD)/eco.odb
+# Second ECO on the parasitics of each corner
+$(BUILD)/eco_spef.odb: $(BUILD)/eco_spef.stamp $(BUILD)/eco.odb
 	$(call run_layout,flow/eco_spef.tcl,$(BUILD)/eco_spef.log)
-	grep -h "^eco_spef:\|^final:\|violations" $(BUILD)/eco_spef.log | tail -4
+	grep -h "^eco_spef:\|violations" $(BUILD)/eco_spef.log | tail -3
+
+# Hold at the fast corner alone, in each mode
+$(BUILD)/hold_func.odb: $(BUILD)/hold_func.stamp $(BUILD)/eco_spef.odb
+	HOLD_MODE=func $(call run_layout,flow/hold_fast.tcl,$(BUILD)/hold_func.log)
+	grep -h "^hold_fast:\|violations" $(BUILD)/hold_func.log | tail -4
+
+$(BUILD)/hold_shift.odb: $(BUILD)/hold_shift.stamp $(BUILD)/hold_func.odb
+	HOLD_MODE=shift $(call run_layout,flow/hold_fast.tcl,$(BUILD)/hold_shift.log)
+	grep -h "^hold_fast:\|violations" $(BUILD)/hold_shift.log | tail -4
+
+# Final database, its checks and setup at both corners
+$(BUILD)/final.odb $(BUILD)/final.def &: $(BUILD)/final.stamp $(BUILD)/hold_shift.odb
+	$(call run_layout,flow/final.tcl,$(BUILD)/final.log)
+	grep -h "^final:\|violations" $(BUILD)/final.log | tail -3
 
 # History file by class, its read paths, the worst paths and the clock
 # latency of the final layout on its own extraction
@@ -117,6 +136,23 @@ check-views: views
 
 check-views-selftest:
 	python3 scripts/check_views.py --selftest
+
+# ============================================================================
+# Flow against sign-off
+# ============================================================================
+
+.PHONY: timing-table timing-table-selftest
+
+# The ten worst hold paths of each mode as the fast-corner repair sessions
+# read them, and the ten worst port setup paths of the final stage, beside
+# the reading of the last sign-off run on the same layout
+timing-table:
+	python3 scripts/timing_table.py --signoff $(SIGNOFF_RUN) \
+	    --hold func $(BUILD)/reports/hold_func_hold.tsv --hold shift $(BUILD)/reports/hold_shift_hold.tsv \
+	    --setup func $(BUILD)/reports/final_port_setup.tsv
+
+timing-table-selftest:
+	python3 scripts/timing_table.py --selftest
 
 # ============================================================================
 # Layout picture

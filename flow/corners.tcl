@@ -6,6 +6,13 @@ set LIB_FAST           $PLATFORM_DIR/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set HOLD_MARGIN        0.1
 set SETUP_MARGIN_CTS   0.05
 
+# Hold margin of the repair at the fast corner alone, which reads the port
+# paths as sign-off does
+set HOLD_FAST_MARGIN   0.03
+
+# Plain fill only: the kit's decap cells break rule M1.b
+set FILL_CELLS         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # Wire capacitance of each corner against the nominal extraction, the usual
 # spread of 12% either way, as sign-off times it
 set WIRE_CAP_SCALE     {slow 1.12 fast 0.88}

@@ -52,9 +52,6 @@ global_route -end_incremental
 detailed_route -output_drc $REPORTS_DIR/eco_spef_drc.rpt \
     -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
 
-# Plain fill only: the kit's decap cells break rule M1.b
-set FILL_CELLS         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-
 filler_placement $FILL_CELLS
 connect_supplies
 check_placement -verbose
@@ -65,27 +62,6 @@ detailed_route -check_only -output_drc $REPORTS_DIR/final_drc.rpt
 check_antennas
 report_design_area
 
-# The DEF and database are written before extraction, which drops the
-# router's patches
+# The database is written before extraction, which drops the router's
+# patches
 save_stage eco_spef
-write_db  $RESULTS_DIR/final.odb
-write_def $RESULTS_DIR/final.def
-write_verilog $RESULTS_DIR/final.v
-
-read_corner_parasitics final
-report_corners final
-report_clock_skew -digits 3
-
-# ----------------------------------------------------------------------------
-# Figures for the project's own checks
-# ----------------------------------------------------------------------------
-
-# Crossings between the two clocks, each way, at each corner
-foreach {from to} {clk reg_clk reg_clk clk} {
-    foreach corner {slow fast} {
-        foreach delay {max min} {
-            report_checks -from [get_clocks $from] -to [get_clocks $to] -corner $corner \
-                -path_delay $delay -digits 3 > $REPORTS_DIR/final_crossing_${from}_${to}_${corner}_${delay}.rpt
-        }
-    }
-}

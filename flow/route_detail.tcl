@@ -25,9 +25,6 @@ detailed_route -output_drc $REPORTS_DIR/route_drc.rpt \
 # Fill
 # ----------------------------------------------------------------------------
 
-# Plain fill only: the kit's decap cells break rule M1.b
-set FILL_CELLS         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-
 filler_placement $FILL_CELLS
 connect_supplies
 check_placement -verbose

@@ -45,7 +45,18 @@ repair_timing -setup -setup_margin $SETUP_MARGIN_CTS
 repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement
 check_placement -verbose
+file delete $REPORTS_DIR/congestion_repaired.rpt
 global_route -congestion_report_file $REPORTS_DIR/congestion_repaired.rpt -verbose
+
+# Detailed routing starts only from a global route without overflow. The
+# router writes the report only where edges overflow; make also reads the
+# total of the router's last congestion table
+if {[file exists $REPORTS_DIR/congestion_repaired.rpt]} {
+    set file [open $REPORTS_DIR/congestion_repaired.rpt]
+    set overflow [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    error "route_global: $overflow gcell edges overflow, see $REPORTS_DIR/congestion_repaired.rpt"
+}
 
 # ----------------------------------------------------------------------------
 # Antennas

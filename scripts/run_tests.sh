@@ -68,6 +68,7 @@ step selftest      120 make check-floorplan-selftest
 step flow_checks   300 make check-flow-selftest
 step backend_checks 60 make backend-selftest
 step views_checks  60 make check-views-selftest
+step timing_checks 60 make timing-table-selftest
 
 wait $bench
 status=$?
