@@ -18,7 +18,11 @@ reviewed the same way against the requirements and the changed
 specification. Findings T1 to T3 come from that review. Findings H1 to H5
 come from a reading of the signed-off layout of the frozen RTL and of its
 hand-off views against what chip integration needs. Findings E1 to E12
-come from the review of ECO 1 on release 1.0 (section 3). No requirement
+come from the review of ECO 1 on release 1.0 (section 3). Findings H6 to
+H8 come from the reading of the signed-off layout in run
+``signoff_closure`` and were left for the next full layout, which release
+2.0 is. Findings N1 to N5 come from the review of the plan of release 2.0,
+and N6 to N10 were found while it was laid out (section 4). No requirement
 was eased.
 
 1 Findings
@@ -288,6 +292,40 @@ and of the RTL, and every test named passes on the RTL of commit
        SRAMs and pins, and the global route's use of the tracks.
      - ``runs/placement.png`` and ``runs/congestion.png``, read in run
        ``signoff_closure``
+   * - H6
+     - The flow repaired hold with both corners loaded. The port budgets
+       count from the register nearest the mean clock arrival of the
+       corners loaded, which differs from the one that sign-off chooses for
+       the fast corner alone, so the flow read the worst scan input path at
+       +0.094 ns where sign-off read +0.0515 ns (release 1.0), and +0.036
+       against +0.052 ns in release 1.1.
+     - Serious
+     - After the routed ECOs, a session with the fast corner alone reads
+       each mode's constraints as sign-off does, repairs hold and routes
+       the changes; the final stage times setup again with both corners
+       (specification, section 9).
+     - Run ``release_2_0``, section 4 (the ten worst hold and port setup
+       paths, flow against sign-off)
+   * - H7
+     - The lanes each took two or three patches, and the history file sat
+       east of the centre beside lane 0 and carry memory 0, against the
+       floorplan of section 8.3.
+     - Minor
+     - Global placement starts each lane and the history file in a region
+       of their own in the centre; the lanes' regions are lifted and the
+       placement settles (section 8.3).
+     - Runs ``release_2_0_trials`` and ``release_2_0``,
+       ``runs/placement.png``
+   * - H8
+     - The global route before detailed routing overflowed 139 gcell
+       edges, in the south of the decoder and at the mouths of the east
+       channels.
+     - Minor
+     - Placement aims at 80% of the routing capacity, which spreads the
+       decoder's table logic, and the global-route stage stops on any
+       overflow (section 8.3).
+     - Runs ``release_2_0_trials`` and ``release_2_0``,
+       ``runs/congestion.png``
 
 2 Checked and found sound
 =========================
@@ -444,3 +482,106 @@ Tests are runs of the patched testbench; runs are named by their record in
        has other bits in the frozen database, and the equivalence checks
        of sign-off meet the rest; the frozen RTL is not edited.
      - Run ``release_1_1``, checks equiv and rtl
+
+4 Review of release 2.0
+=======================
+
+Release 2.0 folds ECO 1 into the source and lays the block out again from
+synthesis, in the same slot and at the same targets. Its plan was reviewed
+once against the requirements, section 8.3, the run records of releases
+1.0 and 1.1 and the sign-off command's notes, before any trial. Findings
+N1 to N5 come from that review and were fixed in the plan. Findings N6 to
+N10 were found in the trials (runs record "Release 2.0 placement
+trials").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - N1
+     - At the locked die the cells may take 1,403,470 um2, and release 1.1
+       has 1,400,296 um2. The folded netlist is larger than release 1.0's,
+       and spares sized from the room at placement miss the 0.8 points
+       that the clock tree and repair add later.
+     - Serious
+     - Area is recovered where the flow spends it without need, each
+       recovery's area recorded, and the spares are sized from a complete
+       trial; 56% is not exceeded.
+     - Runs ``release_2_0_trials`` (section 3) and ``release_2_0``
+   * - N2
+     - The final report already reads one corner a session, so a table of
+       it would pass with the flow unchanged, while the repair still ran
+       with both corners loaded.
+     - Serious
+     - The hold repair of the port paths runs in a fast-corner session in
+       each mode, and the table compares that session's reading with
+       sign-off's.
+     - Run ``release_2_0``, section 4
+   * - N3
+     - A lane beside every memory that it reads would be a strip 2 mm
+       long, since every lane reads both weight memories and lanes 0 and 1
+       share line memory 0.
+     - Serious
+     - Three compact lane regions in the centre, with the history file
+       where they meet; the lanes reach the memories through their capture
+       registers.
+     - ``runs/placement.png``, runs ``release_2_0_trials`` and
+       ``release_2_0`` (lane stage slacks)
+   * - N4
+     - Folding release 1.1's patches would drop the two cases that reach
+       the rescale-bit position rule, added after its sign-off run.
+     - Serious
+     - The head's patches are folded, and the RTL is proved equal to
+       release 1.1's patched RTL, ``ID`` aside.
+     - ``make equivalence-release``; bench ``segment_errors``
+   * - N5
+     - Wider halos, wider channels or a lower layer reserve would break
+       the floorplan's fixed keep-outs and channels or only raise the
+       capacity that overflow is counted against.
+     - Serious
+     - Keep-outs, channels and layer adjustments stay; the overflow is
+       mended in placement.
+     - ``make check-floorplan``; run ``release_2_0_trials``
+   * - N6
+     - Lanes fenced for the whole placement lengthened the placed wire by
+       21% and the global route by 13%, because the logic between the
+       units could not sit among them.
+     - Serious
+     - The lanes' regions hold for the first placement only; the settled
+       placement costs 1% of wire over no regions.
+     - Run ``release_2_0_trials``, trials b and c
+   * - N7
+     - The decoder's overflow moved with the decoder (room beside its
+       cells, a fence) but did not go: its table cells fill 35% of the hot
+       spot, and the wires of the window bits that all sixteen tables read
+       are the cause.
+     - Serious
+     - Routability-driven placement aims at 80% of the capacity.
+     - Run ``release_2_0_trials``, trials e to g
+   * - N8
+     - Sizing cells down on the global route's estimates left paths short
+       on extracted wires, and the routed ECO put 55,500 um2 back.
+     - Minor
+     - Cells are sized down only after the setup repair of detailed
+       placement.
+     - Run ``release_2_0_trials``, trial c
+   * - N9
+     - The router writes its overflow report only where edges overflow, so
+       a check of that file alone would pass when the route had not run.
+     - Minor
+     - The stage stops on a report that exists, and make also reads the
+       total of the router's last congestion table, failing where there
+       is none.
+     - Run ``release_2_0``
+   * - N10
+     - Spare groups on a 280 um grid left one cell 205 um from its nearest
+       group, since groups whose point falls on an SRAM move to its edge.
+     - Minor
+     - The grid pitch is 270 um, and the spare stage stops where a cell
+       lies over 200 um from every group.
+     - Run ``release_2_0``, spare figures

@@ -806,22 +806,23 @@ decoder loop         less about 0.55 ns of clock-to-output and setup        of l
 Stage 3 holds the most logic of a lane since it shares the product array
 with stage 2. The worst routed path into each lane stage's registers, over
 the three lanes, is given below, as the final report stage of the flow
-reads it on the flow's own slow-corner extraction, for the layout of the
-runs record "Run signoff_closure". Stage 6 includes the spectral weight
+reads it on the flow's own slow-corner extraction, for the layout of
+release 2.0 (runs record "Run release_2_0"), with release 1.0's beside it.
+Stage 6 includes the spectral weight
 update of the cycle after it, whose registers it shares.
 
-============================================  ==============
-Path, by its end registers                    Slack (ns)
-============================================  ==============
-Stage 1, local sums and differences           +0.612
-Stage 2, directional products                 +0.824
-Stage 3, spectral products, addition, clip    +0.321
-Stage 4, bin limit                            +0.419
-Stage 5, dequantization                       +0.512
-Stage 6, representative, weights              +0.624
-Decoder loop                                  +0.147
-SRAM read data to the capture registers       +0.399
-============================================  ==============
+============================================  ==========  ===========
+Path, by its end registers                    2.0 (ns)    1.0 (ns)
+============================================  ==========  ===========
+Stage 1, local sums and differences           +0.726      +0.612
+Stage 2, directional products                 +1.025      +0.824
+Stage 3, spectral products, addition, clip    +0.320      +0.321
+Stage 4, bin limit                            +0.405      +0.419
+Stage 5, dequantization                       +0.475      +0.512
+Stage 6, representative, weights              +0.753      +0.624
+Decoder loop                                  +0.187      +0.147
+SRAM read data to the capture registers       +0.374      +0.399
+============================================  ==========  ===========
 
 The stream ports' first and last registers stand at the west edge. The
 SRAM capture registers stand within about 100 um of the data pins. Each of
@@ -829,6 +830,15 @@ the about 400 SRAM inputs that logic drives (addresses, data and enables)
 gets one or two delay cells, which the size estimate counts. The SRAM
 figures come from the kit's timing models and remain estimates of the
 specification until the placed trial reports them.
+
+Hold is repaired with both corners loaded after the clock tree and on
+each routed ECO, and last in a session with the fast corner alone for each
+mode. The port budgets count from the register nearest the mean clock
+arrival of the corners loaded, so only a session with the fast corner
+alone reads the port paths as sign-off does. That session repairs to a
+margin of 0.03 ns, which covers the largest difference between its
+reading and sign-off's on the same layout (runs record "Run
+release_2_0", section 4) with room for the routing of its own cells.
 
 10 Size
 =======

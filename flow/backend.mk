@@ -164,14 +164,16 @@ layout-picture: $(BUILD)/final.def flow/picture_final.tcl
 	ls -l runs/layout.png
 
 # Placement by unit, with the pins and SRAMs and no wires, and the global
-# route's use of the tracks, from the guides of its last round
+# route's use of the tracks, from the guides of its last round. The router
+# writes its overflow report only where edges overflow
 $(BUILD)/route_global.guide: $(BUILD)/route_global.odb flow/guides.tcl
 	$(call run_layout,flow/guides.tcl,$(BUILD)/guides.log)
 
 layout-pictures: $(BUILD)/final.def $(BUILD)/route_global.guide scripts/layout_pictures.py
 	python3 scripts/layout_pictures.py --def $(BUILD)/final.def --netlist $(BUILD)/final.v \
 	    $(addprefix --lef ,$(GDS_LEFS)) --placement runs/placement.png \
-	    --guides $(BUILD)/route_global.guide --overflow $(BUILD)/reports/congestion_repaired.rpt \
+	    --guides $(BUILD)/route_global.guide \
+	    $$(test -f $(BUILD)/reports/congestion_repaired.rpt && echo --overflow $(BUILD)/reports/congestion_repaired.rpt) \
 	    --settings flow/settings.tcl --settings flow/route_global.tcl --congestion runs/congestion.png
 
 # ============================================================================

@@ -1,0 +1,114 @@
+.. ============================================================================
+.. release_2_0_trials.rst   Placement, route and area trials of release 2.0
+.. ============================================================================
+
+=================================
+Release 2.0 placement trials
+=================================
+
+1 Start and method
+==================
+
+Release 2.0 is laid out again from synthesis of the folded RTL (ECO 1 in
+the source, ``ID`` at 0x4853_4402), on the locked outline of release 1.0.
+The trials below ran on 2026-12-25 on commit ``5eb987e`` and its
+successors, each with the flow edits named in its row, which were not
+committed until the last of them. Every trial ran the whole flow from the
+same synthesized netlist to the final report, except those marked as
+placement only, which ran global placement and a global route of the
+placed netlist. The flow repeats exactly at its pinned thread counts: two
+builds of the last configuration gave the same ``final.def`` (MD5
+``aeaa0a34...``).
+
+The trials are judged against release 1.0's stage figures, which its
+build of commit ``9e6cc62`` gives: 4.84 Mum of placed wire (HPWL), -0.530
+ns at global placement, 7.57 Mum of global route, 139 overflowing gcell
+edges after the clock tree and 55.6% utilization at the end.
+
+2 Trials
+========
+
+Each trial is given below with its change from the one before and its
+figures. Overflow is the count of gcell edges over capacity in the last
+global route after the clock tree; utilization is that of the final
+database, spare cells included where there are any.
+
+===  ===================================  =========  =========  ==========  ===========
+#    Change                               HPWL       WNS placed Overflow    Utilization
+                                          (Mum)      (ns)       (edges)
+===  ===================================  =========  =========  ==========  ===========
+a    Release 1.0's flow on the folded     4.94       -0.444     16          56.5%
+     RTL, no regions
+b    Lanes and history file fenced for    5.99       -2.005     19          57.2%
+     the whole placement, about 55%
+     fill
+c    Lane regions sized for about 65%,    5.02       -1.469     42          56.7%
+     lifted after the first placement;
+     cells with slack sized down after
+     the setup repair of detailed
+     placement and of global route;
+     spare cells
+e    One site of room beside every        5.02       +0.012     53          55.5%
+     decoder cell, sizing down at global
+     route dropped
+f    Decoder fenced north of the pass 2   5.49       -1.313     107         --
+     streams
+g    No decoder region or room; placement 5.28       -1.743     0           55.3%
+     aims at 80% of the routing
+     capacity; synthesis buffers removed
+     before placement; shared tie cells
+===  ===================================  =========  =========  ==========  ===========
+
+Trial f's build folder was later rebuilt with trial g's settings, so only
+its figures up to the first global route after the clock tree are kept.
+Its HPWL and placed WNS are those of a placement-only run of the same
+settings.
+
+3 Findings
+==========
+
+**Fences.** Fixed fences for the lanes (trial b) kept every lane in one
+patch but lengthened the placed wire by 21% and the global route by 13%,
+since the logic between the units (line and weight stores, the packer and
+the configuration registers) could no longer sit among the lanes. With
+compact regions lifted after the first placement and a settling placement
+from there, a placement-only trial gave 4.98 Mum, 1% over trial a, and
+every lane stayed in one patch (``runs/placement.png``). The history file
+keeps its region to the end of placement, so that it stays in one patch
+where the three lanes meet.
+
+**Overflow.** In trials a, c and e the overflow lay in the south of the
+entropy decoder, between (150, 300) and (600, 650) um; in trial f it
+moved with the decoder to (0, 800) to (400, 1000) um. In that box the
+cells fill only about 35% of the area: 1,785 of them are logic of the
+sixteen low-entropy tables, and 400 more are the buffers of the window
+bits that all sixteen read. The tables' wires, not their cells, are the
+cause, so room beside the cells (trial e) and a fence (trial f) only moved
+or packed the hot spot. Routability-driven placement aiming at 80% of the
+capacity instead of 100% spreads that logic by its routing demand: the
+placement's own global route dropped from 13 to 22 boxes to 1, and the
+route after the clock tree and repair of trial g has no overflow. The
+layer adjustments, the keep-outs of 20 and 10 um and the channels of 100
+um are unchanged. The congestion picture (``runs/congestion.png``) shows
+the use of trial g's last global route; the highest use, 116% of the
+adjusted capacity in 0.17% of the gcells, lies along the west ends of the
+east stacks, where the pocket's wires turn west.
+
+**Area.** The folded design is 7,200 um2 larger at synthesis than release
+1.0 (trial a). Sizing down after the setup repair at detailed placement
+took back 38,000 um2 there in trial c, but sizing down again on the
+global route left paths short on extracted wires, and the routed ECO put
+55,500 um2 back; that second step was dropped. Removing the synthesis
+buffers before placement saved 24,400 um2 at detailed placement in a
+placement trial of trial c's netlist. The repair had given each tied SRAM
+input a tie cell of its own (1,418); neighbouring pins of one SRAM and one
+value now share one within the fanout limit of 8 and 40 um, which leaves
+235 and saved 6,600 um2 in a placement trial. Trial g ends with 1,377,910
+um2 of cells, spare cells included, against 1,388,450 um2 in release 1.0
+and 1,400,296 um2 in release 1.1.
+
+4 Not checked here
+==================
+
+Trials a to f were not run through sign-off. Trial g's layout is the one
+that the release run rebuilds (``runs/release_2_0.rst``).
