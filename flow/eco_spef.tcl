@@ -40,6 +40,47 @@ repair_design
 # incremental route at 56% utilization cost 1.2 ns of detours
 repair_timing -setup -setup_margin $ECO_SPEF_SETUP_MARGIN -few_cells -skip_cell_moves
 repair_timing -hold -hold_margin $ECO_SPEF_HOLD_MARGIN
+
+# ----------------------------------------------------------------------------
+# Constant outputs
+# ----------------------------------------------------------------------------
+
+# Output ports that a tie cell holds constant each get a tie cell of their
+# own, beside the port. Sharing one, the chip's load on all of them would
+# add up on a single tie output, over its capacitance limit
+set block [ord::get_db_block]
+set port_ties 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set source [$net getFirstOutput]
+    if {$source eq "NULL"} continue
+    set master [[$source getInst] getMaster]
+    if {![string match sg13g2_tie* [$master getName]]} continue
+    if {[llength [$net getBTerms]] + [llength [$net getITerms]] <= 2} continue
+
+    set name [string map {[ _ ] ""} [$bterm getName]]
+    set tie [odb::dbInst_create $block $master port_tie_$name]
+    set tie_net [odb::dbNet_create $block port_tie_$name]
+    foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $tie_net
+        }
+    }
+    $bterm disconnect
+    $bterm connect $tie_net
+    set pin [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    $tie setDoNotTouch 1
+    incr port_ties
+}
+puts "eco_spef: $port_ties constant outputs given a tie cell of their own"
+connect_supplies
 detailed_placement
 check_placement -verbose
 report_corners eco_spef_repaired
