@@ -60,9 +60,10 @@ foreach bterm [$block getBTerms] {
     if {![string match sg13g2_tie* [$master getName]]} continue
     if {[llength [$net getBTerms]] + [llength [$net getITerms]] <= 2} continue
 
+    # Instance and net names differ, since a netlist cannot give both one name
     set name [string map {[ _ ] ""} [$bterm getName]]
     set tie [odb::dbInst_create $block $master port_tie_$name]
-    set tie_net [odb::dbNet_create $block port_tie_$name]
+    set tie_net [odb::dbNet_create $block ${name}_tied]
     foreach iterm [$tie getITerms] {
         if {[$iterm isOutputSignal]} {
             $iterm connect $tie_net
