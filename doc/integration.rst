@@ -11,12 +11,14 @@ sits beside the downlink deframer, the DRAM controller and the host
 interface, and the chip's DMA engine feeds both of its passes. These notes
 give what the chip needs beyond the interface specification: the views,
 the pins, the clocks and their insertion delay, the port budgets, the
-resets, scan, the supply and the block's state of sign-off.
+resets, scan and spare cells, the supply and the block's state of sign-off.
 
-Every figure in sections 1 to 10 comes from the final layout of release
-1.0 and names the run record that gives it. Release 1.1 adds one register
-by an ECO on that layout; section 11 lists what it changes at the
-boundary. The README gives each release's commit.
+These notes describe release 2.0, a new layout from synthesis of the same
+design, with ECO 1 in the source and ``ID`` reading 0x4853_4402 (interface
+specification, section 4). Every figure in sections 1 to 10 comes from the
+final layout of release 2.0 and names the run record that gives it.
+Section 11 lists what changed at the block's edge from release 1.1. The
+README gives each release's commit.
 
 1 Views
 =======
@@ -62,26 +64,31 @@ them.
 
 The abstract is 2,340.88 by 1,673.20 um. The die inside it runs from
 (0.08, 1.34) to (2,340.88, 1,673.20) um in the block's coordinates, which
-the GDS, the LEF and the DEF share; the abstract's outline starts at the
+the GDS, the LEF and the DEF share. The abstract's outline starts at the
 coordinate origin, so a strip of 0.08 um on the west and 1.34 um on the
 south lies inside the abstract and outside the drawn die.
+
+The signal pins are placed as given below, each by the lower-left corner
+of its shape (runs record "Run release_2_0"). Every pin is one shape,
+0.20 by 0.72 um on Metal2 or 0.72 by 0.20 um on Metal3.
 
 =====  ======  =====  =====================================================
 Edge   Layer   Pins   Ports, from the west or north end
 =====  ======  =====  =====================================================
 North  Metal2  103    ``s_axil_awaddr``, ``s_axil_araddr`` (x 15.8 to
-                      449.7 um), ``clk`` (x 139.7), ``s_axil_bresp``,
-                      ``s_axil_rresp``, ``s_axil_rdata``, ``reg_clk`` (x
-                      368.1), ``s_axil_wdata``, ``s_axil_wstrb`` and the
-                      AXI4-Lite handshakes, ``rst_n`` (x 432.5),
-                      ``reg_rst_n`` (x 450.7), ``irq`` (x 451.7)
-West   Metal3  271    ``s_code_`` (y 1,295.3 to 1,350.7 um), ``m_resid_``
-                      (y 956.7 to 985.3), ``s_resid_`` (y 595.5 to 651.0),
+                      446.9 um), ``clk`` (x 139.7), ``s_axil_rdata`` (x
+                      311.5 to 450.7), ``s_axil_bresp``, ``reg_clk`` (x
+                      323.0), ``s_axil_rresp``, ``s_axil_wdata`` (x 358.5
+                      to 427.7), ``s_axil_wstrb`` and the AXI4-Lite
+                      handshakes, ``reg_rst_n`` (x 432.5), ``rst_n`` (x
+                      447.8), ``irq`` (x 451.7)
+West   Metal3  271    ``s_code_`` (y 1,249.9 to 1,305.3 um), ``m_resid_``
+                      (y 930.7 to 959.3), ``s_resid_`` (y 595.5 to 651.0),
                       ``s_prev_`` (y 469.5 to 498.1), ``m_sample_`` (y
-                      411.6 to 467.0)
-East   Metal3  18     ``scan_mode`` (y 873.6), ``scan_out`` (y 832.4 to
-                      844.2), ``scan_en`` and ``scan_in`` (y 1,286.9 to
-                      1,297.8)
+                      413.3 to 468.7)
+East   Metal3  18     ``scan_in`` (y 1,286.9 to 1,297.8 um),
+                      ``scan_mode`` (y 1,152.5), ``scan_out`` (y 830.7 to
+                      841.7), ``scan_en`` (y 573.7)
 =====  ======  =====  =====================================================
 
 The block routes its signals on Metal1 to Metal5, and its abstract
@@ -90,12 +97,12 @@ route over the block on TopMetal2 only.
 
 The supply pins are the block's TopMetal1 straps: 61 ``VDD`` and 62
 ``VSS`` straps, 2.2 um wide, running north to south over the core (1,652.3
-um long), each net on a pitch of 37.8 um, the first ``VSS`` strap at x
-22.58 um and the first ``VDD`` strap at x 41.48 um. The chip's grid
-connects to them from TopMetal2 with vias onto the straps, anywhere along
-their length. The straps feed the block's Metal5 straps and the Metal1
-rails through via stacks, and the SRAMs' supply pins through Metal5 straps
-across them.
+um long, or 1,652.7 um for 20 straps of each net), each net on a pitch of
+37.8 um, the first ``VSS`` strap at x 22.58 um and the first ``VDD``
+strap at x 41.48 um. The chip's grid connects to them from TopMetal2 with
+vias onto the straps, anywhere along their length. The straps feed the
+block's Metal5 straps and the Metal1 rails through via stacks, and the
+SRAMs' supply pins through Metal5 straps across them.
 
 3 Clocks
 ========
@@ -107,38 +114,40 @@ block are timed as synchronous, with one ``clk`` period for setup, and with
 100 ps of pin skew added to their setup and hold uncertainty (specification,
 section 6.1). The chip must therefore hold the skew of ``reg_clk`` against
 ``clk`` at the block's pins within +/-100 ps at the slow and the fast
-corner; this is a chip-level check, which the block's own run cannot make.
+corner. This is a chip-level check, which the block's own run cannot make.
 
-The insertion delay of each clock, from its pin to the register clock pins
-of the final layout, is given below (runs record "Run release_1_0"). Mean
-is sign-off's mean arrival over the rising-edge registers, midway between
-early and late with its 5% derating; earliest and latest are the extremes
-over all register and SRAM clock pins without derating, the SRAMs'
-internal clock delay included, and the spread is their difference. All
-are taken with the sign-off constraints' ``sg13g2_buf_4`` driving the
-clock pins. With an ideal edge at the pins the mean arrivals are shorter:
-1.221 and 0.560 ns for ``clk`` and 1.251 and 0.538 ns for ``reg_clk`` at
-the slow and fast corners (the session that writes the hand-off SDC). The
-Liberty models' clock-tree arcs are tables of the input slew, so the chip
-can read the delay for its own driver.
+The insertion delay of each clock, from its pin to the register and SRAM
+clock pins of the final layout, is given below (runs record "Run
+release_2_0"). Earliest and latest are the extremes over all register and
+SRAM clock pins without derating, the SRAMs' internal clock delay
+included, and the spread is their difference. They are taken by the final
+report stage on the final extraction, with the sign-off constraints'
+``sg13g2_buf_4`` driving the clock pins.
 
-===========  ======  =========  ========  ========  ========
-Clock        Corner  Mean (ns)  Earliest  Latest    Spread
-                                (ns)      (ns)      (ns)
-===========  ======  =========  ========  ========  ========
-``clk``      slow    1.286      1.217     1.418     0.202
-``clk``      fast    0.582      0.544     0.652     0.107
-``reg_clk``  slow    1.278      1.278     1.292     0.014
-``reg_clk``  fast    0.547      0.544     0.555     0.010
-===========  ======  =========  ========  ========  ========
+===========  ======  ========  ========  ========
+Clock        Corner  Earliest  Latest    Spread
+                     (ns)      (ns)      (ns)
+===========  ======  ========  ========  ========
+``clk``      slow    1.299     1.436     0.137
+``clk``      fast    0.608     0.719     0.111
+``reg_clk``  slow    1.416     1.436     0.019
+``reg_clk``  fast    0.593     0.604     0.011
+===========  ======  ========  ========  ========
 
-The two trees' mean insertion delays differ by 0.008 ns at the
-slow corner and 0.035 ns at the fast one. The block's crossing
-paths are timed with these delays in place, so the chip balances the two
-clock *pins* against each other, not the registers behind them. To balance
-its own registers against the block's, the chip counts the mean insertion
-delay above behind each pin; the Liberty models give the same latency as
-their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+Sign-off's mean arrival over the rising-edge registers, midway between
+early and late with its 5% derating and with the same driving cell, is
+given in runs record "Run release_2_0". With an ideal edge at the pins the
+mean arrivals are 1.283 and 0.622 ns for ``clk`` and 1.391 and 0.587 ns
+for ``reg_clk`` at the slow and fast corners (the session that writes the
+hand-off SDC). On that reading the mean insertion delay of ``reg_clk`` is
+0.108 ns longer than that of ``clk`` at the slow corner and 0.035 ns
+shorter at the fast one. The block's crossing paths are timed with these
+delays in place, so the chip balances the two clock *pins* against each
+other, not the registers behind them. To balance its own registers against
+the block's, the chip counts the mean insertion delay behind each pin. The
+Liberty models give the same latency as their ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, as tables of the input slew, so the chip can
+read the delay for its own driver.
 
 4 Port budgets and the hand-off constraints
 ===========================================
@@ -148,7 +157,7 @@ gives them (section 9). The input and output delays count from the
 clock's arrival at one reference register inside the block: the register
 whose arrival lies nearest the mean arrival of its clock's registers at
 both corners. The hand-off SDC names that register's clock pin with
-``-reference_pin``; it holds no ``source`` line and no path, so it stands
+``-reference_pin``. It holds no ``source`` line and no path, so it stands
 alone with the netlist and the SPEF. Outside the block the budget is
 therefore counted from the clock edge at the pin plus the mean insertion
 delay of section 3.
@@ -166,13 +175,14 @@ Every port in shift mode                     10.0 ns      --           its chain
                                                                        clock
 ===========================================  ===========  ===========  ==========
 
-The reference registers of the final layout are
-``u_predictor.u_line_store.g_lane[0].u_fifo.word[2][14]$_DFFE_PP_/CLK``
-for ``clk`` and ``u_regbank.read_data[31]$_DFFE_PP0P_/CLK`` for
-``reg_clk`` (runs record "Run release_1_0", section 3). The sign-off run drives every input with ``sg13g2_buf_4``; the hand-off
-SDC leaves the driving cells out, and the chip's own drivers take their
-place. The loads of the sign-off constraints stay: 20 fF on the stream
-outputs and 30 fF on AXI4-Lite and ``irq``.
+The reference registers of the final layout, the same in both modes, are
+``u_predictor.g_lane[1].u_lane.phi_carry[16]$_DFFE_PP_/CLK`` for ``clk``
+and ``u_regbank.entropy_umax[1]$_DFFE_PP_/CLK`` for ``reg_clk`` (runs
+record "Run release_2_0"). The sign-off run drives every input with
+``sg13g2_buf_4``. The hand-off SDC leaves the driving cells out, and the
+chip's own drivers take their place. The loads of the sign-off constraints
+stay: 20 fF on the stream and scan outputs and 30 fF on AXI4-Lite and
+``irq``.
 
 5 Resets
 ========
@@ -198,7 +208,7 @@ Reset           Minimum length        Effect of this reset alone
                                       are dropped
 ==============  ====================  ==========================================
 
-The block needs no order between the two resets: either may be asserted
+The block needs no order between the two resets. Either may be asserted
 or released first, and they may overlap. Each domain is cleared by its own
 reset and sees the other's as a sampled level, and either reset clears
 both ends of every event handshake between the domains (specification,
@@ -208,60 +218,115 @@ up to 4 cycles of its clock. The testbench runs each reset alone in
 mid-traffic and both at their minimum length (tests ``reset_alone`` and
 ``reset_min``).
 
-6 Scan and test
-===============
+6 Scan, test and spare cells
+============================
+
+6.1 Scan chains
+---------------
 
 ``scan_mode`` and ``scan_en`` are held low in functional operation. In
 shift mode the tester drives both clock pins at 25 MHz (40 ns) in phase,
-with ``scan_mode`` and ``scan_en`` high; the resets then reach the flops
+with ``scan_mode`` and ``scan_en`` high. The resets then reach the flops
 straight from their pins, the clock gates are held open and the SRAMs are
-disabled. There are eight chains:
+disabled. There are eight chains, each within one clock domain, with the
+lengths below in the final netlist (runs record "Run release_2_0").
 
 =====  ===========  ======================  =================================
 Chain  Clock        Flops                   Ports
 =====  ===========  ======================  =================================
-0-5    ``clk``      873 each                ``scan_in[5:0]``, ``scan_out[5:0]``
-6      ``clk``      867                     ``scan_in[6]``, ``scan_out[6]``
-7      ``reg_clk``  242                     ``scan_in[7]``, ``scan_out[7]``
+0      ``clk``      883                     ``scan_in[0]``, ``scan_out[0]``
+1-6    ``clk``      882 each                ``scan_in[6:1]``, ``scan_out[6:1]``
+7      ``reg_clk``  276                     ``scan_in[7]``, ``scan_out[7]``
 =====  ===========  ======================  =================================
 
-The chains hold every flop of the block; the SRAMs are not on them and
-have no test of their own (below). ``make scan-sim`` shifts a pattern
-through every chain of the final netlist (runs record "Run
-release_1_0").
+The seven ``clk`` chains differ by at most one flop, so a full shift takes
+883 cycles. The chains hold every flop of the block except the 63 spare
+flops (section 6.2), which are plain flops on no chain. The SRAMs are not
+on the chains and have no test of their own (section 7). ``make
+scan-sim`` shifts a pattern through every chain of the final netlist
+(runs record "Run release_2_0").
+
+6.2 Spare cells for a metal-only ECO
+------------------------------------
+
+Spare gates are placed for later metal-only ECOs. They stand in 63 groups
+on a 9 by 7 grid at a pitch of 270 um over the core, each group at the
+free place nearest its grid point. The largest distance from a standard
+cell to its nearest group is 191.5 um, measured centre to centre at the
+spare stage (runs record "Run release_2_0"). The 630 spare cells take
+7,772.9 um2. Each group holds the cells below.
+
+=================  ===================  =====  ====================================
+Cell               Master               Count  Name after ``spare_<column>_<row>_``
+=================  ===================  =====  ====================================
+Inverter           ``sg13g2_inv_1``     2      ``inv_0``, ``inv_1``
+NAND2              ``sg13g2_nand2_1``   1      ``nand2``
+NOR2               ``sg13g2_nor2_1``    1      ``nor2``
+Multiplexer        ``sg13g2_mux2_1``    1      ``mux2``
+AND-OR-invert      ``sg13g2_a21oi_1``   1      ``aoi21``
+Flop with reset    ``sg13g2_dfrbpq_1``  1      ``flop``
+Tie low            ``sg13g2_tielo``     2      ``tielow_0``, ``tielow_1``
+Tie high           ``sg13g2_tiehi``     1      ``tiehigh_0``
+=================  ===================  =====  ====================================
+
+A cell is named ``spare_<column>_<row>_<cell>``, with columns 0 to 8 from
+west to east and rows 0 to 6 from south to north (for example
+``spare_4_3_nand2``). Every gate input is tied low by the group's own tie
+cells and every output is open. The spare flop is a plain flop. Its clock
+pin is on ``clk`` at a leaf of the clock tree, its reset is tied high and
+its data input low. The spare gates and their tie nets are kept from the
+timing repairs.
+
+A metal-only ECO reaches a spare gate by disconnecting its inputs from
+the tie nets, connecting them and its output to the changed nets, and
+rerouting those nets: an incremental global route, removal of the touched
+nets' wires, and a detailed route. Every base-layer shape stays, so that
+only metal and via masks change. A new register can take the spare flop,
+whose clock is already on the tree, so the tree needs no change. This is
+the method only. No ECO has been made or tested on the spare cells.
 
 7 SRAM pins that are tied
 =========================
 
 Each SRAM's ``A_DLY`` and ``B_DLY`` inputs are tied to 1, as the macro's
-datasheet asks; its timing model ignores them. The built-in self-test
+datasheet asks, and its timing model ignores them. The built-in self-test
 ports (``*_BIST_EN``, ``*_BIST_CLK``, ``*_BIST_MEN``, ``*_BIST_WEN``,
-``*_BIST_REN``, ``*_BIST_ADDR``, ``*_BIST_DIN``, ``*_BIST_BM``) are tied to
-0: the block has no memory self-test, and the chip cannot reach the SRAMs
-from outside except through the decoder's own data paths.
+``*_BIST_REN``, ``*_BIST_ADDR``, ``*_BIST_DIN``, ``*_BIST_BM``) are tied
+to 0. The block has no memory self-test, and the chip cannot reach the
+SRAMs from outside except through the decoder's own data paths. The data,
+bit-mask and enable inputs that the design holds constant are tied as
+well, 1,428 SRAM inputs in all.
+
+Neighbouring tied pins of one SRAM and one value share a tie cell, up to
+8 pins within 40 um along the SRAM's pin edge. In the final netlist 245
+tie cells hold the 1,428 pins, and 132 of them drive 8 pins each (runs
+record "Run release_2_0").
 
 8 Power and IR drop
 ===================
 
-The block's static IR drop is limited to 3% on each rail. With ideal
-supplies on its TopMetal1 pins and the workload's activity at the typical
-corner it measured 0.029% on VDD and 0.028% on VSS, at 52.15 mW (runs
-record "Run release_1_0"). The chip's grid adds its own drop from the pads
-to these pins. Since the drops add and the specification's 3% holds for
-the whole path from the pads to the cells, the chip's grid may use 3% less
-the block's figure on each rail at the block's pins, that is up to
-2.97% on each rail.
+The block's static IR drop is limited to 3% on each rail. It is measured
+with ideal supplies on the block's TopMetal1 pins and the workload's
+activity at the typical corner. The drop on ``VDD`` and ``VSS`` and the
+power are given in runs record "Run release_2_0". The chip's grid adds its
+own drop from the pads to these pins. Since the drops add and the
+specification's 3% holds for the whole path from the pads to the cells,
+the chip's grid may use 3% less the block's figure on each rail at the
+block's pins.
 
 9 Timing models' limits
 =======================
 
 The Liberty models hold, for the func mode at one corner each: setup and
-hold of every input against its clock, clock-to-output of every output,
-the minimum period and pulse width of each clock pin, the clock trees'
-insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``,
-the pins' capacitance and the outputs' limits. They hold no power data, no
-combinational arcs (every port is registered) and no shift mode. ``scan_en``
-and ``scan_mode`` are held at 0 in them.
+hold of every input that reaches a register against its clock (setup alone
+for ``rst_n`` and ``reg_rst_n``), clock-to-output of every output that a
+register drives, the minimum period and pulse width of each clock pin, the
+clock trees' insertion delay as ``min_clock_tree_path`` and
+``max_clock_tree_path``, the pins' capacitance and the outputs' limits.
+They hold no power data, no combinational arcs and no shift mode.
+``scan_en`` and ``scan_mode`` are held at 0 in them. The four AXI4-Lite
+response outputs are held at 0, each by a tie cell of its own beside its
+pin, and have no arc.
 
 The chip must still time flat, with the netlist, the SPEF and the hand-off
 SDC, or check by other means:
@@ -274,89 +339,182 @@ SDC, or check by other means:
 * its own on-chip variation and crosstalk across the block's edge, which
   the models, taken at the block's corners, leave out.
 
-``make check-views`` checks the folder as it is handed off: every file is
-there, each mode's SDC has no ``source`` line and no path and gives the
-budgets above against one reference pin for each clock, and the abstract
-gives a diffusion area on every output and, on every input that drives a
-gate, a gate area equal to the gates that its net reaches in the final
-netlist. The abstract also gives the metal area of each pin's net inside
-the block on each layer, and the inputs that drive no gate (the two low
-address bits of each AXI4-Lite address and the two unread ``tlast``
-inputs) give no gate area.
+``make check-views`` checks the folder as it is handed off. Every file
+must be there, each mode's SDC must have no ``source`` line and no path
+and must give the budgets above against one reference pin for each clock,
+and the abstract must give a diffusion area on every output and, on every
+input that drives a gate, a gate area equal to the gates that its net
+reaches in the final netlist. The abstract also gives the metal area of
+each pin's net inside the block on each layer. In release 2.0's abstract
+233 inputs give a gate area, and 9 of them, which carry a diode inside the
+block, also a diffusion area. All 153 outputs give a diffusion area. The
+inputs that drive no gate (the two low address bits of each AXI4-Lite
+address and the two unread ``tlast`` inputs) give no gate area (runs
+record "Run release_2_0").
 
 Release 1.1's GDS was also run with the kit's antenna deck changed so that
-a diode counts only from the layer at which it joins the net (``make
-eco-antenna-strict``, runs record "Run antenna_strict"). It gave no
-marker, the inputs' nets included, with no credit for a driver in the
-chip. The chip's own metal on those nets is judged by the chip's check
-from the abstract's figures.
+a diode counts only from the layer at which it joins the net (runs record
+"Run antenna_strict"). It gave no marker, the inputs' nets included,
+with no credit for a driver in the chip. That check was not run on release
+2.0, whose wiring is new. The chip's own metal on the inputs' nets is
+judged by the chip's check from the abstract's figures.
 
 10 Sign-off state
 =================
 
-The release is signed off by the whole sign-off run with the release bars
-(runs record "Run release_1_0"), and the project's own checks of ``make
-signoff`` passed with it. Release 1.1 is signed off the same way, together
-with release 1.0 rebuilt as its base (runs record "Run release_1_1"). The README's table of targets against results
-gives its figures.
+Release 2.0 is judged by the whole sign-off run with the release bars on a
+fresh clone, together with the project's own checks of ``make signoff``,
+on the layout that these notes describe. Its result and its figures, the
+sign-off slack, power and IR drop among them, are given in runs record
+"Run release_2_0". Releases 1.0 and 1.1 were signed off the same way (runs
+records "Run release_1_0" and "Run release_1_1").
 
-11 Release 1.1 (ECO 1)
-======================
+11 Changes at the block's edge from release 1.1
+===============================================
 
-Release 1.1 is release 1.0 with the read-only register ``ERROR_WORD``
-added by an ECO on release 1.0's routed database (interface
-specification, section 4.1; runs record "ECO 1"). Every cell of release
-1.0 stays where it was, and the outline, the pins and their order are
-unchanged. ``make eco-views`` writes release 1.1's views into
-``build/eco1/views/``, with the same files, corners and commands as in
-section 1, and ``make eco-check-views`` checks them; ``build/hsd/views/``
-keeps release 1.0's. The chip takes one set or the other, never a mix.
+Release 2.0 is laid out again from synthesis, so its edge was compared
+with release 1.1's view by view rather than carried over. The LEF
+abstracts were compared pin by pin (name, direction, layer, shape and
+place), together with their size, obstructions and supply straps. The
+Liberty models were compared as lists of arcs (pin, related pin and
+timing type) and then by value. The hand-off SDCs were compared line by
+line, and the scan chains by their reports. Release 1.1's figures come
+from its views and reports (runs record "Run release_1_1"), release 2.0's
+from runs record "Run release_2_0". The GDS and the SPEF files were not
+compared.
 
-What changed at the block's boundary is listed below. The figures come
-from the views of run "ECO 1".
+The block as a whole changed as given below.
 
-=======================  ======================  ======================
-Item                     Release 1.0             Release 1.1
-=======================  ======================  ======================
-Register map             0x00 to 0x30            0x34 ``ERROR_WORD``
-                                                 added (read-only)
-Scan chain 0 (``clk``)   873 flops               942 flops
-Scan chains 1 to 6       873 (chain 6: 867)      unchanged
-Scan chain 7             242 flops               276 flops
-(``reg_clk``)
-``clk`` mean arrival,    1.221 / 0.560 ns        1.229 / 0.563 ns
-slow / fast
-``reg_clk`` mean         1.251 / 0.538 ns        1.274 / 0.547 ns
-arrival, slow / fast
-``clk`` reference pin    ``u_predictor.          ``u_predictor.
-                         u_line_store.g_lane     u_carry_store.u_high.
-                         [0].u_fifo.word[2]      read_data[20]
-                         [14]$_DFFE_PP_/CLK``    $_DFFE_PP_/CLK``
-``reg_clk`` reference    ``u_regbank.            ``u_regbank.
-pin                      read_data[31]           data_held
-                         $_DFFE_PP0P_/CLK``      $_DFFE_PP0P_/CLK``
-=======================  ======================  ======================
+===============================  ======================  ======================
+Item                             Release 1.1             Release 2.0
+===============================  ======================  ======================
+``ID``                           0x4853_4401             0x4853_4402
+``ERROR_WORD`` at 0x34           present                 present
+Abstract size                    2,340.88 x 1,673.20 um  unchanged
+Obstructions                     Metal1 to Metal5 and    unchanged
+                                 TopMetal1, whole die
+Supply straps                    61 ``VDD``, 62 ``VSS``  unchanged, same places
+                                 on TopMetal1
+Signal pins                      392 (239 in, 153 out)   same names, directions,
+                                                         edges and layers
+Pin shapes                       one 0.20 x 0.72 um      unchanged
+                                 (Metal2) or 0.72 x
+                                 0.20 um (Metal3)
+Pins moved along their edge      none (as release 1.0)   276 of 392
+Inputs with a diode inside       9                       9, of which 4 the same
+Largest antenna ratio (Metal5)   1,234.3                 614.5
+                                 (``scan_in[7]``)        (``s_prev_tvalid``)
+Tie cells on SRAM inputs         1,428, one a pin        245, up to 8 pins each
+Spare cells                      none                    630 in 63 groups
+===============================  ======================  ======================
 
-The 103 new flops are scan flops. The 69 on ``clk`` were inserted into
-chain 0 beside their logic and the 34 on ``reg_clk`` into chain 7, so a
-shift now takes 942 cycles instead of 873.
+The diodes of release 2.0 sit on ``m_sample_tready``, ``s_code_tlast``,
+``s_code_tdata[3]``, ``[16]`` and ``[26]``, ``s_prev_tdata[9]`` and
+``[31]``, ``s_prev_tvalid`` and ``scan_in[7]``.
 
-Every other Liberty arc moved by 0.121 ns or less at the slow corner. The
-arcs of the register bank's read path, which now sums the error position,
-moved more, as listed below.
+Of the 392 signal pins, 276 moved along their edge. The pins were placed
+again within the same edge stretches, and the groups that moved are listed
+below by the lower-left corner of their shapes. The ``s_prev_`` and
+``s_resid_`` streams, ``clk`` and ``irq`` kept their places.
 
-==================================  ==========  ==========  ==========
-Arc (slow corner, largest value)    Release     Release     Change
-                                    1.0 (ns)    1.1 (ns)
-==================================  ==========  ==========  ==========
-``reg_clk`` minimum period          5.000       14.860      +9.860
-``s_axil_araddr`` setup             2.512       4.439       +1.927
-``s_axil_arvalid`` setup            1.669       4.201       +2.532
-``s_axil_araddr`` hold              0.940       0.694       -0.246
-``s_axil_arvalid`` hold             0.832       1.128       +0.296
-==================================  ==========  ==========  ==========
+========================================  =====  ========================  ========================
+Pins                                      Edge   Release 1.1 (um)          Release 2.0 (um)
+========================================  =====  ========================  ========================
+``s_code_``                               West   y 1,295.3 to 1,350.7      y 1,249.9 to 1,305.3
+``m_resid_``                              West   y 956.7 to 985.3          y 930.7 to 959.3
+``m_sample_``                             West   y 411.6 to 467.0          y 413.3 to 468.7
+``s_axil_awaddr``, ``s_axil_araddr``      North  x 15.8 to 449.7           x 15.8 to 446.9
+``s_axil_rdata``                          North  x 343.2 to 444.0          x 311.5 to 450.7
+``s_axil_wdata``                          North  x 369.1 to 421.9          x 358.5 to 427.7
+``s_axil_bresp``, ``s_axil_rresp``        North  x 311.5 to 315.3          x 321.1 to 325.9
+``s_axil_wstrb``, AXI4-Lite handshakes    North  x 378.7 to 411.3          x 377.7 to 404.6
+``reg_clk``                               North  x 368.1                   x 323.0
+``rst_n``                                 North  x 432.5                   x 447.8
+``reg_rst_n``                             North  x 450.7                   x 432.5
+``scan_in``                               East   y 1,287.7 to 1,297.8      y 1,286.9 to 1,297.8
+``scan_en``                               East   y 1,286.9                 y 573.7
+``scan_mode``                             East   y 873.6                   y 1,152.5
+``scan_out``                              East   y 832.4 to 844.2          y 830.7 to 841.7
+========================================  =====  ========================  ========================
 
-The minimum period of 14.860 ns stays under the 17.02 ns of ``reg_clk``,
-and the AXI4-Lite setup of 4.439 ns with the 7.7 ns outside stays within
-the period. The arcs were compared table by table, by their largest
-value; the fast corner's changes go the same way and are smaller.
+Note that ``rst_n`` and ``reg_rst_n`` changed order, and ``reg_rst_n``
+now stands where ``rst_n`` stood. ``scan_en`` moved 713 um south and
+``scan_mode`` 279 um north. No other pin moved by more than 60 um.
+
+The scan chains were balanced again, as given below. The ``clk`` chains
+hold 6,175 flops against 6,174 in release 1.1.
+
+=====  ===========  ===========  ===========
+Chain  Clock        Release 1.1  Release 2.0
+=====  ===========  ===========  ===========
+0      ``clk``      942          883
+1-5    ``clk``      873 each     882 each
+6      ``clk``      867          882
+7      ``reg_clk``  276          276
+=====  ===========  ===========  ===========
+
+The clocks' reference pins and arrivals changed as given below. The mean
+arrivals are read with an ideal edge at the pins as the hand-off SDC is
+written, and the earliest and latest arrivals come from the final report
+stage (section 3). Release 1.1's reference pins were
+``u_predictor.u_carry_store.u_high.read_data[20]$_DFFE_PP_/CLK`` and
+``u_regbank.data_held$_DFFE_PP0P_/CLK``. Release 2.0's are given in section
+4. Apart from their comment lines and these two pins, the func SDC (982
+lines) and the shift SDC (966 lines) are the same as release 1.1's, line
+for line.
+
+======================================  ==============  ==============
+Figure (ns)                             Release 1.1     Release 2.0
+======================================  ==============  ==============
+``clk`` mean arrival, slow / fast       1.229 / 0.563   1.283 / 0.622
+``reg_clk`` mean arrival, slow / fast   1.274 / 0.547   1.391 / 0.587
+``clk`` earliest to latest, slow        1.241 to 1.425  1.299 to 1.436
+``clk`` earliest to latest, fast        0.551 to 0.654  0.608 to 0.719
+``reg_clk`` earliest to latest, slow    1.293 to 1.325  1.416 to 1.436
+``reg_clk`` earliest to latest, fast    0.549 to 0.569  0.593 to 0.604
+======================================  ==============  ==============
+
+Both Liberty models of both releases hold the same 762 timing groups at
+each corner, for the same pins, related pins and timing types, with 2,120
+tables. Their values were compared at a slew of 0.0966 ns on the clock and
+on the data pin, a point of every table, and for outputs at the sign-off
+loads (20 fF, or 30 fF on AXI4-Lite and ``irq``). Each figure below is the
+larger of the rise and fall values, over the bits of its port group, in
+ns.
+
+======================================  =======  =======  =======  =======
+Arc                                     1.1      2.0      1.1      2.0
+                                        slow     slow     fast     fast
+======================================  =======  =======  =======  =======
+``clk`` minimum period                  8.372    8.323    3.503    3.476
+``reg_clk`` minimum period              14.860   11.368   5.555    4.515
+``clk`` clock-tree path, latest         1.407    1.433    0.667    0.727
+``reg_clk`` clock-tree path, latest     1.351    1.461    0.602    0.637
+``s_code_tvalid`` setup                 1.827    2.293    0.641    0.762
+``m_resid_tready`` setup                2.945    2.897    1.091    1.017
+``s_axil_araddr`` setup                 4.249    2.728    1.353    0.914
+``s_axil_arvalid`` setup                3.977    2.556    1.295    0.854
+``s_axil_wdata`` hold                   0.864    0.993    0.392    0.434
+``m_resid_tdata`` clock-to-output       2.353    2.026    1.032    0.914
+``m_sample_tdata`` clock-to-output      2.129    2.123    0.933    0.955
+``s_resid_tready`` clock-to-output      3.154    3.731    1.264    1.514
+``s_axil_rdata`` clock-to-output        2.309    2.342    0.955    0.966
+``irq`` clock-to-output                 1.979    2.190    0.844    0.916
+======================================  =======  =======  =======  =======
+
+Apart from the minimum period of ``reg_clk`` and the setup of the
+AXI4-Lite read address and ``s_axil_arvalid``, no arc moved by more than
+0.577 ns at the slow corner or 0.250 ns at the fast corner, both on the
+clock-to-output of ``s_resid_tready``. The minimum periods of 8.323 and
+11.368 ns stay under the periods of 8.51 and 17.02 ns.
+
+At the slow corner the pins' capacitance changed on 380 of the 392 pins,
+most on the scan pins (``scan_in[5]`` from 0.260 to 0.113 pF). The
+limits of six outputs changed. ``m_sample_tvalid`` and ``s_prev_tready``
+now allow 0.6 pF instead of 0.3 pF. The four AXI4-Lite response outputs
+(``s_axil_bresp``, ``s_axil_rresp``) are now one net driven by one
+``sg13g2_tielo``, where release 1.1 drove each through its own
+``sg13g2_buf_1``. The models give each of the four the whole net's
+capacitance, 0.0961 pF at the slow corner and 0.0755 pF at the fast one,
+with a limit of 0.075 pF, where release 1.1 gave at most 0.002 pF and a
+limit of 0.3 pF.

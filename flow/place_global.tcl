@@ -137,7 +137,7 @@ repair_design
 # SRAM tie cells
 # ----------------------------------------------------------------------------
 
-# The repair gives every tied SRAM input its own tie cell, 1,356 of them.
+# The repair gives every tied SRAM input its own tie cell, 1,418 of them.
 # Neighbouring pins of one SRAM and one value share a tie cell instead, up
 # to the fanout limit of 8 and within 40 um along the edge. The shared tie
 # cells are kept from the later repairs, which would split them again

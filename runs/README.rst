@@ -20,7 +20,10 @@ does not give. The overflow is the count of gcell edges over their
 adjusted capacity in the global route's last congestion report, with the
 gcells of its congestion file where they were counted. The routed runs
 before ``signoff_closure`` did not keep their global-route logs, and
-their overflow was not recorded.
+their overflow was not recorded. For the trials of release 2.0 the slack
+and hold figures are those of the flow's final report, one corner a
+session, and the cell area counts the spare cells where a trial has them
+(runs record "Release 2.0 placement trials").
 
 .. list-table::
    :header-rows: 1
@@ -184,3 +187,57 @@ their overflow was not recorded.
      - --
      - --
      - 1,400,296
+   * - release_2_0_trials a
+     - 5eb987e
+     - Release 2.0 trial a: release 1.0's flow on the folded RTL, routed, final report; 56.5% utilization
+     - +0.196
+     - 0.000
+     - +0.094
+     - 16 edges
+     - 0
+     - 1,423,812
+   * - release_2_0_trials b
+     - 5eb987e, trial edits
+     - Trial b: lanes fenced for the whole placement, routed
+     - --
+     - --
+     - --
+     - 19 edges
+     - 0
+     - 1,448,686
+   * - release_2_0_trials c
+     - 5eb987e, trial edits
+     - Trial c: lane regions lifted after the first placement, sizing down, spares; routed, final report
+     - +0.216
+     - 0.000
+     - +0.081
+     - 42 edges
+     - 0
+     - 1,430,199
+   * - release_2_0_trials e
+     - 5eb987e, trial edits
+     - Trial e: room beside the decoder's cells; routed, final report
+     - +0.150
+     - 0.000
+     - +0.098
+     - 53 edges
+     - 0
+     - 1,383,480
+   * - release_2_0_trials f
+     - 5eb987e, trial edits
+     - Trial f: decoder fenced; first global route after the clock tree
+     - --
+     - --
+     - --
+     - 107 edges (first route)
+     - --
+     - --
+   * - release_2_0_trials g
+     - 98670cb
+     - Trial g: routing target of 80%, buffers removed before placement, shared ties; routed, final report
+     - +0.187
+     - 0.000
+     - +0.098
+     - 0
+     - 0
+     - 1,377,910
