@@ -47,7 +47,8 @@ repair_timing -hold -hold_margin $ECO_SPEF_HOLD_MARGIN
 
 # Output ports that a tie cell holds constant each get a tie cell of their
 # own, beside the port. Sharing one, the chip's load on all of them would
-# add up on a single tie output, over its capacitance limit
+# add up on a single tie output, over its capacitance limit. A port left
+# on a net named after another port reads as two drivers on one net
 set block [ord::get_db_block]
 set port_ties 0
 foreach bterm [$block getBTerms] {
@@ -59,6 +60,9 @@ foreach bterm [$block getBTerms] {
     set master [[$source getInst] getMaster]
     if {![string match sg13g2_tie* [$master getName]]} continue
     if {[llength [$net getBTerms]] + [llength [$net getITerms]] <= 2} continue
+
+    # The port whose name the shared net carries stays on it
+    if {[$bterm getName] eq [$net getName]} continue
 
     # Instance and net names differ, since a netlist cannot give both one name
     set name [string map {[ _ ] ""} [$bterm getName]]
