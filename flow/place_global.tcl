@@ -134,66 +134,6 @@ estimate_parasitics -placement
 repair_design
 
 # ----------------------------------------------------------------------------
-# SRAM tie cells
-# ----------------------------------------------------------------------------
-
-# The repair gives every tied SRAM input its own tie cell, 1,418 of them.
-# Neighbouring pins of one SRAM and one value share a tie cell instead, up
-# to the fanout limit of 8 and within 40 um along the edge. The shared tie
-# cells are kept from the later repairs, which would split them again
-set TIE_FANOUT         8
-set TIE_SPAN           40
-
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match sg13g2_tie* $master]} continue
-    set output [lindex [$inst getITerms] 0]
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set output $iterm
-        }
-    }
-    set net [$output getNet]
-    if {$net eq "NULL"} continue
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {$iterm ne $output && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-            lappend loads $iterm
-        }
-    }
-    if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} continue
-    set load [lindex $loads 0]
-    lassign [$load getAvgXY] found x y
-    lappend tied([[$load getInst] getName],$master) [list $x $inst $net $load]
-}
-
-set tie_count 0
-set tie_removed 0
-foreach key [array names tied] {
-    set pins [lsort -integer -index 0 $tied($key)]
-    set at 0
-    while {$at < [llength $pins]} {
-        lassign [lindex $pins $at] first_x keep keep_net
-        $keep setDoNotTouch 1
-        incr tie_count
-        set taken 1
-        incr at
-        while {$at < [llength $pins] && $taken < $TIE_FANOUT} {
-            lassign [lindex $pins $at] x inst net load
-            if {$x - $first_x > $TIE_SPAN * $dbu} break
-            $load disconnect
-            $load connect $keep_net
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $net
-            incr tie_removed
-            incr taken
-            incr at
-        }
-    }
-}
-puts "place: SRAM inputs on $tie_count shared tie cells, $tie_removed tie cells removed"
-
-# ----------------------------------------------------------------------------
 # Reports and checkpoint
 # ----------------------------------------------------------------------------
 
