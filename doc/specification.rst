@@ -719,9 +719,12 @@ The history file keeps its region, so that it stays in one patch where the
 lanes meet. The entropy decoder has no region. Its sixteen low-entropy
 tables all read the head of the bit window, so their wires are the
 densest of the block although their cells are not. Placed for a routing
-demand of at most 80% of the capacity instead of 100%, the placement
-spreads that logic, and the global route after the clock tree ends without
-overflow.
+demand of at most 75% of the capacity instead of 100%, the placement
+spreads that logic. The outer SRAM of each east stack sends its wires out
+of the west end of its channel and along the west side of the inner SRAM,
+so a soft placement blockage 60 um wide keeps cells off that side, from
+the channel's far edge to the inner SRAM's pin keep-out. With both, the
+global route after the clock tree ends without overflow.
 
 The pins are placed as given below.
 

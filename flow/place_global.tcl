@@ -104,6 +104,51 @@ foreach {region pattern members phase boxes} $PLACE_REGIONS {
 }
 
 # ----------------------------------------------------------------------------
+# Channel mouths
+# ----------------------------------------------------------------------------
+
+# The outer SRAM of each east stack sends its wires out of the west end of
+# its channel and along the west side of the inner SRAM to the lanes. Soft
+# blockages keep cells off that side, from the channel's far edge to the
+# inner SRAM's pin keep-out, so that its tracks stay free for those wires
+set mouth_depth [expr {round($MOUTH_DEPTH * $dbu)}]
+set halo        [expr {round($MACRO_HALO_OTHER * $dbu)}]
+set pin_halo    [expr {round($MACRO_HALO_PINS * $dbu)}]
+foreach {outer_pattern inner_pattern} $CHANNEL_STACKS {
+    set outer ""
+    set inner ""
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [string map {\\ ""} [$inst getName]]
+        if {[string match $outer_pattern $name]} {
+            set outer $inst
+        }
+        if {[string match $inner_pattern $name]} {
+            set inner $inst
+        }
+    }
+    if {$outer eq "" || $inner eq ""} {
+        error "place: no SRAM stack $outer_pattern over $inner_pattern"
+    }
+    set outer_box [$outer getBBox]
+    set inner_box [$inner getBBox]
+    set x1 [expr {[$inner_box xMin] - $halo}]
+    set x0 [expr {$x1 - $mouth_depth}]
+    if {[$inner getOrient] eq "R0"} {
+        set y0 [expr {[$inner_box yMin] - $pin_halo}]
+        set y1 [$outer_box yMin]
+    } else {
+        set y0 [$outer_box yMax]
+        set y1 [expr {[$inner_box yMax] + $pin_halo}]
+    }
+    set mouth [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    $mouth setSoft
+    puts [format "place: soft blockage %.1f %.1f %.1f %.1f west of [$inner getName]" \
+              [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+              [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+}
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 

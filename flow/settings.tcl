@@ -131,9 +131,9 @@ set PLACE_DENSITY      0.62
 # Routing demand over capacity that routability-driven placement aims for.
 # At the default of 1.0 the entropy decoder's low-entropy tables, which all
 # read the head of the bit window, overflowed the global route by 16 to 53
-# gcell edges after the clock tree; at 0.8 the placement's own global
-# route left one
-set PLACE_ROUTE_TARGET 0.8
+# gcell edges after the clock tree; at 0.8 by none to 2, and at 0.75 by
+# none
+set PLACE_ROUTE_TARGET 0.75
 
 # Global placement first keeps each lane, and the history file, inside a
 # region of its own, given as boxes in um (x0 y0 x1 y1) on the frozen
@@ -152,6 +152,15 @@ set PLACE_REGIONS {
     lane_2   {u_predictor.g_lane\[2\].*}  fan_in  first  {{900 420 1600 720} {960 280 1540 420} {1040 720 1370 880}}
     history  {u_predictor.u_history.*}    named   whole  {{1370 720 1630 1000}}
 }
+
+# Outer and inner SRAM of each east stack, and the width of the soft
+# blockage along the inner one's west side. Without it the wires of the
+# weight channel overflowed the global route at weight SRAM 1's corner
+set CHANNEL_STACKS {
+    u_predictor.u_weight_store.u_low.u_macro  u_predictor.u_weight_store.u_high.u_macro
+    u_predictor.u_carry_store.u_high.u_macro  u_predictor.u_carry_store.u_low.u_macro
+}
+set MOUTH_DEPTH        60
 
 set SETUP_MARGIN       0.05
 
