@@ -834,14 +834,15 @@ gets one or two delay cells, which the size estimate counts. The SRAM
 figures come from the kit's timing models and remain estimates of the
 specification until the placed trial reports them.
 
-Hold is repaired with both corners loaded after the clock tree and on
-each routed ECO, and last in a session with the fast corner alone for each
-mode. The port budgets count from the register nearest the mean clock
-arrival of the corners loaded, so only a session with the fast corner
-alone reads the port paths as sign-off does. That session repairs to a
-margin of 0.03 ns, which covers the largest difference between its
-reading and sign-off's on the same layout (runs record "Run
-release_2_0", section 4) with room for the routing of its own cells.
+Hold is repaired with both corners loaded after the clock tree, to a
+margin of 0.1 ns for the SRAM inputs, and on each routed ECO, and last in a
+session with the fast corner alone for each mode. The port budgets count
+from the register nearest the mean clock arrival of the corners loaded,
+so only a session with the fast corner alone reads the port paths as
+sign-off does. That session and the routed ECOs repair to a margin of
+0.03 ns, which covers the largest difference between the session's
+reading and sign-off's on the same layout, 3.7 ps (runs record "Run
+release_2_0", section 4), with room for the routing of its own cells.
 
 10 Size
 =======

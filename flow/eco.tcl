@@ -26,7 +26,7 @@ set_extraction_rules_file $RCX_RULES
 # the second ECO has few changes left to route
 set ECO_MAX_SLEW       0.75
 set ECO_SETUP_MARGIN   0.45
-set ECO_HOLD_MARGIN    0.05
+set ECO_HOLD_MARGIN    0.03
 
 set_max_transition $ECO_MAX_SLEW [current_design]
 repair_routed_timing -setup_margin $ECO_SETUP_MARGIN -hold_margin $ECO_HOLD_MARGIN \

@@ -29,7 +29,7 @@ report_corners eco_spef_before
 # the kit's limit, sizes these up before the setup repair
 set ECO_SPEF_MAX_SLEW      0.75
 set ECO_SPEF_SETUP_MARGIN  0.05
-set ECO_SPEF_HOLD_MARGIN   0.05
+set ECO_SPEF_HOLD_MARGIN   0.03
 
 remove_fillers
 global_route -start_incremental
