@@ -22,10 +22,12 @@ set_extraction_rules_file $RCX_RULES
 # carry 12% more capacitance, which single-drive gates with 1 to 1.5 ns
 # edges pay for several times over. A slew bound for the repair alone,
 # under the kit's limit, sizes those drivers up. The setup margin covers
-# the 0.41 ns that the slow corner's own parasitics read worse, so that
-# the second ECO has few changes left to route
+# most of the 0.41 ns that the slow corner's own parasitics read worse, so
+# that the second ECO has few changes left to route. At 0.45 ns it sized
+# up more than the second ECO needed, and release 2.0's layout ended 423
+# um2 over 56% utilization; at 0.40 ns 702 um2 under
 set ECO_MAX_SLEW       0.75
-set ECO_SETUP_MARGIN   0.45
+set ECO_SETUP_MARGIN   0.40
 set ECO_HOLD_MARGIN    0.03
 
 set_max_transition $ECO_MAX_SLEW [current_design]

@@ -59,10 +59,19 @@ foreach bterm [$block getBTerms] {
     if {$source eq "NULL"} continue
     set master [[$source getInst] getMaster]
     if {![string match sg13g2_tie* [$master getName]]} continue
-    if {[llength [$net getBTerms]] + [llength [$net getITerms]] <= 2} continue
+    set pin  [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
 
-    # The port whose name the shared net carries stays on it
-    if {[$bterm getName] eq [$net getName]} continue
+    # The port whose name the tie net carries stays on it, and its tie cell
+    # moves beside it
+    if {[$bterm getName] eq [$net getName]} {
+        [$source getInst] setLocation $x $y
+        [$source getInst] setPlacementStatus PLACED
+        continue
+    }
+    if {[llength [$net getBTerms]] + [llength [$net getITerms]] <= 2} continue
 
     # Instance and net names differ, since a netlist cannot give both one name
     set name [string map {[ _ ] ""} [$bterm getName]]
@@ -75,10 +84,6 @@ foreach bterm [$block getBTerms] {
     }
     $bterm disconnect
     $bterm connect $tie_net
-    set pin [$bterm getBBox]
-    set core [$block getCoreArea]
-    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
-    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
     $tie setLocation $x $y
     $tie setPlacementStatus PLACED
     $tie setDoNotTouch 1
