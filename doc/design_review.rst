@@ -22,7 +22,7 @@ come from the review of ECO 1 on release 1.0 (section 3). Findings H6 to
 H8 come from the reading of the signed-off layout in run
 ``signoff_closure`` and were left for the next full layout, which release
 2.0 is. Findings N1 to N5 come from the review of the plan of release 2.0,
-and N6 to N10 were found while it was laid out (section 4). No requirement
+and N6 to N12 were found while it was laid out (section 4). No requirement
 was eased.
 
 1 Findings
@@ -492,7 +492,7 @@ once against the requirements, section 8.3, the run records of releases
 1.0 and 1.1 and the sign-off command's notes, before any trial. Findings
 N1 to N5 come from that review and were fixed in the plan. Findings N6 to
 N10 were found in the trials (runs record "Release 2.0 placement
-trials").
+trials"), and N11 and N12 in the sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -585,3 +585,25 @@ trials").
      - The grid pitch is 270 um, and the spare stage stops where a cell
        lies over 200 um from every group.
      - Run ``release_2_0``, spare figures
+   * - N11
+     - The final stage reads the ten worst port setup paths (from
+       ``m_resid_tready`` into the bit window) 0.26 to 0.37 ns more
+       hopeful than sign-off. Loading the slow corner alone moves the
+       reading by 17 ps; with sign-off's own parasitics and its resolved
+       constraints the flow's session reads +0.606 ns, and the static
+       timer alone on the flow's files +0.538 ns, against sign-off's
+       +0.296 ns. The rest of the difference was not found.
+     - Minor
+     - None in release 2.0, whose worst port setup path keeps +0.25 ns at
+       sign-off. The next layout's setup repair is to keep a margin of
+       0.4 ns on the input ports' paths, taken from this table.
+     - Run ``release_2_0``, section 4
+   * - N12
+     - Neighbouring tied SRAM inputs sharing a tie cell were routed on
+       Metal2 into pins a few tenths of a micron apart, and the kit's deck
+       found an M2.b spacing fault against the macro's own shapes, which
+       its abstract does not give the router.
+     - Serious
+     - Every tied SRAM input has a tie cell of its own, as in releases
+       1.0 and 1.1.
+     - Run ``release_2_0_trials``, trial h; run ``release_2_0``, check drc

@@ -25,7 +25,7 @@ set_extraction_rules_file $RCX_RULES
 # most of the 0.41 ns that the slow corner's own parasitics read worse, so
 # that the second ECO has few changes left to route. At 0.45 ns it sized
 # up more than the second ECO needed, and release 2.0's layout ended 423
-# um2 over 56% utilization; at 0.40 ns 702 um2 under
+# um2 over 56% utilization; at 0.40 ns 640 um2 under
 set ECO_MAX_SLEW       0.75
 set ECO_SETUP_MARGIN   0.40
 set ECO_HOLD_MARGIN    0.03

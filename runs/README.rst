@@ -241,3 +241,39 @@ session, and the cell area counts the spare cells where a trial has them
      - 0
      - 0
      - 1,377,910
+   * - release_2_0_trials h
+     - 3fe4721
+     - Trial h: trial g with a tie cell for each constant output; sign-off with --record, SIGNOFF FAIL on DRC M2.b (1 fault) alone
+     - +0.187
+     - 0.000
+     - +0.097
+     - 0
+     - 1 (sign-off DRC)
+     - 1,377,930
+   * - release_2_0_trials i
+     - 3fe4721, trial edits
+     - Trial i: a tie cell for each SRAM input again; stopped at the global route
+     - --
+     - --
+     - --
+     - 2 edges
+     - --
+     - --
+   * - release_2_0_trials j
+     - 3fe4721, trial edits
+     - Trial j: soft blockages 40 um at the east channels; stopped at the global route
+     - --
+     - --
+     - --
+     - 2 edges
+     - --
+     - --
+   * - release_2_0_trials k
+     - e03e2e9
+     - Trial k: blockages 60 um, placement at 75% of the routing capacity; routed, 56.02% utilization
+     - +0.072
+     - 0.000
+     - +0.087
+     - 0
+     - 0
+     - 1,404,264

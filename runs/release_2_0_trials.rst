@@ -31,7 +31,8 @@ edges after the clock tree and 55.6% utilization at the end.
 Each trial is given below with its change from the one before and its
 figures. Overflow is the count of gcell edges over capacity in the last
 global route after the clock tree; utilization is that of the final
-database, spare cells included where there are any.
+database as the project's backend check reads it (cells over the rows'
+area of 3,833,637 um2), spare cells included where there are any.
 
 ===  ===================================  =========  =========  ==========  ===========
 #    Change                               HPWL       WNS placed Overflow    Utilization
@@ -57,6 +58,21 @@ g    No decoder region or room; placement 5.28       -1.743     0           55.3
      aims at 80% of the routing
      capacity; synthesis buffers removed
      before placement; shared tie cells
+h    Trial g with a tie cell for each     5.28       -1.743     0           55.3%
+     constant output; sign-off: DRC
+     M2.b, 1 fault
+i    Trial h with a tie cell for each     5.28       -1.743     2           --
+     SRAM input again
+j    Soft blockages 40 um wide west of    5.31       -0.864     2           --
+     the inner SRAMs of the east stacks
+k    Blockages 60 um wide, placement      5.34       -1.190     0           56.02%
+     aiming at 75% of the capacity
+l    Hold margin of the routed ECOs       5.34       -1.190     0           56.01%
+     0.03 ns instead of 0.05 ns
+m    Setup margin of the ECO on nominal   5.34       -1.190     0           55.98%
+     wires 0.40 ns instead of 0.45 ns;
+     the last constant output's tie
+     cell beside its pin
 ===  ===================================  =========  =========  ==========  ===========
 
 Trial f's build folder was later rebuilt with trial g's settings, so only
@@ -100,15 +116,45 @@ took back 38,000 um2 there in trial c, but sizing down again on the
 global route left paths short on extracted wires, and the routed ECO put
 55,500 um2 back; that second step was dropped. Removing the synthesis
 buffers before placement saved 24,400 um2 at detailed placement in a
-placement trial of trial c's netlist. The repair had given each tied SRAM
-input a tie cell of its own (1,418); neighbouring pins of one SRAM and one
-value now share one within the fanout limit of 8 and 40 um, which leaves
-235 and saved 6,600 um2 in a placement trial. Trial g ends with 1,377,910
-um2 of cells, spare cells included, against 1,388,450 um2 in release 1.0
-and 1,400,296 um2 in release 1.1.
+placement trial of trial c's netlist. Trial g also let neighbouring tied
+SRAM inputs of one SRAM and one value share a tie cell (235 tie cells in
+place of 1,418, 6,600 um2 less in a placement trial) and ended with
+1,377,910 um2 of cells, spare cells included, against 1,388,450 um2 in
+release 1.0 and 1,400,296 um2 in release 1.1.
+
+**Shared tie cells.** Trial g's layout, with a tie cell of its own for
+each constant output port, was run through sign-off with ``--record``
+(trial h). Every check passed but DRC, which found one M2.b spacing fault
+(0.21 um) at (708.65, 1523.68) um, at the accumulator SRAM's pin edge: a
+shared tie net reached three pins 0.41 to 0.48 um apart on Metal2, against
+shapes of the macro that its abstract does not give the router. Each tied
+SRAM input has a tie cell of its own again, and the release layout was
+built without the sharing.
+
+**Channel mouths and the last points of area.** With a tie cell on every
+SRAM input the placement moved, and the global route after the clock tree
+overflowed 2 edges at weight SRAM 1's west corner (trial i), where the
+weight channel's wires come out of its west end and turn south along the
+inner SRAM. A soft placement blockage along the west side of each stack's
+inner SRAM, 40 um wide, cleared that corner, and 2 edges overflowed in
+the decoder's tables instead (trial j). With 60 um and a placement aimed
+at 75% of the routing capacity the route had no overflow (trial k), but
+the spreading cost repair area, and the layout ended 795 um2 over 56% of
+the rows' area. The routed ECOs had repaired hold to 0.05 ns with both
+corners loaded, where the session with the fast corner alone, within 3.7
+ps of sign-off, repairs to 0.03 ns afterwards; with the ECOs at 0.03 ns
+too the layout was still 423 um2 over (trial l). The ECO on nominal
+wires aimed at 0.45 ns of setup slack to cover the slow corner's own
+parasitics and sized up more than the ECO on those parasitics needed; at
+0.40 ns the layout ends 640 um2 under 56%, with the flow's setup slack
+within 3 ps (trial m, the release layout). In trials h to l the tie cell
+that stayed on ``s_axil_bresp[0]`` stood 713 um from its pin; it moves
+beside the pin in trial m.
 
 4 Not checked here
 ==================
 
-Trials a to f were not run through sign-off. Trial g's layout is the one
-that the release run rebuilds (``runs/release_2_0.rst``).
+Trials a to g and i to l were not run through sign-off; trial h was, and
+failed on DRC alone. The release layout is trial m
+(``runs/release_2_0.rst``). Trials i and j stopped at the global-route
+stage's check for overflow.
