@@ -817,14 +817,14 @@ update of the cycle after it, whose registers it shares.
 ============================================  ==========  ===========
 Path, by its end registers                    2.0 (ns)    1.0 (ns)
 ============================================  ==========  ===========
-Stage 1, local sums and differences           +0.726      +0.612
-Stage 2, directional products                 +1.025      +0.824
-Stage 3, spectral products, addition, clip    +0.320      +0.321
-Stage 4, bin limit                            +0.405      +0.419
-Stage 5, dequantization                       +0.475      +0.512
-Stage 6, representative, weights              +0.753      +0.624
-Decoder loop                                  +0.187      +0.147
-SRAM read data to the capture registers       +0.374      +0.399
+Stage 1, local sums and differences           +0.567      +0.612
+Stage 2, directional products                 +1.005      +0.824
+Stage 3, spectral products, addition, clip    +0.266      +0.321
+Stage 4, bin limit                            +0.313      +0.419
+Stage 5, dequantization                       +0.363      +0.512
+Stage 6, representative, weights              +0.713      +0.624
+Decoder loop                                  +0.070      +0.147
+SRAM read data to the capture registers       +0.304      +0.399
 ============================================  ==========  ===========
 
 The stream ports' first and last registers stand at the west edge. The

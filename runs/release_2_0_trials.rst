@@ -106,9 +106,9 @@ placement's own global route dropped from 13 to 22 boxes to 1, and the
 route after the clock tree and repair of trial g has no overflow. The
 layer adjustments, the keep-outs of 20 and 10 um and the channels of 100
 um are unchanged. The congestion picture (``runs/congestion.png``) shows
-the use of trial g's last global route; the highest use, 116% of the
-adjusted capacity in 0.17% of the gcells, lies along the west ends of the
-east stacks, where the pocket's wires turn west.
+the use of the release layout's last global route (trial m): 1.80% of the
+gcells are at 80% or more of the adjusted capacity, 0.08% at 100% or
+more, and the highest use is 112%, with no overflow.
 
 **Area.** The folded design is 7,200 um2 larger at synthesis than release
 1.0 (trial a). Sizing down after the setup repair at detailed placement
