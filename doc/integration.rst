@@ -128,19 +128,19 @@ report stage on the final extraction, with the sign-off constraints'
 Clock        Corner  Earliest  Latest    Spread
                      (ns)      (ns)      (ns)
 ===========  ======  ========  ========  ========
-``clk``      slow    1.299     1.436     0.137
-``clk``      fast    0.608     0.719     0.111
-``reg_clk``  slow    1.416     1.436     0.019
-``reg_clk``  fast    0.593     0.604     0.011
+``clk``      slow    1.139     1.294     0.155
+``clk``      fast    0.549     0.622     0.073
+``reg_clk``  slow    1.198     1.213     0.014
+``reg_clk``  fast    0.501     0.511     0.011
 ===========  ======  ========  ========  ========
 
 Sign-off's mean arrival over the rising-edge registers, midway between
 early and late with its 5% derating and with the same driving cell, is
 given in runs record "Run release_2_0". With an ideal edge at the pins the
-mean arrivals are 1.283 and 0.622 ns for ``clk`` and 1.391 and 0.587 ns
+mean arrivals are 1.122 and 0.548 ns for ``clk`` and 1.174 and 0.496 ns
 for ``reg_clk`` at the slow and fast corners (the session that writes the
 hand-off SDC). On that reading the mean insertion delay of ``reg_clk`` is
-0.108 ns longer than that of ``clk`` at the slow corner and 0.035 ns
+0.052 ns longer than that of ``clk`` at the slow corner and 0.052 ns
 shorter at the fast one. The block's crossing paths are timed with these
 delays in place, so the chip balances the two clock *pins* against each
 other, not the registers behind them. To balance its own registers against
@@ -176,8 +176,8 @@ Every port in shift mode                     10.0 ns      --           its chain
 ===========================================  ===========  ===========  ==========
 
 The reference registers of the final layout, the same in both modes, are
-``u_predictor.g_lane[1].u_lane.phi_carry[16]$_DFFE_PP_/CLK`` for ``clk``
-and ``u_regbank.entropy_umax[1]$_DFFE_PP_/CLK`` for ``reg_clk`` (runs
+``u_predictor.g_lane[2].u_lane.west[8]$_DFFE_PP_/CLK`` for ``clk``
+and ``u_regbank.image_y[4]$_DFFE_PP_/CLK`` for ``reg_clk`` (runs
 record "Run release_2_0"). The sign-off run drives every input with
 ``sg13g2_buf_4``. The hand-off SDC leaves the driving cells out, and the
 chip's own drivers take their place. The loads of the sign-off constraints
@@ -252,7 +252,7 @@ scan-sim`` shifts a pattern through every chain of the final netlist
 Spare gates are placed for later metal-only ECOs. They stand in 63 groups
 on a 9 by 7 grid at a pitch of 270 um over the core, each group at the
 free place nearest its grid point. The largest distance from a standard
-cell to its nearest group is 191.5 um, measured centre to centre at the
+cell to its nearest group is 191.0 um, measured centre to centre at the
 spare stage (runs record "Run release_2_0"). The 630 spare cells take
 7,772.9 um2. Each group holds the cells below.
 
@@ -297,10 +297,10 @@ SRAMs from outside except through the decoder's own data paths. The data,
 bit-mask and enable inputs that the design holds constant are tied as
 well, 1,428 SRAM inputs in all.
 
-Neighbouring tied pins of one SRAM and one value share a tie cell, up to
-8 pins within 40 um along the SRAM's pin edge. In the final netlist 245
-tie cells hold the 1,428 pins, and 132 of them drive 8 pins each (runs
-record "Run release_2_0").
+Each tied input has a tie cell of its own beside its pin, as in releases
+1.0 and 1.1. Tie cells shared by neighbouring pins were tried and left a
+Metal2 spacing fault against the macro's own shapes at sign-off (runs
+record "Release 2.0 placement trials").
 
 8 Power and IR drop
 ===================
@@ -325,8 +325,8 @@ clock trees' insertion delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, the pins' capacitance and the outputs' limits.
 They hold no power data, no combinational arcs and no shift mode.
 ``scan_en`` and ``scan_mode`` are held at 0 in them. The four AXI4-Lite
-response outputs are held at 0, each by a tie cell of its own beside its
-pin, and have no arc.
+response outputs are held at 0, each by a tie cell of its own, and have no
+arc (section 11).
 
 The chip must still time flat, with the netlist, the SPEF and the hand-off
 SDC, or check by other means:
@@ -346,7 +346,7 @@ and the abstract must give a diffusion area on every output and, on every
 input that drives a gate, a gate area equal to the gates that its net
 reaches in the final netlist. The abstract also gives the metal area of
 each pin's net inside the block on each layer. In release 2.0's abstract
-233 inputs give a gate area, and 9 of them, which carry a diode inside the
+233 inputs give a gate area, and 8 of them, which carry a diode inside the
 block, also a diffusion area. All 153 outputs give a diffusion area. The
 inputs that drive no gate (the two low address bits of each AXI4-Lite
 address and the two unread ``tlast`` inputs) give no gate area (runs
@@ -401,16 +401,16 @@ Pin shapes                       one 0.20 x 0.72 um      unchanged
                                  (Metal2) or 0.72 x
                                  0.20 um (Metal3)
 Pins moved along their edge      none (as release 1.0)   276 of 392
-Inputs with a diode inside       9                       9, of which 4 the same
-Largest antenna ratio (Metal5)   1,234.3                 614.5
-                                 (``scan_in[7]``)        (``s_prev_tvalid``)
-Tie cells on SRAM inputs         1,428, one a pin        245, up to 8 pins each
+Inputs with a diode inside       9                       8, of which 5 the same
+Largest antenna ratio (Metal5)   1,234.3                 622.0
+                                 (``scan_in[7]``)        (``m_sample_tready``)
+Tie cells on SRAM inputs         1,428, one a pin        unchanged
 Spare cells                      none                    630 in 63 groups
 ===============================  ======================  ======================
 
 The diodes of release 2.0 sit on ``m_sample_tready``, ``s_code_tlast``,
-``s_code_tdata[3]``, ``[16]`` and ``[26]``, ``s_prev_tdata[9]`` and
-``[31]``, ``s_prev_tvalid`` and ``scan_in[7]``.
+``s_prev_tdata[13]``, ``[15]`` and ``[16]``, ``scan_in[5]``,
+``scan_in[7]`` and ``scan_mode``.
 
 Of the 392 signal pins, 276 moved along their edge. The pins were placed
 again within the same edge stretches, and the groups that moved are listed
@@ -466,12 +466,12 @@ for line.
 ======================================  ==============  ==============
 Figure (ns)                             Release 1.1     Release 2.0
 ======================================  ==============  ==============
-``clk`` mean arrival, slow / fast       1.229 / 0.563   1.283 / 0.622
-``reg_clk`` mean arrival, slow / fast   1.274 / 0.547   1.391 / 0.587
-``clk`` earliest to latest, slow        1.241 to 1.425  1.299 to 1.436
-``clk`` earliest to latest, fast        0.551 to 0.654  0.608 to 0.719
-``reg_clk`` earliest to latest, slow    1.293 to 1.325  1.416 to 1.436
-``reg_clk`` earliest to latest, fast    0.549 to 0.569  0.593 to 0.604
+``clk`` mean arrival, slow / fast       1.229 / 0.563   1.122 / 0.548
+``reg_clk`` mean arrival, slow / fast   1.274 / 0.547   1.174 / 0.496
+``clk`` earliest to latest, slow        1.241 to 1.425  1.139 to 1.294
+``clk`` earliest to latest, fast        0.551 to 0.654  0.549 to 0.622
+``reg_clk`` earliest to latest, slow    1.293 to 1.325  1.198 to 1.213
+``reg_clk`` earliest to latest, fast    0.549 to 0.569  0.501 to 0.511
 ======================================  ==============  ==============
 
 Both Liberty models of both releases hold the same 762 timing groups at
@@ -486,35 +486,38 @@ ns.
 Arc                                     1.1      2.0      1.1      2.0
                                         slow     slow     fast     fast
 ======================================  =======  =======  =======  =======
-``clk`` minimum period                  8.372    8.323    3.503    3.476
-``reg_clk`` minimum period              14.860   11.368   5.555    4.515
-``clk`` clock-tree path, latest         1.407    1.433    0.667    0.727
-``reg_clk`` clock-tree path, latest     1.351    1.461    0.602    0.637
-``s_code_tvalid`` setup                 1.827    2.293    0.641    0.762
-``m_resid_tready`` setup                2.945    2.897    1.091    1.017
-``s_axil_araddr`` setup                 4.249    2.728    1.353    0.914
-``s_axil_arvalid`` setup                3.977    2.556    1.295    0.854
-``s_axil_wdata`` hold                   0.864    0.993    0.392    0.434
-``m_resid_tdata`` clock-to-output       2.353    2.026    1.032    0.914
-``m_sample_tdata`` clock-to-output      2.129    2.123    0.933    0.955
-``s_resid_tready`` clock-to-output      3.154    3.731    1.264    1.514
-``s_axil_rdata`` clock-to-output        2.309    2.342    0.955    0.966
-``irq`` clock-to-output                 1.979    2.190    0.844    0.916
+``clk`` minimum period                  8.372    8.440    3.503    3.491
+``reg_clk`` minimum period              14.860   11.060   5.555    4.423
+``clk`` clock-tree path, latest         1.407    1.290    0.667    0.632
+``reg_clk`` clock-tree path, latest     1.351    1.241    0.602    0.545
+``s_code_tvalid`` setup                 1.827    2.437    0.641    0.837
+``s_prev_tvalid`` setup                 1.029    2.073    0.318    0.705
+``m_resid_tready`` setup                2.945    3.055    1.091    1.098
+``s_axil_araddr`` setup                 4.249    2.608    1.353    0.871
+``s_axil_arvalid`` setup                3.977    2.498    1.295    0.818
+``s_axil_wdata`` hold                   0.864    0.787    0.392    0.346
+``m_resid_tdata`` clock-to-output       2.353    1.885    1.032    0.853
+``m_sample_tdata`` clock-to-output      2.129    1.972    0.933    0.889
+``s_resid_tready`` clock-to-output      3.154    3.870    1.264    1.536
+``s_axil_rdata`` clock-to-output        2.309    2.108    0.955    0.873
+``irq`` clock-to-output                 1.979    1.892    0.844    0.797
 ======================================  =======  =======  =======  =======
 
-Apart from the minimum period of ``reg_clk`` and the setup of the
-AXI4-Lite read address and ``s_axil_arvalid``, no arc moved by more than
-0.577 ns at the slow corner or 0.250 ns at the fast corner, both on the
-clock-to-output of ``s_resid_tready``. The minimum periods of 8.323 and
-11.368 ns stay under the periods of 8.51 and 17.02 ns.
+Apart from the minimum period of ``reg_clk``, the setup of the AXI4-Lite
+read address and ``s_axil_arvalid`` and the setup of ``s_prev_tvalid``, no
+arc moved by more than 0.715 ns at the slow corner or 0.272 ns at the fast
+corner, both on the clock-to-output of ``s_resid_tready``. The minimum
+periods of 8.440 and 11.060 ns stay under the periods of 8.51 and 17.02 ns.
 
-At the slow corner the pins' capacitance changed on 380 of the 392 pins,
-most on the scan pins (``scan_in[5]`` from 0.260 to 0.113 pF). The
-limits of six outputs changed. ``m_sample_tvalid`` and ``s_prev_tready``
-now allow 0.6 pF instead of 0.3 pF. The four AXI4-Lite response outputs
-(``s_axil_bresp``, ``s_axil_rresp``) are now one net driven by one
-``sg13g2_tielo``, where release 1.1 drove each through its own
-``sg13g2_buf_1``. The models give each of the four the whole net's
-capacitance, 0.0961 pF at the slow corner and 0.0755 pF at the fast one,
-with a limit of 0.075 pF, where release 1.1 gave at most 0.002 pF and a
-limit of 0.3 pF.
+At the slow corner the pins' capacitance changed on 379 of the 392 pins,
+most on the scan pins (``scan_in[5]`` from 0.260 to 0.091 pF). The limit
+of one output changed. ``m_sample_tlast`` now allows 0.6 pF instead of
+0.3 pF.
+
+The four AXI4-Lite response outputs (``s_axil_bresp``, ``s_axil_rresp``)
+are each driven by a ``sg13g2_tielo`` of its own, where release 1.1 drove
+each through its own ``sg13g2_buf_1``. Each of the four tie cells is
+placed beside its pin at the north edge, within 25 um of it. The models
+give each of the four at most 0.003 pF at the slow corner and 0.002 pF
+at the fast one, against at most 0.002 pF at the slow corner in release
+1.1. All four have a limit of 0.3 pF, as in release 1.1.
