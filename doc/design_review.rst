@@ -587,16 +587,16 @@ trials"), and N11 and N12 in the sign-off runs.
      - Run ``release_2_0``, spare figures
    * - N11
      - The final stage reads the ten worst port setup paths (from
-       ``m_resid_tready`` into the bit window) 0.26 to 0.37 ns more
-       hopeful than sign-off. Loading the slow corner alone moves the
-       reading by 17 ps; with sign-off's own parasitics and its resolved
-       constraints the flow's session reads +0.606 ns, and the static
-       timer alone on the flow's files +0.538 ns, against sign-off's
-       +0.296 ns. The rest of the difference was not found.
+       ``m_resid_tready`` into the bit window) 0.26 to 0.41 ns more
+       hopeful than sign-off. On trial h's layout, loading the slow corner
+       alone moved the reading by 17 ps; with sign-off's own parasitics
+       and its resolved constraints the flow's session read +0.606 ns,
+       and the static timer alone on the flow's files +0.538 ns, against
+       sign-off's +0.296 ns. The rest of the difference was not found.
      - Minor
-     - None in release 2.0, whose worst port setup path keeps +0.25 ns at
-       sign-off. The next layout's setup repair is to keep a margin of
-       0.4 ns on the input ports' paths, taken from this table.
+     - None in release 2.0, whose worst port setup path keeps +0.144 ns
+       at sign-off. The next layout's setup repair is to keep a margin of
+       0.45 ns on the input ports' paths, taken from this table.
      - Run ``release_2_0``, section 4
    * - N12
      - Neighbouring tied SRAM inputs sharing a tie cell were routed on

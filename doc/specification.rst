@@ -840,9 +840,9 @@ session with the fast corner alone for each mode. The port budgets count
 from the register nearest the mean clock arrival of the corners loaded,
 so only a session with the fast corner alone reads the port paths as
 sign-off does. That session and the routed ECOs repair to a margin of
-0.03 ns, which covers the largest difference between the session's
-reading and sign-off's on the same layout, 3.7 ps (runs record "Run
-release_2_0", section 4), with room for the routing of its own cells.
+0.03 ns, which covers the most that the session reads more hopefully
+than sign-off on the same layout, 6.8 ps (runs record "Run release_2_0",
+section 4), with room for the routing of its own cells.
 
 10 Size
 =======

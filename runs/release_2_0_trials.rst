@@ -142,7 +142,7 @@ at 75% of the routing capacity the route had no overflow (trial k), but
 the spreading cost repair area, and the layout ended 795 um2 over 56% of
 the rows' area. The routed ECOs had repaired hold to 0.05 ns with both
 corners loaded, where the session with the fast corner alone, within 3.7
-ps of sign-off, repairs to 0.03 ns afterwards; with the ECOs at 0.03 ns
+ps of sign-off on trial h's layout, repairs to 0.03 ns afterwards; with the ECOs at 0.03 ns
 too the layout was still 423 um2 over (trial l). The ECO on nominal
 wires aimed at 0.45 ns of setup slack to cover the slow corner's own
 parasitics and sized up more than the ECO on those parasitics needed; at
