@@ -40,6 +40,7 @@ SKIPPED_MASTERS = ("sg13g2_fill_", "sg13g2_decap_")
 NEW_CELL = (0, 0, 0)
 SPARE_CELL = (0, 0, 0)
 SPARE_PREFIX = "spare_"
+REGION_EDGE = (60, 60, 60)
 SRAM_FILL = (90, 90, 90)
 SRAM_EDGE = (20, 20, 20)
 DIE_EDGE = (0, 0, 0)
@@ -168,6 +169,27 @@ def read_def(path):
     return die, components, pins
 
 
+def read_regions(settings):
+    """Placement regions {name: [(x0, y0, x1, y1)]} of the settings, in um."""
+    text = ""
+    for path in settings:
+        with open(path) as source:
+            text += source.read()
+    found = re.search(r"^set PLACE_REGIONS \{\n(.*?)^\}", text, re.S | re.M)
+    if not found:
+        return {}
+    regions = {}
+    for line in found.group(1).splitlines():
+        fields = line.split(None, 1)
+        if len(fields) < 2:
+            continue
+        boxes = re.findall(r"\{([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)\}", fields[1])
+        if not boxes:
+            raise PictureError(f"cannot read the region line '{line.strip()}'")
+        regions[fields[0]] = [tuple(float(value) for value in box) for box in boxes]
+    return regions
+
+
 def read_adjustments(settings):
     text = ""
     for path in settings:
@@ -278,7 +300,7 @@ def unit_colour(label):
     return OTHER_CELLS[1]
 
 
-def paint_placement(die, components, pins, sizes, units, scale, path, new_cells=None):
+def paint_placement(die, components, pins, sizes, units, scale, path, new_cells=None, regions=None):
     canvas = Canvas(die, scale)
     macros = []
     marked = []
@@ -312,6 +334,10 @@ def paint_placement(die, components, pins, sizes, units, scale, path, new_cells=
         cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
         half = max((x1 - x0) / 2, 1.5 * scale)
         canvas.fill((cx - half, cy - half, cx + half, cy + half), NEW_CELL)
+    # Regions of the first placement, outlined
+    for boxes in (regions or {}).values():
+        for box in boxes:
+            canvas.outline(box, REGION_EDGE, 1)
     canvas.outline(die, DIE_EDGE, 2)
     # Pins as short bars across the die edge, 8 pixels long
     reach = 8 * scale
@@ -399,6 +425,7 @@ def legend():
         lines.append(f"  {label}: rgb{colour}")
     lines.append(f"  {OTHER_CELLS[0]}: rgb{OTHER_CELLS[1]}")
     lines.append(f"  SRAMs: rgb{SRAM_FILL}, outlined")
+    lines.append(f"  regions of the first placement (PLACE_REGIONS): outlined rgb{REGION_EDGE}")
     lines.append(f"  spare cells (names {SPARE_PREFIX}*): rgb{SPARE_CELL}, at least 3 pixels wide")
     lines.append(f"  with --start: cells that the start layout lacks rgb{NEW_CELL}, the other cells faded")
     for label, _pattern, colour in PIN_GROUPS:
@@ -440,7 +467,8 @@ def main():
                 _die, start_components, _pins = read_def(args.start)
                 new_cells = ({item[0] for item in components if not item[1].startswith(SKIPPED_MASTERS)}
                              - {item[0] for item in start_components})
-            paint_placement(die, components, pins, sizes, units, args.scale, args.placement, new_cells)
+            regions = read_regions(args.settings) if args.settings else {}
+            paint_placement(die, components, pins, sizes, units, args.scale, args.placement, new_cells, regions)
             if new_cells is not None:
                 print(f"pictures: {len(new_cells)} cells that the start layout lacks are marked")
             named = sum(1 for name in masters if unit_label(name) is not None)
