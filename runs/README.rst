@@ -277,3 +277,12 @@ session, and the cell area counts the spare cells where a trial has them
      - 0
      - 0
      - 1,404,264
+   * - release_2_0
+     - a2a9635
+     - Release 2.0: whole sign-off from a fresh clone with the release bars, SIGNOFF PASS (30 checks), project checks passed; final.def equal to trial m's
+     - +0.108
+     - 0.000
+     - +0.089
+     - 0
+     - 0
+     - 1,402,829

@@ -35,8 +35,9 @@ database as the project's backend check reads it (cells over the rows'
 area of 3,833,637 um2), spare cells included where there are any.
 
 ===  ===================================  =========  =========  ==========  ===========
-#    Change                               HPWL       WNS placed Overflow    Utilization
-                                          (Mum)      (ns)       (edges)
+#    Change                               HPWL       WNS        Overflow    Utilization
+                                          (Mum)      placed     (edges)
+                                                     (ns)
 ===  ===================================  =========  =========  ==========  ===========
 a    Release 1.0's flow on the folded     4.94       -0.444     16          56.5%
      RTL, no regions

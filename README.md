@@ -133,7 +133,7 @@ the self-tests of the project's checks. `make signoff` rebuilds the level
 to a routed GDS and the hand-off views (`make gds views`, into
 `build/hsd/` and `build/hsd/views/`) and runs the whole sign-off with the
 project's own checks; `make signoff RELEASE=1` applies the release bars.
-From a fresh clone the whole of `make signoff RELEASE=1` took {MINUTES}
+From a fresh clone the whole of `make signoff RELEASE=1` took 45.3
 minutes (run `release_2_0`). `make timing-table` sets the flow's worst
 paths beside the last sign-off run's, and `make equivalence-release`
 proves the RTL against release 1.1's; both run outside `make signoff`.
