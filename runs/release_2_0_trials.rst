@@ -55,10 +55,11 @@ e    One site of room beside every        5.02       +0.012     53          55.5
      route dropped
 f    Decoder fenced north of the pass 2   5.49       -1.313     107         --
      streams
-g    No decoder region or room; placement 5.28       -1.743     0           55.3%
-     aims at 80% of the routing
-     capacity; synthesis buffers removed
-     before placement; shared tie cells
+g    No decoder region or room;           5.28       -1.743     0           55.3%
+     placement aims at 80% of the
+     routing capacity; synthesis buffers
+     removed before placement; shared
+     tie cells
 h    Trial g with a tie cell for each     5.28       -1.743     0           55.3%
      constant output; sign-off: DRC
      M2.b, 1 fault
