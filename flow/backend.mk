@@ -143,13 +143,19 @@ check-views-selftest:
 
 .PHONY: timing-table timing-table-selftest
 
-# The ten worst hold paths of each mode as the fast-corner repair sessions
-# read them, and the ten worst port setup paths of the final stage, beside
-# the reading of the last sign-off run on the same layout
+# The worst path of every endpoint of the final layout, one corner and mode
+# a session, beside the last sign-off run's reading: hold in each mode and
+# the port setup paths. Only final.odb and its parasitics are read, so any
+# final layout serves, that of a metal-only ECO too
 timing-table:
+	TIMING_MODE=func TIMING_CORNER=slow $(call run_layout,flow/timing_paths.tcl,$(BUILD)/timing_paths_func_slow.log)
+	TIMING_MODE=func TIMING_CORNER=fast $(call run_layout,flow/timing_paths.tcl,$(BUILD)/timing_paths_func_fast.log)
+	TIMING_MODE=shift TIMING_CORNER=fast $(call run_layout,flow/timing_paths.tcl,$(BUILD)/timing_paths_shift_fast.log)
+	grep -h "^timing_paths:" $(BUILD)/timing_paths_func_slow.log $(BUILD)/timing_paths_func_fast.log \
+	    $(BUILD)/timing_paths_shift_fast.log
 	python3 scripts/timing_table.py --signoff $(SIGNOFF_RUN) \
-	    --hold func $(BUILD)/reports/hold_func_hold.tsv --hold shift $(BUILD)/reports/hold_shift_hold.tsv \
-	    --setup func $(BUILD)/reports/final_port_setup.tsv
+	    --hold func $(BUILD)/reports/timing_paths_func_fast.tsv --hold shift $(BUILD)/reports/timing_paths_shift_fast.tsv \
+	    --setup func $(BUILD)/reports/timing_paths_func_slow.tsv
 
 timing-table-selftest:
 	python3 scripts/timing_table.py --selftest

@@ -4,49 +4,60 @@
 # ============================================================================
 
 import argparse
+import contextlib
 import glob
+import io
 import os
 import sys
 import tempfile
 
 LIMIT_PS = 5.0
+METHOD = "each endpoint's worst path on both sides, set side by side only where both have the same startpoint"
 
 
 class TableError(Exception):
     pass
 
 
+def is_port(name):
+    """Ports of the flat netlist carry no instance, so no '/'."""
+    return "/" not in name
+
+
+def keep_worst(paths, slack, end, start):
+    if end not in paths or slack < paths[end][0]:
+        paths[end] = (slack, start)
+
+
 def read_flow(path):
-    """Lines of slack, endpoint and startpoint, as the flow writes them."""
-    rows = []
+    """Worst path of each endpoint as the flow writes it: slack, endpoint, startpoint."""
+    paths = {}
     with open(path) as source:
         for number, line in enumerate(source, 1):
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 3:
                 raise TableError(f"{path}:{number}: cannot read '{line.strip()}'")
-            rows.append((float(fields[0]), fields[1], fields[2]))
-    if not rows:
+            keep_worst(paths, float(fields[0]), fields[1], fields[2])
+    if not paths:
         raise TableError(f"{path} holds no path")
-    return rows
+    return paths
 
 
-def read_signoff(folder, delay, check):
-    """Worst slack of each endpoint in sign-off's table of one mode and corner."""
+def read_signoff(folder, delay):
+    """Worst path of each endpoint in sign-off's table of one mode and corner."""
     path = os.path.join(folder, "sta.tsv")
-    slacks = {}
+    paths = {}
     with open(path) as source:
-        for line in source:
+        for number, line in enumerate(source, 1):
             fields = line.rstrip("\n").split("\t")
-            if fields[:3] != ["slack", delay, check]:
+            if fields[:2] != ["slack", delay]:
                 continue
-            if len(fields) < 6:
-                raise TableError(f"{path}: cannot read '{line.strip()}'")
-            slack = float(fields[4])
-            end = fields[5]
-            slacks[end] = min(slack, slacks.get(end, slack))
-    if not slacks:
-        raise TableError(f"{path} holds no {check} slack")
-    return slacks
+            if len(fields) != 7:
+                raise TableError(f"{path}:{number}: cannot read '{line.strip()}'")
+            keep_worst(paths, float(fields[4]), fields[5], fields[6])
+    if not paths:
+        raise TableError(f"{path} holds no {delay} slack")
+    return paths
 
 
 def corner_folder(signoff, mode, corner):
@@ -56,42 +67,154 @@ def corner_folder(signoff, mode, corner):
     return found[0]
 
 
-def table(title, rows, signoff, count):
-    """Table of the count worst flow paths; returns the largest difference in ps."""
-    rows = sorted(rows)[:count]
-    print(title)
-    print()
-    print("==  ==========  ==========  ======  ==================================  ==================================")
-    print("#   Flow (ns)   Sign-off    ps      Endpoint                            Startpoint")
-    print("==  ==========  ==========  ======  ==================================  ==================================")
-    worst = 0.0
-    for index, (slack, end, start) in enumerate(rows, 1):
+def port_endpoints(flow, signoff):
+    """Endpoints whose worst path, on either side, starts at an input or ends at an output."""
+    ends = set()
+    for paths in (flow, signoff):
+        for end, (slack, start) in paths.items():
+            if is_port(start) or is_port(end):
+                ends.add(end)
+    return ends
+
+
+def print_rows(header, rows, numbers):
+    """Simple table; the first numbers columns are set to the right."""
+    widths = [max(len(header[column]), *(len(row[column]) for row in rows)) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    print(rule)
+    print("  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
+    print(rule)
+    for row in rows:
+        print("  ".join(text.rjust(width) if column < numbers else text.ljust(width)
+                        for column, (text, width) in enumerate(zip(row, widths))).rstrip())
+    print(rule)
+
+
+def table(title, flow, signoff, ends, count):
+    """The flow's count worst endpoints among ends whose two readings have the
+    same startpoint; returns the largest difference in ps and the refusals."""
+    order = sorted(ends, key=lambda end: (flow[end][0] if end in flow else signoff[end][0], end))
+    compared = []
+    refused = []
+    for end in order:
+        if len(compared) == count:
+            break
+        if end not in flow:
+            raise TableError(f"the flow reports no path to {end}")
         if end not in signoff:
             raise TableError(f"sign-off reports no path to {end}")
-        difference = 1000.0 * (slack - signoff[end])
-        worst = max(worst, abs(difference))
-        print(f"{index:<2}  {slack:+10.4f}  {signoff[end]:+10.4f}  {difference:+6.1f}  {end:34s}  {start}")
-    print("==  ==========  ==========  ======  ==================================  ==================================")
+        slack, start = flow[end]
+        reference, reference_start = signoff[end]
+        if start == reference_start:
+            compared.append((slack, reference, end, start))
+        else:
+            refused.append((slack, reference, end, start, reference_start))
+
+    print(title)
+    print(f"Method: {METHOD}")
     print()
-    return worst
+    if compared:
+        rows = [(str(index), f"{slack:+.4f}", f"{reference:+.4f}", f"{1000.0 * (slack - reference):+.1f}", end, start)
+                for index, (slack, reference, end, start) in enumerate(compared, 1)]
+        print_rows(("#", "Flow (ns)", "Sign-off (ns)", "Flow - sign-off (ps)", "Endpoint", "Startpoint"), rows, 4)
+        print()
+    print(f"Refused for a different startpoint: {len(refused)} of the {len(compared) + len(refused)} "
+          f"worst candidate endpoints")
+    if refused:
+        print()
+        rows = [(f"{slack:+.4f}", f"{reference:+.4f}", end, start, reference_start)
+                for slack, reference, end, start, reference_start in refused]
+        print_rows(("Flow (ns)", "Sign-off (ns)", "Endpoint", "Flow's startpoint", "Sign-off's startpoint"),
+                   rows, 2)
+    print()
+    if not compared:
+        raise TableError(f"{title}: no endpoint left to compare")
+    worst = max(abs(1000.0 * (slack - reference)) for slack, reference, end, start in compared)
+    return worst, len(refused)
+
+
+def report(signoff_run, holds, setups, count):
+    """Tables of every reading; returns the exit status."""
+    worst = 0.0
+    refused = 0
+    for mode, path in holds:
+        flow = read_flow(path)
+        signoff = read_signoff(corner_folder(signoff_run, mode, "fast"), "min")
+        difference, refusals = table(f"Hold, {mode} mode, fast corner", flow, signoff, set(flow), count)
+        worst = max(worst, difference)
+        refused += refusals
+    for mode, path in setups:
+        flow = read_flow(path)
+        signoff = read_signoff(corner_folder(signoff_run, mode, "slow"), "max")
+        difference, refusals = table(f"Port setup, {mode} mode, slow corner", flow, signoff,
+                                     port_endpoints(flow, signoff), count)
+        worst = max(worst, difference)
+        refused += refusals
+    state = "agree" if worst <= LIMIT_PS else "DIFFER"
+    print(f"timing_table: largest difference {worst:.1f} ps against {LIMIT_PS:.0f} ps, readings {state}; "
+          f"candidate rows refused for a different startpoint: {refused}")
+    return 0 if worst <= LIMIT_PS else 1
+
+
+def run(signoff_run, holds, setups, count):
+    try:
+        return report(signoff_run, holds, setups, count)
+    except (OSError, ValueError, TableError) as error:
+        print(f"timing_table: {error}", file=sys.stderr)
+        return 1
+
+
+# ----------------------------------------------------------------------------
+# Self-test
+# ----------------------------------------------------------------------------
+
+def selftest_case(work, name, check, signoff_line, flow_line):
+    """One mode's readings on both sides; returns the exit status and the
+    printed text of the table."""
+    mode = name.replace(" ", "_")
+    corner = "fast" if check == "hold" else "slow"
+    folder = os.path.join(work, "timing", mode, corner + "_corner")
+    os.makedirs(folder)
+    with open(os.path.join(folder, "sta.tsv"), "w") as out:
+        out.write(signoff_line + "\n")
+    flow = os.path.join(work, mode + ".tsv")
+    with open(flow, "w") as out:
+        out.write(flow_line + "\n")
+    holds = [(mode, flow)] if check == "hold" else []
+    setups = [(mode, flow)] if check == "setup" else []
+    text = io.StringIO()
+    with contextlib.redirect_stdout(text), contextlib.redirect_stderr(text):
+        status = run(work, holds, setups, 10)
+    print(f"--- {name}, exit {status}")
+    print(text.getvalue())
+    return status, text.getvalue()
 
 
 def selftest():
-    """A flow reading 10 ps away from sign-off's must be refused."""
+    """A like-for-like pair within the limit must pass; a flow reading 10 ps
+    away from sign-off's, and a port path set beside sign-off's worst path
+    from another startpoint, must both be refused."""
     with tempfile.TemporaryDirectory() as work:
-        folder = os.path.join(work, "timing", "func", "fast_corner")
-        os.makedirs(folder)
-        with open(os.path.join(folder, "sta.tsv"), "w") as out:
-            out.write("slack\tmin\thold\t0\t0.0500\tu_flop/D\tin_port\n")
-        flow = os.path.join(work, "flow.tsv")
-        with open(flow, "w") as out:
-            out.write("0.0600\tu_flop/D\tin_port\n")
-        signoff = read_signoff(corner_folder(work, "func", "fast"), "min", "hold")
-        worst = table("bad input", read_flow(flow), signoff, 10)
-    if worst <= LIMIT_PS:
-        print("timing_table: bad input accepted")
+        good = selftest_case(work, "good input", "hold",
+                             "slack\tmin\thold\t0\t0.0500\tu_flop/D\tin_port",
+                             "0.0510\tu_flop/D\tin_port")
+        apart = selftest_case(work, "10 ps apart", "hold",
+                              "slack\tmin\thold\t0\t0.0500\tu_flop/D\tin_port",
+                              "0.0600\tu_flop/D\tin_port")
+        other = selftest_case(work, "other startpoint", "setup",
+                              "slack\tmax\tsetup\t0\t0.1438\tu_flop/D\tu_loop/Q",
+                              "0.1450\tu_flop/D\tin_port")
+    failures = []
+    if good[0] != 0:
+        failures.append("good input refused")
+    if apart[0] == 0 or "readings DIFFER" not in apart[1]:
+        failures.append("reading 10 ps apart accepted")
+    if other[0] == 0 or "Refused for a different startpoint: 1 of the 1 " not in other[1]:
+        failures.append("path from another startpoint accepted")
+    if failures:
+        print("timing_table: self-test FAILED: " + ", ".join(failures))
         return 1
-    print("timing_table: bad input refused")
+    print("timing_table: good input accepted, both bad inputs refused")
     return 0
 
 
@@ -99,30 +222,18 @@ def main():
     parser = argparse.ArgumentParser(description="Worst paths as the flow and sign-off read them")
     parser.add_argument("--signoff", help="output folder of a sign-off run")
     parser.add_argument("--hold", nargs=2, action="append", default=[], metavar=("MODE", "TSV"),
-                        help="flow's hold reading of one mode at the fast corner")
+                        help="flow's worst hold path of every endpoint of one mode at the fast corner")
     parser.add_argument("--setup", nargs=2, action="append", default=[], metavar=("MODE", "TSV"),
-                        help="flow's setup reading of port paths at the slow corner")
+                        help="flow's worst setup path of every endpoint of one mode at the slow corner")
     parser.add_argument("--count", type=int, default=10)
     parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
     if args.selftest:
         return selftest()
-    try:
-        if not args.signoff or not (args.hold or args.setup):
-            raise TableError("give --signoff and at least one --hold or --setup reading")
-        worst = 0.0
-        for mode, path in args.hold:
-            signoff = read_signoff(corner_folder(args.signoff, mode, "fast"), "min", "hold")
-            worst = max(worst, table(f"Hold, {mode} mode, fast corner", read_flow(path), signoff, args.count))
-        for mode, path in args.setup:
-            signoff = read_signoff(corner_folder(args.signoff, mode, "slow"), "max", "setup")
-            worst = max(worst, table(f"Port setup, {mode} mode, slow corner", read_flow(path), signoff, args.count))
-    except (OSError, ValueError, TableError) as error:
-        print(f"timing_table: {error}", file=sys.stderr)
+    if not args.signoff or not (args.hold or args.setup):
+        print("timing_table: give --signoff and at least one --hold or --setup reading", file=sys.stderr)
         return 1
-    state = "agree" if worst <= LIMIT_PS else "DIFFER"
-    print(f"timing_table: largest difference {worst:.1f} ps against {LIMIT_PS:.0f} ps, readings {state}")
-    return 0 if worst <= LIMIT_PS else 1
+    return run(args.signoff, args.hold, args.setup, args.count)
 
 
 if __name__ == "__main__":
