@@ -165,3 +165,4 @@ clean:
 FORCE:
 include flow/backend.mk
 include tools/release.mk
+include flow/eco2.mk

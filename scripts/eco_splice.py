@@ -1,0 +1,201 @@
+#!/usr/bin/env python3
+# ============================================================================
+# eco_splice.py   Routed touched nets spliced into the patched DEF
+# ============================================================================
+"""Write the ECO's final DEF: the patched DEF with the touched nets' wiring
+taken from the scratch route.
+
+Every other part of the patched DEF must equal the released DEF line for
+line, nets included, so that no untouched wire can change unseen. A touched
+net that the scratch route left without wiring fails unless it has fewer
+than two pins.
+"""
+
+import argparse
+import re
+import sys
+
+
+class SpliceError(Exception):
+    pass
+
+
+def sections(path):
+    """Header lines, net entries by name (in order), and the lines after NETS."""
+    head, nets, tail = [], {}, []
+    order = []
+    state = "head"
+    entry = None
+    with open(path) as source:
+        for line in source:
+            if state == "head":
+                head.append(line)
+                if re.match(r"NETS \d+ ;", line):
+                    state = "nets"
+            elif state == "nets":
+                if line.startswith("END NETS"):
+                    state = "tail"
+                    tail.append(line)
+                elif line.startswith("    - "):
+                    name = line.split()[1].replace("\\", "")
+                    entry = [line]
+                    nets[name] = entry
+                    order.append(name)
+                else:
+                    if entry is None:
+                        raise SpliceError(f"{path}: cannot read '{line.strip()}' in NETS")
+                    entry.append(line)
+            else:
+                tail.append(line)
+    if state != "tail":
+        raise SpliceError(f"{path} has no complete NETS section")
+    return head, nets, order, tail
+
+
+def connections(entry):
+    text = " ".join(line.strip() for line in entry)
+    return re.split(r" \+ | ;$", text)[0]
+
+
+def pin_count(entry):
+    return len(re.findall(r"\( [^()]+ \)", connections(entry)))
+
+
+UPPER = re.compile(r"\b(Metal4|Metal5|TopMetal\d|Via3\w*|Via4\w*|TopVia\d\w*)\b")
+
+
+def wiring(entry):
+    """Routing lines of a net entry, from its ROUTED statement on."""
+    for index, line in enumerate(entry):
+        if "+ ROUTED" in line:
+            return entry[index:]
+    return []
+
+
+def check_layers(name, lines):
+    found = [line.strip() for line in lines if UPPER.search(line)]
+    if found:
+        raise SpliceError(f"{name} is routed above Metal3: {found[0]}")
+
+
+def layer_use(entries):
+    """Wire segments and vias of some net entries, each as its DEF text, by layer."""
+    use = {}
+    for entry in entries:
+        for line in entry:
+            match = re.search(r"(?:ROUTED|NEW) (\w+) \( [^)]*\)(?: \( [^)]*\))?(?: RECT \([^)]*\))? ?(\w+)?", line)
+            if not match:
+                continue
+            layer, via = match.group(1), match.group(2)
+            if via:
+                name = re.match(r"(TopVia\d|Via\d)", via)
+                key = name.group(1) if name else via
+            else:
+                key = layer
+            text = re.sub(r"^\s*(\+ ROUTED|NEW) ", "", line).rstrip().rstrip(";").rstrip()
+            use.setdefault(key, []).append(text)
+    return use
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--base", required=True, help="released DEF")
+    parser.add_argument("--patched", required=True, help="patched DEF, touched nets unrouted")
+    parser.add_argument("--routed", required=True, help="DEF of the scratch route")
+    parser.add_argument("--nets", required=True, help="touched nets, one a line with its kind")
+    parser.add_argument("--taps", required=True, help="branch net of each net that gained pins")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--report", help="layers of the touched nets before and after")
+    args = parser.parse_args()
+
+    try:
+        kinds = {}
+        for line in open(args.nets):
+            fields = line.split()
+            if len(fields) < 2 or fields[1] not in ("new", "gained", "rerouted"):
+                raise SpliceError(f"{args.nets}: cannot read '{line.strip()}'")
+            kinds[fields[0]] = fields[1]
+        touched = set(kinds)
+        branches = {}
+        for line in open(args.taps):
+            fields = line.split()
+            if len(fields) != 7:
+                raise SpliceError(f"{args.taps}: cannot read '{line.strip()}'")
+            branches[fields[0]] = fields[1]
+        base_head, base_nets, _, base_tail = sections(args.base)
+        head, nets, order, tail = sections(args.patched)
+        _, routed_nets, _, _ = sections(args.routed)
+
+        # Everything but the touched nets as released
+        strip = lambda lines: [l for l in lines if not re.match(r"NETS \d+ ;", l)]
+        if strip(head) != strip(base_head):
+            raise SpliceError("the patched DEF differs from the released one ahead of NETS")
+        if tail != base_tail:
+            raise SpliceError("the patched DEF differs from the released one after NETS")
+        for name, entry in base_nets.items():
+            if name in touched:
+                continue
+            if nets.get(name) != entry:
+                raise SpliceError(f"untouched net {name} differs from the released DEF")
+        added = [name for name in order if name not in base_nets]
+        if not set(added) <= touched:
+            raise SpliceError(f"nets {sorted(set(added) - touched)} are new but not touched")
+
+        # Touched nets from the scratch route, below Metal4
+        unrouted = []
+        for name in sorted(touched):
+            if kinds[name] == "gained":
+                # The released wiring stays as it is, and the branch is added
+                if wiring(nets[name]) != wiring(base_nets[name]):
+                    raise SpliceError(f"{name} gained pins but its wiring differs from the released DEF")
+                if name not in branches or branches[name] not in routed_nets:
+                    raise SpliceError(f"{name} has no routed branch")
+                branch = routed_nets[branches[name]]
+                branch_lines = wiring(branch)
+                if not branch_lines:
+                    raise SpliceError(f"the branch of {name} is not routed")
+                check_layers(name, branch_lines)
+                entry = nets[name][:-1] + [nets[name][-1].rstrip().rstrip(";").rstrip() + "\n"]
+                entry += [line.replace("+ ROUTED", "NEW", 1) if index == 0 else line
+                          for index, line in enumerate(branch_lines)]
+                nets[name] = entry
+                continue
+            if name not in routed_nets:
+                raise SpliceError(f"the scratch route has no net {name}")
+            entry = routed_nets[name]
+            if connections(entry) != connections(nets[name]):
+                raise SpliceError(f"{name} has other pins in the scratch route")
+            check_layers(name, wiring(entry))
+            if not wiring(entry) and pin_count(entry) >= 2:
+                unrouted.append(name)
+            nets[name] = entry
+        if unrouted:
+            raise SpliceError(f"{len(unrouted)} touched nets left unrouted: {' '.join(unrouted)}")
+
+        before = layer_use(base_nets[n] for n in touched if n in base_nets)
+        after = layer_use(nets[n] for n in touched)
+        if args.report:
+            with open(args.report, "w") as out:
+                out.write("layer      before   after  kept  (segments and vias of the touched nets)\n")
+                changed = []
+                for layer in sorted(set(before) | set(after)):
+                    old, new = before.get(layer, []), after.get(layer, [])
+                    kept = len(set(old) & set(new))
+                    out.write(f"{layer:9s} {len(old):7d} {len(new):7d} {kept:5d}\n")
+                    if sorted(old) != sorted(new):
+                        changed.append(layer)
+                out.write(f"layers changed: {' '.join(changed)}\n")
+
+        with open(args.out, "w") as out:
+            out.writelines(head)
+            for name in order:
+                out.writelines(nets[name])
+            out.writelines(tail)
+    except (SpliceError, OSError) as error:
+        sys.exit(f"eco_splice: {error}")
+    print(f"eco_splice: {len(touched)} touched nets spliced, {len(added)} of them new, "
+          f"{len(base_nets) - len(touched & set(base_nets))} nets as released")
+
+
+if __name__ == "__main__":
+    main()
