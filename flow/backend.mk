@@ -187,12 +187,14 @@ layout-pictures: $(BUILD)/final.def $(BUILD)/route_global.guide scripts/layout_p
 # ============================================================================
 
 # The sign-off command on the level's final layout, then the project's own
-# checks of its netlist, reports and views. The checks run even when the
-# sign-off command failed.
+# checks of its netlist, reports and views, for release 2.0 and then for
+# release 2.1 on its routed database. Every part runs even after an
+# earlier one failed.
 signoff: gds views final-report
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) signoff-checks || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 signoff-run:

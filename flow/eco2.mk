@@ -22,7 +22,7 @@ ECO_EDIT      ?= $(ECO_BUILD)/edit
 # Release 2.0 as released (run release_2_0, commit a2a9635)
 BASE_DEF_MD5  := f2d8aaec44d0c703f9ebd62a3bd02255
 
-.PHONY: eco-src eco-synth eco-patches eco-base eco-plan eco-layout eco-final-report eco-gds eco-views \
+.PHONY: eco-src eco-synth eco-patches eco-base eco-base-selftest eco-splice-selftest eco-plan eco-layout eco-final-report eco-gds eco-views \
         eco-check-views eco-signoff eco-signoff-run eco-signoff-checks eco-scan-sim eco-control-sim \
         eco-picture eco-timing-table
 
@@ -84,14 +84,26 @@ $(ECO_BUILD)/synth.v: $(ECO_SRC)/applied.stamp tools/synth.tcl tools/tools.mk $(
 eco-base: $(ECO_BUILD)/base.ok
 
 # The ECO stops unless the rebuilt final.def is release 2.0's
+check_base = sum=$$(md5sum < $(1) | cut -d' ' -f1); \
+    if [ "$$sum" != "$(BASE_DEF_MD5)" ]; then \
+        echo "eco: $(1) has MD5 $$sum, not release 2.0's $(BASE_DEF_MD5)"; exit 1; \
+    fi; \
+    echo "eco: $(1) is release 2.0's (MD5 $$sum)"
+
 $(ECO_BUILD)/base.ok: $(BASE_BUILD)/final.def
 	@mkdir -p $(ECO_BUILD)
-	@sum=$$(md5sum < $(BASE_BUILD)/final.def | cut -d' ' -f1); \
-	if [ "$$sum" != "$(BASE_DEF_MD5)" ]; then \
-	    echo "eco: $(BASE_BUILD)/final.def has MD5 $$sum, not release 2.0's $(BASE_DEF_MD5)"; exit 1; \
-	fi; \
-	echo "eco: $(BASE_BUILD)/final.def is release 2.0's (MD5 $$sum)" | tee $@
+	@$(call check_base,$(BASE_BUILD)/final.def) | tee $@
 
+# One changed coordinate must stop the ECO
+eco-base-selftest: $(BASE_BUILD)/final.def
+	@mkdir -p $(ECO_BUILD)
+	@sed '0,/ PLACED ( \([0-9]*\) /s// PLACED ( 1\1 /' $(BASE_BUILD)/final.def > $(ECO_BUILD)/base_bad.def
+	@! ($(call check_base,$(ECO_BUILD)/base_bad.def))
+	@rm $(ECO_BUILD)/base_bad.def
+	@echo "eco: a moved cell in the start DEF stops the ECO"
+
+eco-splice-selftest:
+	python3 scripts/eco_splice.py --selftest
 
 # ============================================================================
 # Layout
