@@ -14,8 +14,8 @@ returns the mapped residuals in reverse sample order. In pass 2
 the previous line's sample representatives, and returns the reconstructed
 samples and their representatives. One pass runs at a time. This document
 gives everything that can be seen at the ports and registers of release
-2.0; section 4 gives the ``ID`` value of each release and the releases that
-have ``ERROR_WORD``. The algorithm and the image parameters are those of
+2.1; section 4 gives the ``ID`` value of each release and the registers
+that each release has. The algorithm and the image parameters are those of
 the specification, sections 1 and 2.
 
 1 Ports
@@ -202,7 +202,7 @@ Unmapped addresses read 0 and ignore writes. The map is given below.
 =======  =================  ======  ============  ==========================
 Offset   Name               Access  Reset value   Function
 =======  =================  ======  ============  ==========================
-0x00     ``ID``             RO      0x4853_4402   Block identifier
+0x00     ``ID``             RO      0x4853_4403   Block identifier
 0x04     ``CONFIG``         RO      LANES         Build parameters
 0x08     ``CONTROL``        WO      0             Pass start commands
 0x0C     ``STATUS``         RO/W1C  0             Pass state and events
@@ -216,22 +216,25 @@ Offset   Name               Access  Reset value   Function
 0x2C     ``SEGMENT_WORDS``  RW      0             Segment length in words
 0x30     ``WORDS_READ``     RO      0             Words taken in pass 1
 0x34     ``ERROR_WORD``     RO      0             Error position of pass 1
+0x38     ``IRQ_STATUS``     RO      0             Enabled events
 =======  =================  ======  ============  ==========================
 
-The ``ID`` value of each release, and whether it has ``ERROR_WORD``, are
-given below.
+The ``ID`` value of each release, and whether it has ``ERROR_WORD`` and
+``IRQ_STATUS``, are given below. An address that a release lacks is
+unmapped there and reads 0.
 
-=======  ============  ===================================================
-Release  ``ID``        ``ERROR_WORD``
-=======  ============  ===================================================
-1.0      0x4853_4401   Absent: 0x34 is an unmapped address and reads 0
-1.1      0x4853_4401   Present
-2.0      0x4853_4402   Present
-=======  ============  ===================================================
+=======  ============  ==============  ==============
+Release  ``ID``        ``ERROR_WORD``  ``IRQ_STATUS``
+=======  ============  ==============  ==============
+1.0      0x4853_4401   Absent          Absent
+1.1      0x4853_4401   Present         Absent
+2.0      0x4853_4402   Present         Absent
+2.1      0x4853_4403   Present         Present
+=======  ============  ==============  ==============
 
-A host tells release 2.0 from releases 1.0 and 1.1 by ``ID``, but cannot
-tell release 1.0 from release 1.1 by it. On release 1.0 a host reads 0 at
-0x34, the value of a pass without error.
+A host tells releases 2.0 and 2.1 from each other and from releases 1.0 and
+1.1 by ``ID``, but cannot tell release 1.0 from release 1.1 by it. On
+release 1.0 a host reads 0 at 0x34, the value of a pass without error.
 
 The fields are listed below. Bits not listed read 0 and ignore writes.
 
@@ -271,6 +274,9 @@ WORDS_READ           31:0     Segment words taken by the last pass 1
 ERROR_WORD           31:0     Position of the word at which the last pass 1
                               stopped on an error, 0 when it ended without
                               one (section 4.1)
+IRQ_STATUS.DONE      0        STATUS.DONE and IRQ_ENABLE.DONE (RO)
+IRQ_STATUS.ERROR     1        STATUS.ERROR and IRQ_ENABLE.ERROR (RO)
+IRQ_STATUS.REFUSED   2        STATUS.REFUSED and IRQ_ENABLE.REFUSED (RO)
 ===================  =======  ============================================
 
 The error causes are listed below.
@@ -419,6 +425,12 @@ its enable in ``IRQ_ENABLE``. Writing 1 to a flag in ``STATUS`` clears it,
 and ``irq`` falls in the next ``reg_clk`` cycle when no other enabled flag
 is set.
 
+In release 2.1 the interrupt handler reads the cause from ``IRQ_STATUS``,
+whose three bits are the products that ``irq`` ORs, so ``irq`` is high
+exactly when ``IRQ_STATUS`` is not 0. ``IRQ_STATUS`` reads the flags and
+enables through the same read path as ``STATUS``, so both registers give
+the values of the same ``reg_clk`` edge. Writes to 0x38 are ignored.
+
 7 Requests that meet
 ====================
 
@@ -445,6 +457,12 @@ pass 1 loads it                             ``STATUS.DONE`` take effect at
                                             the same edge, so a read taken
                                             after ``DONE`` is seen returns
                                             the new value
+Read of ``IRQ_STATUS`` taken in the cycle   The read returns the products
+of a W1C write to ``STATUS``, an            of the flags and enables
+``IRQ_ENABLE`` write, a flag raised at the  before that edge
+end of a pass or by a refused start
+Read of ``IRQ_STATUS`` in the first cycle   The read returns 0, since the
+after the register reset ends               flags and enables reset to 0
 START during a pass                         Refused, the pass goes on
 START while the core is in reset            Refused
 START with both bits                        Refused
