@@ -258,6 +258,17 @@ difference lies in the sign-off command's own session and was not found
 (design review, N11). The worst port setup path keeps +0.144 ns at
 sign-off.
 
+Correction, 2026-12-25. The port setup table above set each flow path
+beside sign-off's worst path at the same endpoint, whatever its
+startpoint. Every one of its rows compares a path from ``m_resid_tready``
+with the decoder loop from the bit window's own registers (at
+``window[53]`` the +0.1438 ns is the path from ``window[5]``), so the 0.36
+to 0.41 ns is no difference between two readings of one path, and the
++0.144 ns is the decoder loop's slack, not a port path's. The hold tables
+matched the same way. The tables made again with startpoints matched, on
+this release's layout and on release 2.1's, are in runs record "Run
+release_2_1", section 4 (design review, H9).
+
 5 Area
 ======
 

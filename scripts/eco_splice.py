@@ -80,6 +80,31 @@ def check_layers(name, lines):
         raise SpliceError(f"{name} is routed above Metal3: {found[0]}")
 
 
+def added_wiring(old_entry, new_entry):
+    """Lines, length in um and layers of the wiring that a net gained, and the lines it lost."""
+    text = lambda line: re.sub(r"^\s*(\+ ROUTED|NEW) ", "", line).rstrip().rstrip(";").rstrip()
+    old = {text(line) for line in wiring(old_entry)}
+    new = [text(line) for line in wiring(new_entry)]
+    added = [line for line in new if line not in old]
+    length = 0
+    layers = set()
+    for line in added:
+        via = re.search(r"\b(TopVia\d|Via\d)", line)
+        match = re.match(r"(\w+) \( (-?\d+) (-?\d+)(?: -?\d+)? \)(?: \( (\S+) (\S+)(?: -?\d+)? \))?", line)
+        if via:
+            layers.add(via.group(1))
+            continue
+        if not match:
+            continue
+        layers.add(match.group(1))
+        if match.group(4):
+            x0, y0 = int(match.group(2)), int(match.group(3))
+            x1 = x0 if match.group(4) == "*" else int(match.group(4))
+            y1 = y0 if match.group(5) == "*" else int(match.group(5))
+            length += abs(x1 - x0) + abs(y1 - y0)
+    return added, length / 1000.0, sorted(layers), len(old - set(new))
+
+
 def layer_use(entries):
     """Wire segments and vias of some net entries, each as its DEF text, by layer."""
     use = {}
@@ -249,7 +274,12 @@ def splice(args):
                 out.write(f"{layer:9s} {len(old):7d} {len(new):7d} {kept:5d}\n")
                 if sorted(old) != sorted(new):
                     changed.append(layer)
-            out.write(f"layers changed: {' '.join(changed)}\n")
+            out.write(f"layers changed: {' '.join(changed)}\n\n")
+            out.write("net                         kind      added  removed  length (um)  layers added\n")
+            for name in sorted(touched):
+                lines, length, layers, removed = added_wiring(base_nets.get(name, []), nets[name])
+                out.write(f"{name:27s} {kinds[name]:9s} {len(lines):5d}  {removed:7d}  "
+                          f"{length:11.1f}  {' '.join(layers)}\n")
 
     with open(args.out, "w") as out:
         out.writelines(head)
