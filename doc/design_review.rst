@@ -22,8 +22,9 @@ come from the review of ECO 1 on release 1.0 (section 3). Findings H6 to
 H8 come from the reading of the signed-off layout in run
 ``signoff_closure`` and were left for the next full layout, which release
 2.0 is. Findings N1 to N5 come from the review of the plan of release 2.0,
-and N6 to N12 were found while it was laid out (section 4). No requirement
-was eased.
+and N6 to N12 were found while it was laid out (section 4). Findings F1 to
+F6, H9, H10 and G1 to G6 belong to release 2.1, a metal-only ECO on release
+2.0's layout (section 5). No requirement was eased.
 
 1 Findings
 ==========
@@ -594,10 +595,12 @@ trials"), and N11 and N12 in the sign-off runs.
        and the static timer alone on the flow's files +0.538 ns, against
        sign-off's +0.296 ns. The rest of the difference was not found.
      - Minor
-     - None in release 2.0, whose worst port setup path keeps +0.144 ns
-       at sign-off. The next layout's setup repair is to keep a margin of
-       0.45 ns on the input ports' paths, taken from this table.
-     - Run ``release_2_0``, section 4
+     - None in release 2.0. Corrected by H9 (section 5): the table set
+       different paths side by side, the +0.144 ns is the decoder loop's
+       slack and not a port path's, and on matched paths the flow is the
+       more pessimistic, so the planned 0.45 ns port margin is dropped.
+     - Run ``release_2_0``, section 4; runs record "Run release_2_1",
+       section 4
    * - N12
      - Neighbouring tied SRAM inputs sharing a tie cell were routed on
        Metal2 into pins a few tenths of a micron apart, and the kit's deck
@@ -607,3 +610,173 @@ trials"), and N11 and N12 in the sign-off runs.
      - Every tied SRAM input has a tie cell of its own, as in releases
        1.0 and 1.1.
      - Run ``release_2_0_trials``, trial h; run ``release_2_0``, check drc
+
+5 Review of release 2.1
+=======================
+
+Release 2.1 adds ``IRQ_STATUS`` and sets ``ID`` to 0x4853_4403 in metal
+alone, on the spare cells of release 2.0's routed layout (interface
+specification, section 4). Its plan was reviewed once against the
+requirements, the register bank's RTL, the spare-cell placement, release
+2.0's records and the sign-off command's notes on frozen layouts and ECOs,
+before any trial. Findings F1 to F3 were serious and were fixed in the
+plan. The minor findings of that review follow them. H9 and H10 come from a
+reading of release 2.0's landed records. G1 to G6 were found while the ECO
+was made (runs record "ECO 2").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - The frozen-layout table listed the layers that the ECO must change
+       (Metal1 to Metal3, Via1 and Via2) as the layers to keep. The first
+       used spare needs a new Via1 and Metal2 wire, so every correct ECO
+       would fail, while Via3 to TopMetal1 would not be compared, and a
+       route that climbs or a moved clock trunk would pass.
+     - Serious
+     - ``layers`` names what must stay: Via3, Metal4, Via4, Metal5,
+       TopVia1 and TopMetal1. No antenna jumper was needed, so Via3 and
+       Metal4 stay listed.
+     - Run ``release_2_1``, check frozen; layer table of the ECO record
+   * - F2
+     - An incremental route on the routed database moves neighbouring
+       nets and clock trunks, and lowering the top layer there stops at
+       old guides. The rerouted-net goal fails, untouched nets change, and
+       a moved trunk eats the 16 ps that the fast-corner crossing from clk
+       to reg_clk keeps over its allowance.
+     - Serious
+     - Only the touched nets are routed, in a scratch session from the DEF
+       in which every other net is held as special wiring. Their wiring is
+       spliced into the patched DEF, and the splice refuses any other
+       difference from release 2.0. The GDS is streamed in the ECO's own
+       folder.
+     - Run ``release_2_1``, goal nets_rerouted and check frozen
+       (clock_tree); ``make eco-splice-selftest``
+   * - F3
+     - The ECO would be laid into the head's rebuild of release 2.0, and
+       a change of the flow or the constraints would give another layout,
+       to which the frozen check would compare and pass, while the metal
+       of release 2.1 would not fit the released base masks.
+     - Serious
+     - The ECO stage stops unless the rebuilt ``final.def`` has release
+       2.0's MD5 sum, f2d8aaec44d0c703f9ebd62a3bd02255.
+     - ``make eco-base`` in the release run; ``make eco-base-selftest``
+   * - F4
+     - ``ID`` bit 0 has no net of its own in release 2.0's netlist: the 0
+       of word 0 is the read multiplexer's default and ``CONFIG`` bit 0 is
+       1, so the new bit needs a decode of ``araddr[7:3]`` = 0.
+     - Minor
+     - The read multiplexer already holds that decode, and ANDs it with
+       ``araddr[2]`` for ``CONFIG`` bit 0. That term's ``araddr[2]`` input
+       moves onto the decode, so ID bit 0 takes no spare gate.
+     - ECO plan; the patched bench's ID check on the netlist (check
+       gatesim) and check equiv
+   * - F5
+     - More than about 380 um of Metal3 into one small input breaks the
+       antenna ratio.
+     - Minor
+     - Spare groups are chosen for the shortest wiring. A Metal4 jumper or
+       a spare inverter pair part-way along was allowed and recorded; none
+       was needed.
+     - Antenna check of the spliced layout and check antenna of run
+       ``release_2_1``
+   * - F6
+     - The ``s_axil_araddr`` setup arcs grow with several drive-1 stages
+       across spare groups.
+     - Minor
+     - The integration notes give the new arcs.
+     - Integration notes, section 12
+   * - H9
+     - The timing table matched the flow's path to sign-off's worst slack
+       at the same endpoint, whatever its startpoint. At
+       ``u_decoder.u_window.window[53]`` the flow's path from
+       ``m_resid_tready`` read +0.5528 ns, and sign-off's +0.1438 ns there
+       is the decoder loop from ``window[5]``. All ten rows of release
+       2.0's port setup table were of this kind, so the 0.36 to 0.41 ns of
+       N11, the statement that sign-off kept +0.144 ns on the port paths
+       and the planned port margin of 0.45 ns rested on no like-for-like
+       reading.
+     - Serious
+     - The table sets each endpoint's worst path on both sides side by
+       side only where both have the same startpoint, and lists the rows
+       it refuses. It reads any final layout, so it is made on release
+       2.0's and 2.1's layouts alike. On matched paths the flow reads the
+       port setup paths 6.5 to 82.2 ps more pessimistic than sign-off and
+       the port hold paths within 2.7 ps, so no port margin is set.
+     - ``make timing-table-selftest`` (a row with another startpoint is
+       refused); runs record "Run release_2_1", section 4
+   * - H10
+     - The worst recovery path runs from ``u_core_reset.stage_second``
+       through about 35 repair buffers in series and arrives at 7.74 ns
+       for a required 9.12 ns at the slow corner (+1.38 ns). The reset
+       fan-out of 1,161 flops was left to the design repair instead of a
+       planned tree.
+     - Minor
+     - Waits for the next full layout, which builds the reset
+       distribution as a planned, balanced tree and records its insertion
+       delay and recovery slack. A metal-only release cannot change it.
+     - The next respin's recovery slack
+   * - G1
+     - Release 2.0's wiring lies on tracks a fifth of a pitch away from the
+       tracks that its DEF gives, since the router moved them during its
+       route. On the DEF's tracks the scratch route left three violations
+       at pins that the released wiring reaches, one of them at
+       ``u_regbank.read_data[14]``'s scan input.
+     - Serious
+     - The scratch session makes its tracks on the rows' grid before it
+       routes.
+     - ECO record, scratch route trials
+   * - G2
+     - Eleven frozen nets that the ECO touches, the flag and enable
+       registers' outputs among them, run partly on Metal4 and Metal5.
+       Routing them anew on Metal1 to Metal3 removed their upper wiring,
+       so the Metal4, Via3, Via4 and Metal5 masks would have changed.
+     - Serious
+     - A frozen net that only gains a pin keeps its wiring and gets a
+       branch from the nearest of its own Metal2 or Metal3 segments. The
+       new logic drives each read data register's D input, whose old net
+       runs below Metal4, instead of the read value's net, which ran on
+       Metal4. The splice refuses a changed wire on such a net and any new
+       wire above Metal3.
+     - ECO record, layer table; run ``release_2_1``, check frozen
+   * - G3
+     - The router cures antenna violations by placing diode cells, and
+       placed one on a branch in the scratch session. The splice takes
+       the cells of the patched DEF, so the diode's wiring was left
+       without its cell.
+     - Serious
+     - The scratch route runs without the antenna cure and stops if any
+       cell was added. Antennas are checked on the spliced layout.
+     - ECO record; check antenna of run ``release_2_1``
+   * - G4
+     - The output pin of ``spare_1_5_inv_0`` lies under a clk leaf wire on
+       Metal2 (x = 350.88 um), which the ECO may not move, and the route
+       shorted the new net to the clock there.
+     - Minor
+     - The plan takes that group's other inverter.
+     - ECO record, scratch route trials
+   * - G5
+     - Wiring kept on a frozen net that gained a pin, with the router
+       left to extend it, closed a loop at a pin of ``net3175``, and a net
+       with wiring above the router's top layer was routed anew.
+     - Minor
+     - The branch of such a net is routed as a net of its own, from a
+       segment of the net's wire, and added to the wiring in the splice.
+     - ECO record, scratch route trials
+   * - G6
+     - In the scratch session a branch and the held wiring of its own net
+       are two nets, so the router reports shorts and minimum-area faults
+       at each tap that the spliced layout does not have. The database
+       read back from the spliced DEF also writes the abstract's pins in
+       another order than release 2.0's.
+     - Minor
+     - The router's violations are judged on the spliced layout, which
+       must have none. The abstract is compared with release 2.0's
+       statement by statement (integration notes, section 12).
+     - ``make eco-layout``; integration notes, section 12

@@ -13,12 +13,16 @@ give what the chip needs beyond the interface specification: the views,
 the pins, the clocks and their insertion delay, the port budgets, the
 resets, scan and spare cells, the supply and the block's state of sign-off.
 
-These notes describe release 2.0, a new layout from synthesis of the same
-design, with ECO 1 in the source and ``ID`` reading 0x4853_4402 (interface
-specification, section 4). Every figure in sections 1 to 10 comes from the
-final layout of release 2.0 and names the run record that gives it.
-Section 11 lists what changed at the block's edge from release 1.1. The
-README gives each release's commit.
+These notes describe release 2.1, which is release 2.0's layout with
+``IRQ_STATUS`` added and ``ID`` reading 0x4853_4403 (interface
+specification, section 4), made in metal alone on release 2.0's spare
+cells. Release 2.0 was a new layout from synthesis of the same design,
+with ECO 1 in the source. Every figure in sections 1 to 10 comes from the
+final layout of release 2.0 and names the run record that gives it, and
+holds for release 2.1 as well, since its cells, pins, clock tree and
+supply are release 2.0's. Section 11 lists what changed at the block's
+edge from release 1.1 to 2.0, and section 12 what release 2.1 changes.
+The README gives each release's commit.
 
 1 Views
 =======
@@ -278,12 +282,12 @@ its data input low. The spare gates and their tie nets are kept from the
 timing repairs.
 
 A metal-only ECO reaches a spare gate by disconnecting its inputs from
-the tie nets, connecting them and its output to the changed nets, and
-rerouting those nets: an incremental global route, removal of the touched
-nets' wires, and a detailed route. Every base-layer shape stays, so that
-only metal and via masks change. A new register can take the spare flop,
-whose clock is already on the tree, so the tree needs no change. This is
-the method only. No ECO has been made or tested on the spare cells.
+the tie nets and connecting them and its output to the changed nets. Only
+the touched nets are routed, in a session where every other net is held
+as fixed wiring, and their wiring is spliced into the layout, so that every
+base-layer shape and every untouched wire stays. A new register can take
+the spare flop, whose clock is already on the tree. Release 2.1 was made
+this way on 14 spare gates of four groups (section 12).
 
 7 SRAM pins that are tied
 =========================
@@ -362,11 +366,12 @@ judged by the chip's check from the abstract's figures.
 10 Sign-off state
 =================
 
-Release 2.0 is judged by the whole sign-off run with the release bars on a
-fresh clone, together with the project's own checks of ``make signoff``,
-on the layout that these notes describe. Its result and its figures, the
-sign-off slack, power and IR drop among them, are given in runs record
-"Run release_2_0". Releases 1.0 and 1.1 were signed off the same way (runs
+Releases 2.0 and 2.1 are judged by the whole sign-off run with the
+release bars on a fresh clone, together with the project's own checks of
+``make signoff``, each on its own layout. The results and figures of both,
+the sign-off slack, power and IR drop among them, are given in runs record
+"Run release_2_1"; release 2.0's first release run is recorded in "Run
+release_2_0". Releases 1.0 and 1.1 were signed off the same way (runs
 records "Run release_1_0" and "Run release_1_1").
 
 11 Changes at the block's edge from release 1.1
@@ -521,3 +526,79 @@ placed beside its pin at the north edge, within 25 um of it. The models
 give each of the four at most 0.003 pF at the slow corner and 0.002 pF
 at the fast one, against at most 0.002 pF at the slow corner in release
 1.1. All four have a limit of 0.3 pF, as in release 1.1.
+
+12 Changes from release 2.0 to release 2.1
+==========================================
+
+Release 2.1 is release 2.0's layout with a change in metal alone. Its
+views were built from the ECO's layout and compared with release 2.0's
+(runs record "ECO 2").
+
+12.1 Registers
+--------------
+
+``IRQ_STATUS`` at 0x38 reads the three enabled events, and ``ID`` reads
+0x4853_4403 (interface specification, section 4). Nothing else of the
+register map or of the block's behaviour changes. Release 2.0 reads 0 at
+0x38.
+
+12.2 Masks
+----------
+
+The base layers and every shape of Via3, Metal4, Via4, Metal5, TopVia1,
+TopMetal1 and above are release 2.0's. The masks to make again are those
+of Metal1, Via1, Metal2, Via2 and Metal3. No cell was added, removed,
+moved or resized, and the clock tree, the scan chains, the pins and the
+outline are release 2.0's.
+
+12.3 Views
+----------
+
+The LEF abstract holds the same statements as release 2.0's, pins,
+obstructions and antenna figures included, but writes its pins in another
+order, because the ECO's database is read back from its DEF. The hand-off
+SDC files of both modes are equal to release 2.0's. The netlist, the SPEF
+and the GDS change with the new connections and wiring.
+
+In the Liberty models the setup arcs of ``s_axil_araddr[7:2]`` against
+``reg_clk`` grow with the new read path, which runs through two or three
+spare groups, and those of ``s_axil_arvalid`` grow a little, since the
+read strobe now also selects ``IRQ_STATUS``. The largest value of each
+arc's table is given below. The input budget of these ports leaves about
+9 ns inside the block (section 4), so the arcs stay well inside it. The
+hold arcs of ``s_axil_araddr[5:4]`` ask up to 0.23 ns less than before,
+and the others move by less than 0.04 ns; ``s_axil_arvalid``'s hold arcs
+are within 0.5 ps of release 2.0's.
+
+=====================  ==================  ==================  ==================  ==================
+Input                  Setup, slow, 2.0    Setup, slow, 2.1    Setup, fast, 2.0    Setup, fast, 2.1
+=====================  ==================  ==================  ==================  ==================
+``s_axil_araddr[2]``   2.779 ns            3.878 ns            1.012 ns            1.382 ns
+``s_axil_araddr[3]``   2.802 ns            4.005 ns            1.023 ns            1.394 ns
+``s_axil_araddr[4]``   2.582 ns            3.996 ns            0.942 ns            1.421 ns
+``s_axil_araddr[5]``   2.633 ns            4.047 ns            0.975 ns            1.430 ns
+``s_axil_araddr[6]``   2.648 ns            3.834 ns            0.977 ns            1.338 ns
+``s_axil_araddr[7]``   2.646 ns            3.832 ns            0.976 ns            1.337 ns
+``s_axil_arvalid``     2.646 ns            2.929 ns            0.987 ns            1.013 ns
+=====================  ==================  ==================  ==================  ==================
+
+12.4 Spare cells
+----------------
+
+Fourteen spare gates of four groups carry the change. The groups and the
+cells left in each are listed below. The other 59 groups are untouched,
+and no spare flop is used.
+
+=============  ===============================================  ==========================================
+Group          Used                                             Left
+=============  ===============================================  ==========================================
+``spare_2_6``  ``inv_0``, ``inv_1``, ``nor2``, ``nand2``,        ``aoi21``, ``flop``
+               ``mux2``
+``spare_1_5``  ``mux2``, ``aoi21``, ``inv_1``                   ``inv_0``, ``nand2``, ``nor2``, ``flop``
+``spare_1_6``  ``mux2``, ``aoi21``, ``inv_0``                   ``inv_1``, ``nand2``, ``nor2``, ``flop``
+``spare_2_5``  ``mux2``, ``aoi21``, ``inv_0``                   ``inv_1``, ``nand2``, ``nor2``, ``flop``
+=============  ===============================================  ==========================================
+
+The output of ``spare_1_5_inv_0`` lies under a clk leaf wire on Metal2 and
+cannot be reached without moving that wire. Of the 378 spare gates (flops
+and tie cells aside), 364 remain.
