@@ -780,6 +780,22 @@ no scan chain, and the scan checks know it by its name (``spare_*``). The
 spare gates are kept from the timing repairs. Groups, cell count, area and
 spacing of the release are given in the integration notes, section 6.
 
+8.6 Metal-only ECO
+------------------
+
+A metal-only ECO starts from the released routed layout, whose
+``final.def`` must have the released MD5 sum, and changes only spare
+cells and wiring. A used spare's inputs leave their tie nets, unused
+spares stay tied and no cell is added, removed, moved or resized. The
+touched nets are routed on Metal1 to Metal3 in a session in which every
+other net is held as fixed wiring, and their wiring is spliced into the
+layout, so that no other wire, the clock trunks included, can move. A
+frozen net that gains a pin keeps its wiring and gets a branch. Repairs of
+timing or antenna ratio use spare cells and wiring only, and a Metal4
+jumper is allowed where an antenna rule needs it and is recorded. Via4,
+Metal5, TopVia1 and TopMetal1 never change. Release 2.1 was made this way
+(runs record "ECO 2").
+
 9 Timing budgets
 ================
 
