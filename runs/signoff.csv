@@ -15,3 +15,19 @@ hsd,setup_slack_ns,0.108373
 hsd,synth_cells,99003
 hsd,timed_endpoints,28785
 hsd,wire_length_um,6.24334e+06
+hsd_eco2,bench_decode_cycles_per_kresidual,1000
+hsd_eco2,bench_escape_cycles_per_kresidual,997
+hsd_eco2,bench_lane_cycles_per_ksample,6000
+hsd_eco2,cell_area_um2,1.40283e+06
+hsd_eco2,core_area_um2,3.83364e+06
+hsd_eco2,die_area_um2,3.91349e+06
+hsd_eco2,excepted_endpoints,2342
+hsd_eco2,exceptions,8
+hsd_eco2,hold_slack_ns,0.089334
+hsd_eco2,max_delays_ns,48.51
+hsd_eco2,period_ns,8.51
+hsd_eco2,power_mw,54.5241
+hsd_eco2,setup_slack_ns,0.10836
+hsd_eco2,synth_cells,99333
+hsd_eco2,timed_endpoints,28785
+hsd_eco2,wire_length_um,6.24795e+06
