@@ -188,6 +188,16 @@ chip's own drivers take their place. The loads of the sign-off constraints
 stay: 20 fF on the stream and scan outputs and 30 fF on AXI4-Lite and
 ``irq``.
 
+The Liberty models are written by the layout tool's timer on its own
+extraction. Its reading of the port paths was set beside the sign-off
+command's path by path, with startpoints matched, on the layouts of
+releases 2.0 and 2.1 (runs record "Run release_2_1", section 4). On every
+compared port setup path the flow reads 6 to 82 ps less slack than
+sign-off, so the models are no more hopeful there. On the port hold paths
+the two readings agree within 2.7 ps, the flow reading up to 2.3 ps more
+room on some AXI4-Lite write inputs. The chip must keep 5 ps of hold
+margin on the block's inputs when it times them from the models.
+
 5 Resets
 ========
 

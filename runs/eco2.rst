@@ -160,8 +160,56 @@ jumper was needed.
 On the spliced layout the router's own check found 0 violations and
 ``check_wiring`` 0 faults, and the antenna check 0 net and 0 pin
 violations (``build/eco2/eco2_final.log``). The flow's setup and hold
-readings, +0.069 and +0.092 ns, equal release 2.0's. The sign-off
-results of the ECO's layout are in runs record "Run release_2_1".
+readings, +0.069 and +0.092 ns, equal release 2.0's.
+
+A whole run of the sign-off command with ``--record`` on this layout (run
+``eco2_record``, which wrote release 2.1's rows of ``runs/signoff.csv``)
+gave ``SIGNOFF PASS hsd_eco2: 31 passed``. Among its checks, ``drc`` found
+0 violations, ``antenna`` and ``lvs`` passed, ``frozen`` passed 12 of 12
+items, and the goals read 0 cells added, removed, moved and resized and 37
+nets rerouted. The release run's results are in runs record "Run
+release_2_1".
+
+The table below sets that run beside release 2.0's (run ``release_2_0``),
+corner by corner in the func mode, as ``scripts/eco_compare.py`` gives
+it. The changed paths are those into ``u_regbank.read_data[2:0]``, and a
+crossing is an endpoint whose worst path starts under the other clock. The
+changed paths lose up to 1.15 ns of setup at the slow corner and keep over
+4 ns. Nothing else moves by more than 10 ps. The crossing from clk to
+reg_clk keeps 0.116 ns of hold at the fast corner, 0.3 ps less than in
+release 2.0, so the clock trunks did not move.
+
+.. code-block:: text
+
+   =================  ======================  ==========  ==========  =======
+   Corner             Slack (ns)              Before      After       ps
+   =================  ======================  ==========  ==========  =======
+   fast_1p32V_m40C    setup                   +3.1854     +3.1854     -0.0
+   fast_1p32V_m40C    hold                    +0.0893     +0.0893     +0.0
+   fast_1p32V_m40C    changed setup           +7.6852     +7.3095     -375.7
+   fast_1p32V_m40C    changed hold            +0.2679     +0.3741     +106.2
+   fast_1p32V_m40C    clk to reg_clk setup    +7.3100     +7.3077     -2.2
+   fast_1p32V_m40C    clk to reg_clk hold     +0.1162     +0.1160     -0.3
+   fast_1p32V_m40C    reg_clk to clk setup    +7.2221     +7.2198     -2.3
+   fast_1p32V_m40C    reg_clk to clk hold     +0.2047     +0.2051     +0.4
+   slow_1p08V_125C    setup                   +0.1084     +0.1084     -0.0
+   slow_1p08V_125C    hold                    +0.2909     +0.2909     +0.0
+   slow_1p08V_125C    changed setup           +5.2997     +4.1535     -1146.2
+   slow_1p08V_125C    changed hold            +0.7460     +1.0711     +325.1
+   slow_1p08V_125C    clk to reg_clk setup    +6.0852     +6.0768     -8.4
+   slow_1p08V_125C    clk to reg_clk hold     +0.3234     +0.3224     -1.0
+   slow_1p08V_125C    reg_clk to clk setup    +5.5087     +5.5017     -7.0
+   slow_1p08V_125C    reg_clk to clk hold     +0.9590     +0.9682     +9.2
+   typ_1p20V_25C      setup                   +2.2544     +2.2544     -0.0
+   typ_1p20V_25C      hold                    +0.1715     +0.1716     +0.1
+   typ_1p20V_25C      changed setup           +6.8439     +6.2034     -640.5
+   typ_1p20V_25C      changed hold            +0.4423     +0.6189     +176.6
+   typ_1p20V_25C      clk to reg_clk setup    +6.8841     +6.8798     -4.3
+   typ_1p20V_25C      clk to reg_clk hold     +0.1984     +0.1979     -0.5
+   typ_1p20V_25C      reg_clk to clk setup    +6.6072     +6.6033     -3.9
+   typ_1p20V_25C      reg_clk to clk hold     +0.4800     +0.4808     +0.8
+   typical            power, workload (mW)    54.521      54.524    
+   =================  ======================  ==========  ==========  =======
 
 The ECO repeats byte for byte at four threads. ``make eco-layout`` run
 in ``build/eco2`` and again in ``build/eco2_repeat`` gave equal
