@@ -207,6 +207,12 @@ eco-check-views: eco-views
 	python3 scripts/check_views.py --views $(ECO_VIEWS) --top $(TOP) --netlist $(ECO_BUILD)/final.v \
 	    $(addprefix --lef ,$(GDS_LEFS))
 
+# The touched nets' wiring alone, around the register bank
+eco-picture: $(ECO_BUILD)/final.def flow/picture_eco2.tcl
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(ECO_BUILD) PICTURE_FILE=runs/eco2_wiring.png \
+	    openroad -exit -no_init flow/picture_eco2.tcl > $(ECO_BUILD)/picture_eco2.log 2>&1
+	ls -l runs/eco2_wiring.png
+
 eco-timing-table: eco-final-report
 	$(MAKE) --no-print-directory timing-table BUILD=$(ECO_BUILD) SIGNOFF_RUN=$(ECO_SIGNOFF_RUN)
 

@@ -135,6 +135,13 @@ below.
    u_regbank.irq_enable[2]     gained       38        0        303.4  Metal2 Metal3 Via1 Via2
    spare_2_6_low0              rerouted      0       34          0.0
 
+The picture below shows the touched nets' wiring alone (Metal2 red,
+Metal3 green) over the cells from x 60 to 720 um and y 1290 to 1673 um,
+with the register bank in the middle and the four used groups around it
+(``make eco-picture``).
+
+.. image:: eco2_wiring.png
+
 The shapes of the touched nets by layer, before and after, are given
 below. Metal4, Via3, Via4 and Metal5 keep every shape, so the masks that
 change are those of Metal1, Via1, Metal2, Via2 and Metal3. No Metal4
