@@ -286,3 +286,30 @@ session, and the cell area counts the spare cells where a trial has them
      - 0
      - 0
      - 1,402,829
+   * - eco2
+     - 71dec67 to ebcd449
+     - ECO 2 on release 2.0's routed layout: 14 spare gates, 37 touched nets on Metal1 to Metal3 only; router check, wiring and antennas clean on the spliced layout; six trials (runs record "ECO 2")
+     - +0.069 (flow)
+     - --
+     - +0.092 (flow)
+     - --
+     - 0
+     - 1,402,829
+   * - eco2_record
+     - working tree, code as 9f58b64
+     - Whole sign-off of the ECO's layout with --record: SIGNOFF PASS hsd_eco2 (31 checks); wrote release 2.1's rows of runs/signoff.csv
+     - +0.108
+     - 0.000
+     - +0.089
+     - 0
+     - 0
+     - 1,402,829
+   * - release_2_1
+     - 9f58b64
+     - Releases 2.0 and 2.1 from a fresh clone with the release bars: SIGNOFF PASS for hsd and hsd_eco2, project checks passed on both layouts
+     - +0.108
+     - 0.000
+     - +0.089
+     - 0
+     - 0
+     - 1,402,829
