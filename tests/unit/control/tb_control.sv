@@ -46,8 +46,8 @@ module tb_control #(
     localparam [7:0] WORDS_READ    = 8'h30;
     localparam [7:0] ERROR_WORD    = 8'h34;
 
-    // ID read in release 2.0 (interface specification, section 4)
-    localparam [31:0] ID_VALUE     = 32'h4853_4402;
+    // ID read in release 2.1 (interface specification, section 4)
+    localparam [31:0] ID_VALUE     = 32'h4853_4403;
 
     localparam int BUSY        = 0;
     localparam int PASS        = 1;
@@ -559,7 +559,7 @@ module tb_control #(
         expect_register(SEGMENT_WORDS, 32'd0);
         expect_register(WORDS_READ, 32'd0);
         expect_register(ERROR_WORD, 32'd0);
-        expect_register(8'h38, 32'd0);
+        expect_register(8'h3C, 32'd0);
         expect_register(8'h80, 32'd0);
         expect_register(8'hFC, 32'd0);
         expect_register(8'h01, ID_VALUE);
@@ -601,13 +601,13 @@ module tb_control #(
         write_register(CONFIG, 32'd0);
         write_register(WORDS_READ, 32'hFFFF_FFFF);
         write_register(ERROR_WORD, 32'hFFFF_FFFF);
-        write_register(8'h38, 32'hFFFF_FFFF);
+        write_register(8'h3C, 32'hFFFF_FFFF);
         write_register(8'hFC, 32'hFFFF_FFFF);
         expect_register(ID, ID_VALUE);
         expect_register(CONFIG, LANES);
         expect_register(WORDS_READ, 32'd0);
         expect_register(ERROR_WORD, 32'd0);
-        expect_register(8'h38, 32'd0);
+        expect_register(8'h3C, 32'd0);
         expect_register(8'hFC, 32'd0);
         write_register(8'h17, 32'd77);
         expect_register(IMAGE_X, 32'd77);
