@@ -14,7 +14,7 @@ returns the mapped residuals in reverse sample order. In pass 2
 the previous line's sample representatives, and returns the reconstructed
 samples and their representatives. One pass runs at a time. This document
 gives everything that can be seen at the ports and registers of release
-2.1; section 4 gives the ``ID`` value of each release and the registers
+3.0; section 4 gives the ``ID`` value of each release and the registers
 that each release has. The algorithm and the image parameters are those of
 the specification, sections 1 and 2.
 
@@ -202,7 +202,7 @@ Unmapped addresses read 0 and ignore writes. The map is given below.
 =======  =================  ======  ============  ==========================
 Offset   Name               Access  Reset value   Function
 =======  =================  ======  ============  ==========================
-0x00     ``ID``             RO      0x4853_4403   Block identifier
+0x00     ``ID``             RO      0x4853_4404   Block identifier
 0x04     ``CONFIG``         RO      LANES         Build parameters
 0x08     ``CONTROL``        WO      0             Pass start commands
 0x0C     ``STATUS``         RO/W1C  0             Pass state and events
@@ -230,10 +230,11 @@ Release  ``ID``        ``ERROR_WORD``  ``IRQ_STATUS``
 1.1      0x4853_4401   Present         Absent
 2.0      0x4853_4402   Present         Absent
 2.1      0x4853_4403   Present         Present
+3.0      0x4853_4404   Present         Present
 =======  ============  ==============  ==============
 
-A host tells releases 2.0 and 2.1 from each other and from releases 1.0 and
-1.1 by ``ID``, but cannot tell release 1.0 from release 1.1 by it. On
+A host tells releases 2.0, 2.1 and 3.0 from each other and from releases
+1.0 and 1.1 by ``ID``, but cannot tell release 1.0 from release 1.1 by it. On
 release 1.0 a host reads 0 at 0x34, the value of a pass without error.
 
 The fields are listed below. Bits not listed read 0 and ignore writes.
@@ -425,7 +426,7 @@ its enable in ``IRQ_ENABLE``. Writing 1 to a flag in ``STATUS`` clears it,
 and ``irq`` falls in the next ``reg_clk`` cycle when no other enabled flag
 is set.
 
-In release 2.1 the interrupt handler reads the cause from ``IRQ_STATUS``,
+From release 2.1 on, the interrupt handler reads the cause from ``IRQ_STATUS``,
 whose three bits are the products that ``irq`` ORs, so ``irq`` is high
 exactly when ``IRQ_STATUS`` is not 0. ``IRQ_STATUS`` reads the flags and
 enables through the same read path as ``STATUS``, so both registers give
