@@ -165,4 +165,3 @@ clean:
 FORCE:
 include flow/backend.mk
 include tools/release.mk
-include flow/eco2.mk

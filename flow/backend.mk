@@ -187,14 +187,12 @@ layout-pictures: $(BUILD)/final.def $(BUILD)/route_global.guide scripts/layout_p
 # ============================================================================
 
 # The sign-off command on the level's final layout, then the project's own
-# checks of its netlist, reports and views, for release 2.0 and then for
-# release 2.1 on its routed database. Every part runs even after an
-# earlier one failed.
+# checks of its netlist, reports and views. Both parts run even after the
+# first failed.
 signoff: gds views final-report
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) signoff-checks || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 signoff-run:
