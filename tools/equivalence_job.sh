@@ -33,6 +33,9 @@ printf "control_rule: off\n"
 # Shift held off, as in functional operation
 printf "constants: {scan_en: 0}\n"
 
+# Clock gates of the RTL, of synthesis and of the layout, as enables
+printf "clock_gates: as_enables\n"
+
 if [ "$kind" = rtl ]; then
     printf "mode: replace\n"
     printf "coarse_cells: true\n"
@@ -43,7 +46,7 @@ if [ "$kind" = rtl ]; then
     # Both designs start from their resets, held past the synchronizers
     printf "reset: {rst_n: 0, reg_rst_n: 0}\n"
     printf "reset_cycles: 4\n"
-    printf "hints: ['in/stages']\n"
+    printf "hints: ['in/hints']\n"
 fi
 
 printf "budget_wall_s: 1200\n"

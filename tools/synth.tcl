@@ -33,8 +33,9 @@ foreach macro $macros {
     read_lef $sram_views/lef/$macro.lef
 }
 
-# Scan flops are swapped in after the floorplan, and the kit bars the rest
-set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# Scan flops are swapped in after the floorplan, and the kit bars the rest.
+# Clock gates are the latch-based one with a test enable
+set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 # ----------------------------------------------------------------------------
@@ -52,15 +53,47 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# The constraints leave out the reset ports' exceptions when this is 0: an
+# enable on a path under an exception keeps its multiplexer, and the
+# asynchronous clears put nearly every enable on the reset ports' paths
+set reset_exceptions 0
 read_sdc -read_dir /opt/signoff $sdc_file
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# The unit gates of the RTL stay, the always-open one too
+set_dont_touch [get_cells {u_decoder_gate.u_cell u_predictor_gate.u_cell u_core_gate.u_cell}]
+
+# Gates from the registers' load enables, for sets of at least
+# gate_min_bits bits. None for the history file, which stays flops and
+# multiplexers without latches, for the register bank on reg_clk, or for
+# the two critical loops, whose enables come late in the cycle: the
+# decoder's bit window with its accumulator and code state, and the lanes'
+# stage 6 registers. The unit gates cover those
+set gate_min_bits [expr {[info exists env(SYNTH_GATE_MIN_BITS)] ? $env(SYNTH_GATE_MIN_BITS) : 8}]
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits $gate_min_bits -except {
+    u_predictor.u_history/*
+    u_regbank.*
+    u_decoder.u_window.*
+    u_decoder.sigma_*
+    u_decoder.gamma
+    u_decoder.t
+    u_predictor.g_lane*.u_lane.weight_*
+    u_predictor.g_lane*.u_lane.west
+    u_predictor.g_lane*.u_lane.held_*
+}
 
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
 
 synthesize -stages $out_dir/synth_stages
+write_hints $out_dir/synth_hints
 
 report_results
+write_register_record $out_dir/synth_registers.tsv
 report_cell_usage         > $out_dir/synth_cells.rpt
 report_design_area        > $out_dir/synth_area.rpt
 report_checks -path_count 20 > $out_dir/synth_paths.rpt

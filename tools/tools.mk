@@ -27,7 +27,8 @@ run_layout = RESULTS_DIR=$(BUILD) laypnr -exit $(1) > $(2) 2>&1 && tools/check_l
 # ----------------------------------------------------------------------------
 
 # $(call run_equivalence,WORK_DIR,NETLIST). Two proofs: the synthesized
-# netlist against the RTL, with the synthesis stages as hints, and the layout
+# netlist against the RTL, with the hints of synthesis (its stages and the
+# clock gates that it inferred), and the layout
 # netlist against the synthesized one, register by register. The checker
 # refuses paths through links and inputs in its own folder, so each runs in
 # a real folder with the inputs one below
@@ -38,7 +39,7 @@ run_equivalence = work=$$(realpath -m $(1)) && rm -rf $$work && mkdir -p $$work/
     python3 tools/strip_ports.py $(abspath $(BUILD)/synth.v) $$work/rtl/in/synth.v $(SCAN_OUTPUTS) && \
     cp $$work/rtl/in/synth.v $$work/layout/in/synth.v && \
     python3 tools/strip_ports.py $(2) $$work/layout/in/layout.v $(SCAN_OUTPUTS) && \
-    cp -r $(BUILD)/synth_stages $$work/rtl/in/stages && \
+    cp -r $(BUILD)/synth_hints $$work/rtl/in/hints && \
     tools/equivalence_job.sh rtl $(TOP) "$(CELL_LIB) $(SRAM_LIBS)" > $$work/rtl/job.yaml && \
     tools/equivalence_job.sh layout $(TOP) "$(CELL_LIB) $(SRAM_LIBS)" > $$work/layout/job.yaml && \
     (cd $$work/rtl && eqcheck --config job.yaml > eqcheck.log 2>&1); rtl=$$?; \
