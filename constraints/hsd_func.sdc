@@ -117,8 +117,15 @@ set_input_delay {*}$register_clock -max 4.255  [get_ports reg_rst_n]
 set_input_delay {*}$register_clock -min 0.0    [get_ports reg_rst_n]
 
 # Asynchronous assertion: the pin reaches every synchronizer within one clk
-# period, whichever clock edge it follows
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+# period, whichever clock edge it follows. Synthesis reads the constraints
+# with reset_exceptions at 0 and leaves both lines out: it keeps the enable
+# multiplexer of every register whose enable lies on a path under an
+# exception, and through the scan bypass of the reset and the flops'
+# asynchronous clears nearly every enable does, so no clock gate would be
+# built. The paths stay timed there against clk, which is the stricter
+if {![info exists reset_exceptions] || $reset_exceptions} {
+    set_max_delay 8.51 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 
-# No hold relation exists for an asynchronous assertion
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+    # No hold relation exists for an asynchronous assertion
+    set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+}
