@@ -29,7 +29,7 @@ export TMPDIR          := /tmp
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan scan pdn place spares stitch detail paths ir pictures early equivalence \
+.PHONY: all synth floorplan scan pdn place gate-levels reset-tree spares stitch detail paths ir pictures early equivalence \
         check-floorplan check-floorplan-selftest check-flow-selftest test ci clean FORCE
 
 all: detail
@@ -45,7 +45,9 @@ STAMP_floorplan   := $(BUILD)/synth.stamp flow/floorplan.tcl $(FLOW_COMMON)
 STAMP_scan_swap   := $(BUILD)/floorplan.stamp flow/scan_swap.tcl $(FLOW_COMMON)
 STAMP_pdn         := $(BUILD)/scan_swap.stamp flow/pdn.tcl $(FLOW_COMMON)
 STAMP_place_global := $(BUILD)/pdn.stamp flow/place_global.tcl $(FLOW_COMMON)
-STAMP_spares      := $(BUILD)/place_global.stamp flow/spares.tcl $(FLOW_COMMON)
+STAMP_gate_levels := $(BUILD)/place_global.stamp flow/gate_levels.tcl $(FLOW_COMMON)
+STAMP_reset_tree  := $(BUILD)/gate_levels.stamp flow/reset_tree.tcl $(FLOW_COMMON)
+STAMP_spares      := $(BUILD)/reset_tree.stamp flow/spares.tcl $(FLOW_COMMON)
 STAMP_scan_stitch := $(BUILD)/spares.stamp flow/scan_stitch.tcl $(FLOW_COMMON)
 STAMP_place_detail := $(BUILD)/scan_stitch.stamp flow/place_detail.tcl $(FLOW_COMMON)
 
@@ -66,12 +68,14 @@ floorplan: $(BUILD)/floorplan.odb
 scan: $(BUILD)/scan_swap.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place_global.odb
+gate-levels: $(BUILD)/gate_levels.odb
+reset-tree: $(BUILD)/reset_tree.odb
 spares: $(BUILD)/spares.odb
 stitch: $(BUILD)/scan_stitch.odb
 detail: $(BUILD)/place_detail.odb
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
-	rm -rf $(BUILD)/synth_stages $(BUILD)/rtl
+	rm -rf $(BUILD)/synth_stages $(BUILD)/synth_hints $(BUILD)/rtl
 	mkdir -p $(BUILD)/rtl
 	cp $(RTL_FILES) $(BUILD)/rtl/
 	$(call run_synthesis,$(abspath $(BUILD)),$(LANES))
@@ -91,7 +95,15 @@ $(BUILD)/place_global.odb: $(BUILD)/place_global.stamp $(BUILD)/pdn.odb
 	$(call run_layout,flow/place_global.tcl,$(BUILD)/place_global.log)
 	grep -h "^worst slack\|^tns" $(BUILD)/place_global.log
 
-$(BUILD)/spares.odb: $(BUILD)/spares.stamp $(BUILD)/place_global.odb
+$(BUILD)/gate_levels.odb: $(BUILD)/gate_levels.stamp $(BUILD)/place_global.odb
+	$(call run_layout,flow/gate_levels.tcl,$(BUILD)/gate_levels.log)
+	grep -h "^gate_levels:" $(BUILD)/gate_levels.log
+
+$(BUILD)/reset_tree.odb: $(BUILD)/reset_tree.stamp $(BUILD)/gate_levels.odb
+	$(call run_layout,flow/reset_tree.tcl,$(BUILD)/reset_tree.log)
+	grep -h "^reset_tree:" $(BUILD)/reset_tree.log
+
+$(BUILD)/spares.odb: $(BUILD)/spares.stamp $(BUILD)/reset_tree.odb
 	$(call run_layout,flow/spares.tcl,$(BUILD)/spares.log)
 	grep -h "^spares:" $(BUILD)/spares.log
 

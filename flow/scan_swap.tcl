@@ -58,4 +58,41 @@ if {$swapped == 0} {
     error "scan: no flop found to swap"
 }
 
+# ----------------------------------------------------------------------------
+# Clock gate test enables
+# ----------------------------------------------------------------------------
+
+# Synthesis ties the test enable of the gates that it infers low. Every gate
+# must open in shift, so each one's test enable goes onto scan_en
+set gates 0
+set moved 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $CLOCK_GATE_CELL} continue
+    incr gates
+    set iterm [$inst findITerm SCE]
+    if {[$iterm getNet] eq $enable_net} continue
+    $iterm disconnect
+    $iterm connect $enable_net
+    incr moved
+}
+puts "scan: $gates clock gates, $moved test enables moved onto scan_en"
+
+# Tie cells left without a load by the move
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni [list $SPARE_TIE_LOW $SPARE_TIE_HIGH]} continue
+    set net NULL
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            set net [$iterm getNet]
+        }
+    }
+    if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
+        puts "scan: [$inst getName] drives nothing now, removed"
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+    }
+}
+
 save_stage scan_swap

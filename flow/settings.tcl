@@ -123,6 +123,39 @@ set SCAN_ENABLE_PIN    SCE
 set SYNC_FIRST_STAGE   {*.stage_first*}
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# The kit's latch-based gate with a test enable, in the RTL and inferred
+set CLOCK_GATE_CELL    sg13g2_slgcp_1
+
+# Unit gates of the RTL on clk. Sinks that synthesis gave no gate of their
+# own get an always-on gate per group, so that every sink of clk, SRAM
+# clock pins included, is two gates from the root and the tree builder
+# balances like branches. Groups of 16 are about the median of the gates
+# that synthesis infers
+set LEVEL_CLOCK        clk
+set UNIT_GATE_PATTERN  {u_*_gate.u_cell}
+set UNIT_GATE_COUNT    3
+set LEVEL_GROUP_SIZE   16
+set LEVEL_GATE_TIE     sg13g2_tiehi
+set LEVEL_GATE_TIE_PIN L_HI
+
+# ----------------------------------------------------------------------------
+# Core reset tree
+# ----------------------------------------------------------------------------
+
+# Last stage of the core reset synchronizer, and the tree that the flow
+# builds behind its scan bypass after placement: at most 8 loads a buffer,
+# the kit's fanout limit, which takes about 1,200 flops through four levels
+set RESET_TREE_SOURCE    {u_core_reset.stage_second*}
+set RESET_TREE_FANOUT    8
+set RESET_TREE_LEAF_CELL sg13g2_buf_4
+set RESET_TREE_CELL      sg13g2_buf_8
+set RESET_TREE_REPAIR_CELLS {sg13g2_buf_*}
+set RESET_TREE_BYPASS_CELLS {sg13g2_mux2_*}
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 

@@ -5,7 +5,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-load_stage place_global
+load_stage reset_tree
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
