@@ -132,12 +132,12 @@ set CLOCK_GATE_CELL    sg13g2_slgcp_1
 # Unit gates of the RTL on clk. Sinks that synthesis gave no gate of their
 # own get an always-on gate per group, so that every sink of clk, SRAM
 # clock pins included, is two gates from the root and the tree builder
-# balances like branches. Groups of 16 are about the median of the gates
-# that synthesis infers
+# balances like branches. Groups of 8, the kit's fanout limit, are about
+# the size of the gates that synthesis infers (4,555 bits behind 594)
 set LEVEL_CLOCK        clk
 set UNIT_GATE_PATTERN  {u_*_gate.u_cell}
 set UNIT_GATE_COUNT    3
-set LEVEL_GROUP_SIZE   16
+set LEVEL_GROUP_SIZE   8
 set LEVEL_GATE_TIE     sg13g2_tiehi
 set LEVEL_GATE_TIE_PIN L_HI
 
