@@ -55,7 +55,11 @@ puts "cts: [expr {[llength $sram_pins] / 2}] SRAM clock pins taken off the tree"
 # latency on clk, against 11 levels and 1.5 ns without
 set CTS_CLUSTER_SIZE   7
 set CTS_CLUSTER_SPAN   60
-set CTS_MAX_SKEW       0.25
+
+# The specification bounds the skew of clk over all sinks, gated and
+# ungated, at 0.155 ns at the slow corner; the limit leaves part of it to
+# routing
+set CTS_MAX_SKEW       0.13
 
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $CTS_CLUSTER_SIZE \

@@ -101,7 +101,7 @@ foreach unit $unit_gates {
 
     set number 0
     foreach group [split_groups $sinks $LEVEL_GROUP_SIZE] {
-        set name [string map {. _} [[$unit getName]]]_level_$number
+        set name [string map {. _} [$unit getName]]_level_$number
         incr number
         set sum_x 0.0
         set sum_y 0.0
@@ -147,7 +147,34 @@ puts "gate_levels: $added always-on gates added with their tie cells"
 # ----------------------------------------------------------------------------
 
 # Two gates between the root and every sink, and every test enable on
-# scan_en
+# scan_en, through the buffers and inverter pairs that repair put on it
+proc on_scan_enable {net} {
+    set port_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+    set inverted 0
+    for {set step 0} {$step < 64} {incr step} {
+        if {$net eq $port_net} {
+            return [expr {!$inverted}]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match sg13g2_buf_* $master]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
 proc gate_depth {net depth} {
     global CLOCK_GATE_CELL
     set bad 0
@@ -155,7 +182,7 @@ proc gate_depth {net depth} {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         if {[[$inst getMaster] getName] eq $CLOCK_GATE_CELL} {
-            if {[[$inst findITerm SCE] getNet] ne [[[ord::get_db_block] findBTerm scan_en] getNet]} {
+            if {![on_scan_enable [[$inst findITerm SCE] getNet]]} {
                 puts "gate_levels: [$inst getName] has its test enable off scan_en"
                 incr bad
             }

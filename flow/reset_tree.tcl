@@ -41,6 +41,16 @@ if {[llength $roots] != 1} {
 }
 set root_net [lindex $roots 0]
 
+proc pin_place {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
 # Buffers that the repair after global placement strung along the net go
 # first, and their loads come back onto the net
 set chain_buffers 0
@@ -103,6 +113,8 @@ proc split_groups {sinks limit} {
 
 set level 0
 set buffers 0
+set tree_cells {}
+set tree_nets [list $root_net]
 while {[llength $sinks] > $RESET_TREE_FANOUT} {
     set cell [expr {$level == 0 ? $RESET_TREE_LEAF_CELL : $RESET_TREE_CELL}]
     set master [$db findMaster $cell]
@@ -130,8 +142,8 @@ while {[llength $sinks] > $RESET_TREE_FANOUT} {
             $iterm disconnect
             $iterm connect $net
         }
-        $buffer setDoNotTouch 1
-        $net setDoNotTouch 1
+        lappend tree_cells $buffer
+        lappend tree_nets $net
         lappend next [list [$buffer findITerm A] $x $y $name]
         incr buffers
     }
@@ -142,8 +154,15 @@ while {[llength $sinks] > $RESET_TREE_FANOUT} {
 foreach sink $sinks {
     [lindex $sink 0] connect $root_net
 }
-$root_net setDoNotTouch 1
 connect_supplies
+
+# Repair leaves the tree as built
+foreach inst $tree_cells {
+    $inst setDoNotTouch 1
+}
+foreach net $tree_nets {
+    $net setDoNotTouch 1
+}
 puts "reset_tree: $buffers buffers in $level levels, [llength $sinks] on the synchronizer's net"
 
 save_stage reset_tree

@@ -227,13 +227,15 @@ set SPARE_GATES {
     flop    sg13g2_dfrbpq_1
 }
 
-# Inputs that are not tied low. The flop stays on the clock net, so that
-# the clock tree reaches it
+# Inputs that are not tied low. The flop stays on a clock net, that of
+# the nearest always-on gate of the second level, so that the clock tree
+# reaches it
 set SPARE_PIN_NETS {
     CLK      clock
     RESET_B  high
 }
 set SPARE_CLOCK        clk
+set SPARE_CLOCK_GATES  {*_level_*}
 set SPARE_TIE_LOW      sg13g2_tielo
 set SPARE_TIE_HIGH     sg13g2_tiehi
 

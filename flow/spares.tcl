@@ -16,9 +16,34 @@ set dbu   [$block getDefUnits]
 # ----------------------------------------------------------------------------
 
 array set pin_net $SPARE_PIN_NETS
-set clock_net [[$block findBTerm $SPARE_CLOCK] getNet]
-if {$clock_net eq "NULL"} {
-    error "spares: port $SPARE_CLOCK has no net"
+# A spare flop takes the clock of the nearest always-on gate of the second
+# level, so that it is two gates from the root like every other sink
+set level_gates {}
+foreach inst [$block getInsts] {
+    if {[string match $SPARE_CLOCK_GATES [$inst getName]]
+        && [[$inst getMaster] getName] eq $CLOCK_GATE_CELL} {
+        set box [$inst getBBox]
+        lappend level_gates [list [[$inst findITerm GCLK] getNet] \
+            [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+if {![llength $level_gates]} {
+    error "spares: no gate matches $SPARE_CLOCK_GATES"
+}
+
+proc nearest_clock {x y} {
+    global level_gates
+    set best ""
+    set best_distance 1e30
+    foreach entry $level_gates {
+        lassign $entry net gx gy
+        set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return $best
 }
 
 set tie_master(low)  [$db findMaster $SPARE_TIE_LOW]
@@ -190,7 +215,7 @@ for {set column 0} {$column < $count(x)} {incr column} {
                 set pin [[$iterm getMTerm] getName]
                 set level [expr {[info exists pin_net($pin)] ? $pin_net($pin) : "low"}]
                 if {$level eq "clock"} {
-                    $iterm connect $clock_net
+                    $iterm connect [nearest_clock $x $y]
                     lappend clocked $inst
                     continue
                 }
