@@ -7,7 +7,8 @@
 #   final_history_read_*.rpt    its read paths at the slow corner, to the
 #                               lane operand registers and to the carry gather
 #   final_path_groups.rpt       worst path of each lane stage and other groups
-#   final_clock_latency.rpt     insertion delay of each clock at each corner
+#   final_clock_latency.rpt     insertion delay of each clock at each corner,
+#                               in the functional and the shift mode
 
 source flow/settings.tcl
 source flow/common.tcl
@@ -277,14 +278,29 @@ report_path_groups $REPORTS_DIR/final_path_groups.rpt $REPORTS_DIR/final_path_gr
 
 # Earliest and latest arrival at the register and SRAM clock pins, without
 # the on-chip variation derates, so that the spread is that of the trees
-unset_timing_derate
-file delete $REPORTS_DIR/final_clock_latency.rpt
-foreach corner {slow fast} {
-    foreach clock {clk reg_clk} {
-        set out [open $REPORTS_DIR/final_clock_latency.rpt a]
-        puts $out "corner $corner, clock $clock:"
-        close $out
-        report_clock_latency -clock [get_clocks $clock] -corner $corner -include_internal_latency \
-            -digits 3 >> $REPORTS_DIR/final_clock_latency.rpt
+proc report_latency {mode} {
+    global REPORTS_DIR
+    unset_timing_derate
+    foreach corner {slow fast} {
+        foreach clock {clk reg_clk} {
+            set out [open $REPORTS_DIR/final_clock_latency.rpt a]
+            puts $out "mode $mode, corner $corner, clock $clock:"
+            close $out
+            report_clock_latency -clock [get_clocks $clock] -corner $corner -include_internal_latency \
+                -digits 3 >> $REPORTS_DIR/final_clock_latency.rpt
+        }
     }
 }
+
+file delete $REPORTS_DIR/final_clock_latency.rpt
+report_latency func
+
+# Shift mode in the same session. Its constraints define clocks of the
+# same names, so the functional clocks are deleted first, with the delays
+# and uncertainties that refer to them. The case values of the shift
+# constraints replace the functional ones, and the functional exceptions
+# that remain do not change a clock's latency
+delete_clock [all_clocks]
+read_sdc $SDC_SHIFT
+set_propagated_clock [all_clocks]
+report_latency shift

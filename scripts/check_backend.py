@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_backend.py   Utilization, history file and crossing checks
+# check_backend.py   Utilization, history file, crossing and skew checks
 # ============================================================================
 
 import argparse
@@ -11,8 +11,14 @@ import sys
 import tempfile
 
 UTILIZATION_LIMIT = 56.0
-UTILIZATION_FLOOR = 54.0
+UTILIZATION_FLOOR = 55.5
 CROSSING_MARGIN = 0.1
+SKEW_LIMIT = 0.155
+SKEW_CLOCK = "clk"
+SKEW_CORNER = "slow"
+LATENCY_MODES = ("func", "shift")
+LATENCY_CORNERS = ("slow", "fast")
+LATENCY_CLOCKS = ("clk", "reg_clk")
 ROW_HEIGHT = 3.78
 
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -76,7 +82,7 @@ def utilization(def_path, sizes):
 
 
 # The placed design stays within the target, and the final one reaches it
-# within two points, since a larger outline costs die area
+# within half a point, since a larger outline costs die area
 def check_utilization(defs, lefs=LEFS):
     sizes = macro_sizes(lefs)
     failed = False
@@ -84,8 +90,8 @@ def check_utilization(defs, lefs=LEFS):
         percent = utilization(path, sizes)
         state = "passes" if floor <= percent <= UTILIZATION_LIMIT else "FAILS"
         failed |= state == "FAILS"
-        print(f"backend: {label} utilization {percent:.1f}% against {floor:.0f}% to "
-              f"{UTILIZATION_LIMIT:.0f}%, {state}")
+        print(f"backend: {label} utilization {percent:.1f}% against {floor:g}% to "
+              f"{UTILIZATION_LIMIT:g}%, {state}")
     return not failed
 
 
@@ -173,6 +179,53 @@ def check_crossings(reports_dir):
     return not failed
 
 
+# Rise and fall skew of each mode, corner and clock in the final report
+def read_latency_sections(path):
+    sections = {}
+    key = None
+    edge = None
+    for line in read(path).splitlines():
+        header = re.match(r"^mode (\w+), corner (\w+), clock (\w+):$", line)
+        if header:
+            key = header.groups()
+            sections[key] = {}
+            continue
+        transition = re.match(r"^(rise|fall) -> (rise|fall)$", line)
+        if transition:
+            edge = transition.group(1)
+            continue
+        skew = re.match(r"^\s*(-?\d+\.\d+)\s+skew\s*$", line)
+        if skew and key and edge:
+            sections[key][edge] = float(skew.group(1))
+    return sections
+
+
+# The clk tree keeps the specification's skew at the slow corner, rise and
+# fall, in both modes. Other clocks and corners are printed without a limit,
+# and a missing section fails
+def check_clock_skew(path):
+    sections = read_latency_sections(path)
+    failed = False
+    missing = []
+    for mode in LATENCY_MODES:
+        for corner in LATENCY_CORNERS:
+            for clock in LATENCY_CLOCKS:
+                skews = sections.get((mode, corner, clock), {})
+                if set(skews) != {"rise", "fall"}:
+                    missing.append(f"{mode} {corner} {clock}")
+                    continue
+                figures = f"rise {skews['rise']:.3f} ns, fall {skews['fall']:.3f} ns"
+                if clock == SKEW_CLOCK and corner == SKEW_CORNER:
+                    state = "passes" if max(skews.values()) <= SKEW_LIMIT else "FAILS"
+                    failed |= state == "FAILS"
+                    print(f"backend: skew {mode} {corner} {clock} {figures} against {SKEW_LIMIT} ns, {state}")
+                else:
+                    print(f"backend: skew {mode} {corner} {clock} {figures}, no limit")
+    if missing:
+        raise CheckError(f"{path} gives no rise and fall skew for {', '.join(missing)}")
+    return not failed
+
+
 def check_clock_slew(constraints):
     for path in sorted(glob.glob(f"{constraints}/*.sdc")):
         if re.search(r"set_max_transition[^\n]*-clock_path", read(path)):
@@ -226,6 +279,31 @@ def selftest():
             for pair in ("clk_reg_clk", "reg_clk_clk"):
                 with open(f"{work}/final_crossing_{pair}_{corner}_{delay}.rpt", "w") as out:
                     out.write("   0.050   slack (MET)\n")
+    middle = f"{work}/middle.lef"
+    with open(middle, "w") as out:
+        out.write("MACRO fair\n  SIZE 26.8 BY 3.78 ;\nEND fair\nMACRO thin\n  SIZE 26.5 BY 3.78 ;\nEND thin\n")
+    for master in ("fair", "thin"):
+        with open(f"{work}/{master}.def", "w") as out:
+            out.write("UNITS DISTANCE MICRONS 1000 ;\n"
+                      "ROW r0 CoreSite 0 0 N DO 100 BY 1 STEP 480 0 ;\n"
+                      f"\nCOMPONENTS 1 ;\n  - u0 {master} + PLACED ( 0 0 ) N ;\nEND COMPONENTS\n")
+
+    def latency_report(name, skews, modes=LATENCY_MODES):
+        path = f"{work}/{name}.rpt"
+        with open(path, "w") as out:
+            for mode in modes:
+                for corner in LATENCY_CORNERS:
+                    for clock in LATENCY_CLOCKS:
+                        skew = skews.get((mode, corner, clock), 0.050)
+                        out.write(f"mode {mode}, corner {corner}, clock {clock}:\nClock {clock}\n")
+                        for edge in ("rise", "fall"):
+                            out.write(f"{edge} -> {edge}\n    min     max\n  1.000   {1 + skew:.3f} latency\n"
+                                      f"          {skew:.3f} skew\n\n")
+        return path
+
+    skew_inside = latency_report("skew_inside", {("func", "slow", "clk"): 0.155, ("shift", "slow", "clk"): 0.150})
+    skew_over = latency_report("skew_over", {("shift", "slow", "clk"): 0.160})
+    skew_no_shift = latency_report("skew_no_shift", {}, modes=("func",))
     sdc = f"{work}/sdc"
     os.makedirs(sdc)
     with open(f"{sdc}/bad.sdc", "w") as out:
@@ -233,20 +311,33 @@ def selftest():
     cases = [
         ("utilization over the limit", lambda: check_utilization([("bad", full, 0.0)], [lef])),
         ("utilization under the floor", lambda: check_utilization([("bad", sparse, UTILIZATION_FLOOR)], [lef])),
+        ("utilization of 55.2% under the floor", lambda: check_utilization([("bad", f"{work}/thin.def",
+                                                                                UTILIZATION_FLOOR)], [middle])),
         ("history file by its flops alone", lambda: check_history(flops_only, {"lanes": on_time, "gather": on_time})),
         ("history file without muxes", lambda: check_history(no_muxes, {"lanes": on_time, "gather": on_time})),
         ("history gather read path late", lambda: check_history(whole, {"lanes": on_time, "gather": late})),
         ("crossing inside the margin", lambda: check_crossings(work)),
         ("clock-path slew limit unread", lambda: check_clock_slew(sdc)),
+        ("clk skew of 0.160 ns in shift mode", lambda: check_clock_skew(skew_over)),
+        ("latency report without shift mode", lambda: check_clock_skew(skew_no_shift)),
         ("missing report", lambda: check_history(whole, {"lanes": on_time, "gather": f"{work}/none.rpt"})),
     ]
-    # The same check takes a whole report
-    try:
-        good = check_history(whole, {"lanes": on_time, "gather": on_time})
-    except CheckError as error:
-        print(f"backend: {error}")
-        good = False
-    print(f"backend: good input, whole history file: {'accepted' if good else 'REFUSED'}")
+    # The same checks take good inputs
+    goods = [
+        ("whole history file", lambda: check_history(whole, {"lanes": on_time, "gather": on_time})),
+        ("utilization of 55.8%", lambda: check_utilization([("good", f"{work}/fair.def", UTILIZATION_FLOOR)],
+                                                           [middle])),
+        ("clk skew of 0.155 ns", lambda: check_clock_skew(skew_inside)),
+    ]
+    good = True
+    for name, case in goods:
+        try:
+            passed = case()
+        except CheckError as error:
+            print(f"backend: {error}")
+            passed = False
+        good &= passed
+        print(f"backend: good input, {name}: {'accepted' if passed else 'REFUSED'}")
     refused = 0
     for name, case in cases:
         try:
@@ -281,6 +372,7 @@ for check in (
                           {"lanes": f"{reports}/final_history_read_lanes.rpt",
                            "gather": f"{reports}/final_history_read_gather.rpt"}),
     lambda: check_crossings(reports),
+    lambda: check_clock_skew(f"{reports}/final_clock_latency.rpt"),
     lambda: check_clock_slew(args.constraints),
 ):
     try:

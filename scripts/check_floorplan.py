@@ -9,6 +9,7 @@
 """
 
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -29,6 +30,8 @@ HALO_OTHER_UM = 10.0
 FLUSH_UM = 4.0
 CHAIN_COUNT = 8
 CORE_CLOCK = "clk"
+SCAN_ENABLE_PORT = "scan_en"
+GATE_LEVELS = 2
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 SUPPLY_PIN_LAYER = "TopMetal1"
 
@@ -150,13 +153,16 @@ def read_def(path):
                 use = re.search(r"\+ USE (\w+)", record)
                 layers = re.findall(r"\+ LAYER (\S+)", record)
                 place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", record)
+                direction = re.search(r"\+ DIRECTION (\w+)", record)
                 layout["pins"][name] = {
                     "use": use.group(1) if use else "SIGNAL", "layers": layers,
+                    "direction": direction.group(1) if direction else "",
                     "location": (float(place.group(2)), float(place.group(3))) if place else None}
             elif section == "NETS":
                 name = record.split()[1].replace("\\", "")
+                head = record.split(" + ")[0]
                 connections = [(inst.replace("\\", ""), pin)
-                               for inst, pin in re.findall(r"\( (\S+) (\S+) \)", record)]
+                               for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
                 layout["nets"][name] = connections
                 for layer in re.findall(r"(?:ROUTED|NEW) (\w+)", record):
                     layout["net_layers"].add(layer)
@@ -179,6 +185,9 @@ class Report:
         else:
             self.failed.append(name)
             print("FAIL  %-22s %s" % (name, detail))
+
+    def note(self, name, detail):
+        print("      %-22s %s" % (name, detail))
 
 
 def macro_roles(settings, components):
@@ -345,6 +354,7 @@ def check_layout(report, settings, layout, masters, chains):
     report.check("supply_pins", supply_layers == {SUPPLY_PIN_LAYER},
                  "supply pins on %s" % " ".join(sorted(supply_layers)))
 
+    check_clock_gates(report, settings, layout, masters)
     if chains:
         check_chains(report, settings, layout, masters)
 
@@ -507,6 +517,140 @@ def check_chains(report, settings, layout, masters):
                  "%d %s chains, lengths %s, spread %s flops"
                  % (len(core), CORE_CLOCK, " ".join(str(length) for length in core) or "none",
                     "none" if spread is None else spread))
+
+
+def check_clock_gates(report, settings, layout, masters):
+    """Test enables of the gates, gate levels of every clk sink, unit gates at the root."""
+    needed = ("CLOCK_GATE_CELL", "LEVEL_CLOCK", "UNIT_GATE_PATTERN", "UNIT_GATE_COUNT")
+    missing = [name for name in needed if name not in settings]
+    if missing:
+        report.check("clock_gates", False, "settings give no %s" % " ".join(missing))
+        return
+    gate_master = settings["CLOCK_GATE_CELL"]
+    root_port = settings["LEVEL_CLOCK"]
+    unit_pattern = settings["UNIT_GATE_PATTERN"]
+    unit_count = int(settings["UNIT_GATE_COUNT"])
+    components = layout["components"]
+    tree_cell = re.compile(r"sg13g2_(buf|inv)_\d+$")
+
+    # Drivers and loads by net
+    driver = {}
+    loads = {}
+    net_of = {}
+    for net, connections in layout["nets"].items():
+        for inst, pin in connections:
+            net_of[(inst, pin)] = net
+            if inst == "PIN":
+                if layout["pins"].get(pin, {}).get("direction") == "INPUT":
+                    driver[net] = (inst, pin)
+                else:
+                    loads.setdefault(net, []).append((inst, pin))
+                continue
+            master = masters.get(components.get(inst, {}).get("master"), {})
+            if master.get("pins", {}).get(pin) == "OUTPUT":
+                driver[net] = (inst, pin)
+            else:
+                loads.setdefault(net, []).append((inst, pin))
+
+    def output_net(inst):
+        for pin, direction in masters.get(components[inst]["master"], {}).get("pins", {}).items():
+            if direction == "OUTPUT":
+                return net_of.get((inst, pin))
+        return None
+
+    gates = sorted(name for name, component in components.items() if component["master"] == gate_master)
+    problems = []
+
+    # Test enables: scan_en through buffers and inverter pairs only
+    stray_enables = []
+    for gate in gates:
+        net = net_of.get((gate, "SCE"))
+        source = "nothing"
+        inverted = False
+        for _ in range(64):
+            if net is None or net not in driver:
+                source = "nothing"
+                break
+            inst, pin = driver[net]
+            if inst == "PIN":
+                source = "port " + pin + (" inverted" if inverted else "")
+                break
+            master = components.get(inst, {}).get("master", "unknown")
+            source = "%s %s" % (master, inst)
+            if re.match(r"sg13g2_inv_\d+$", master):
+                inverted = not inverted
+            elif not re.match(r"sg13g2_buf_\d+$", master):
+                break
+            net = net_of.get((inst, "A"))
+        if source != "port " + SCAN_ENABLE_PORT:
+            stray_enables.append("%s/SCE from %s" % (gate, source))
+    if stray_enables:
+        problems.append("%d test enables off %s (%s)"
+                        % (len(stray_enables), SCAN_ENABLE_PORT, ", ".join(stray_enables[:3])))
+
+    # Walk the clk tree, counting gates through buffers and inverters
+    root = next((net for net, connections in layout["nets"].items() if ("PIN", root_port) in connections), None)
+    first = []
+    reached = set()
+    sinks = {}
+    strays = []
+    todo = [(root, 0)]
+    visited = set()
+    while todo:
+        net, level = todo.pop()
+        if net is None or net in visited:
+            continue
+        visited.add(net)
+        for inst, pin in loads.get(net, []):
+            if inst == "PIN":
+                strays.append("port " + pin)
+                continue
+            master = components.get(inst, {}).get("master", "unknown")
+            block = masters.get(master, {}).get("class") == "BLOCK"
+            if master == gate_master and pin == "CLK":
+                reached.add(inst)
+                if level == 0:
+                    first.append(inst)
+                todo.append((net_of.get((inst, "GCLK")), level + 1))
+            elif tree_cell.match(master):
+                todo.append((output_net(inst), level))
+            elif (block and pin in ("A_CLK", "B_CLK")) or (not block and pin == "CLK"):
+                sinks["%s/%s" % (inst, pin)] = level
+            else:
+                strays.append("%s/%s" % (inst, pin))
+
+    if root is None:
+        problems.append("no net on port %s" % root_port)
+    if not gates:
+        problems.append("no %s in the layout" % gate_master)
+    off_level = sorted(sink for sink, level in sinks.items() if level != GATE_LEVELS)
+    if off_level:
+        problems.append("%d sinks not behind %d gates (%s)"
+                        % (len(off_level), GATE_LEVELS,
+                           ", ".join("%s at %d" % (sink, sinks[sink]) for sink in off_level[:3])))
+    if strays:
+        problems.append("%s reaches %d other pins (%s)" % (root_port, len(strays), ", ".join(strays[:3])))
+
+    # Unit gates first on the root
+    misnamed = [name for name in first if not fnmatch.fnmatchcase(name, unit_pattern)]
+    if len(first) != unit_count or misnamed:
+        problems.append("%d gates first on %s, expected %d named %s%s"
+                        % (len(first), root_port, unit_count, unit_pattern,
+                           (" (" + ", ".join(sorted(misnamed)[:3]) + ")") if misnamed else ""))
+
+    levels = {}
+    for level in sinks.values():
+        levels[level] = levels.get(level, 0) + 1
+    always_on = sum(1 for gate in gates if re.search(r"_level_\d+$", gate))
+    report.note("clock_gates", "%d %s: %d first on %s, %d always-on, %d others, %d off the %s tree"
+                % (len(gates), gate_master, len(first), root_port, always_on,
+                   len(gates) - len(first) - always_on, len(gates) - len(reached), root_port))
+    report.note("clock_gates", "%d sinks of %s: %s" % (len(sinks), root_port, ", ".join(
+        "%d at %d gate%s" % (levels[level], level, "" if level == 1 else "s") for level in sorted(levels)) or "none"))
+    report.check("clock_gates", not problems,
+                 "; ".join(problems) if problems else
+                 "every sink behind %d gates, %d unit gates first, every test enable on %s"
+                 % (GATE_LEVELS, len(first), SCAN_ENABLE_PORT))
 
 
 # ============================================================================

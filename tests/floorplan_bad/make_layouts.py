@@ -7,7 +7,10 @@
 Writes good.def, one DEF for each bad case and standin.lef. The layouts have
 the flow's outline and SRAM places; one stand-in cell carries the area of
 the standard cells, one scan flop forms each chain, and one spare flop
-stands outside them."""
+stands outside them. Every sink of clk sits two clock gates below the port,
+behind a unit gate and then an always-on or inferred gate, with clock tree
+buffers and inverters between them, and the gates' test enables come from
+scan_en, some through a buffer."""
 
 import os
 import re
@@ -87,15 +90,55 @@ def pins():
 
 
 def chains():
-    """Flops of each chain, with their clock ports, by scan port index."""
+    """Flops of each chain, with their clocks, by scan port index. A flop on
+    clk takes the next leaf of the gated tree; any other clock is a net."""
     return [[("u_predictor.chain_%d" % index, "clk")] for index in range(7)] + \
            [[("u_regbank.chain_7", "reg_clk")]]
+
+
+# ============================================================================
+# Gated clock tree
+# ============================================================================
+
+# Gates: name, clock net, enable net, test enable net, gated clock net
+def clock_gates():
+    gates = []
+    for unit in ("decoder", "predictor", "core"):
+        gates.append(["u_%s_gate.u_cell" % unit, "clknet_1_0_clk", "unit_enable", "scan_en",
+                      "u_%s_gate.gclk" % unit])
+    gates.append(["u_decoder.clock_gate_gamma", "u_decoder_gate.gclk", "unit_enable", "scan_en_buffered",
+                  "u_decoder.gclk_gamma"])
+    for unit in ("decoder", "predictor", "core"):
+        name = "u_%s_gate_u_cell_level_0" % unit
+        gates.append([name, "u_%s_gate.gclk" % unit, name + "_enable", "scan_en_buffered", name + "_clk"])
+    return gates
+
+
+# Buffers and inverters: name, master, input net, output pin, output net
+def tree_cells():
+    return [
+        ("clkbuf_0_clk", "sg13g2_inv_4", "clk", "Y", "clknet_0_clk"),
+        ("clkbuf_1_0_clk", "sg13g2_inv_4", "clknet_0_clk", "Y", "clknet_1_0_clk"),
+        ("clkbuf_2_0_clk", "sg13g2_buf_4", "u_predictor_gate_u_cell_level_0_clk", "X", "clknet_2_0_clk"),
+        ("scan_en_buffer", "sg13g2_buf_2", "scan_en", "X", "scan_en_buffered"),
+    ]
+
+
+# Tie cells: name, master, output pin, net
+def tie_cells():
+    ties = [("unit_enable_tie", "sg13g2_tiehi", "L_HI", "unit_enable")]
+    for unit in ("decoder", "predictor", "core"):
+        name = "u_%s_gate_u_cell_level_0" % unit
+        ties.append((name + "_tie", "sg13g2_tiehi", "L_HI", name + "_enable"))
+    return ties
 
 
 def write(path, change=None):
     layout = {"macros": macros(), "pins": pins(), "chains": chains(),
               "plain_flops": [("spare_0_0_flop", "clk")],
               "cells": [("standin", "standin_cells", 100.0, 260.0)],
+              "gates": clock_gates(), "tree_cells": tree_cells(), "ties": tie_cells(),
+              "clock_leaves": ["u_decoder.gclk_gamma", "clknet_2_0_clk", "u_core_gate_u_cell_level_0_clk"],
               "supply_layer": "TopMetal1", "extra_nets": []}
     if change:
         change(layout)
@@ -117,6 +160,11 @@ def write(path, change=None):
     for index, (name, clock) in enumerate(layout["plain_flops"]):
         components.append("- %s sg13g2_dfrbpq_1 + PLACED ( %d %d ) N ;"
                           % (name, dbu(1400.0 + 20 * index), dbu(950.0)))
+    small_cells = [(gate[0], "sg13g2_slgcp_1") for gate in layout["gates"]]
+    small_cells += [(cell[0], cell[1]) for cell in layout["tree_cells"] + layout["ties"]]
+    for index, (name, master) in enumerate(small_cells):
+        components.append("- %s %s + PLACED ( %d %d ) N ;"
+                          % (name, master, dbu(1400.0 + 12 * index), dbu(1000.0)))
     lines.append("COMPONENTS %d ;" % len(components))
     lines += components
     lines.append("END COMPONENTS")
@@ -132,18 +180,38 @@ def write(path, change=None):
     lines += pin_lines
     lines.append("END PINS")
     nets = []
-    clocks = {}
+    clocked = []
     for port, chain in enumerate(layout["chains"]):
         previous = "PIN scan_in[%d]" % port
         for name, clock in chain:
-            clocks.setdefault(clock, []).append(name)
+            clocked.append((name, clock))
             nets.append("- scan_net_%s ( %s ) ( %s SCD ) ;" % (name, previous, name))
             previous = "%s Q" % name
         nets.append("- scan_out_net_%d ( PIN scan_out[%d] ) ( %s ) ;" % (port, port, previous))
-    for name, clock in layout["plain_flops"]:
-        clocks.setdefault(clock, []).append(name)
-    for clock, flops in clocks.items():
-        nets.append("- %s ( PIN %s ) %s ;" % (clock, clock, " ".join("( %s CLK )" % flop for flop in flops)))
+    clocked += layout["plain_flops"]
+
+    # Clock and test enable nets
+    connections = {"clk": ["PIN clk"], "reg_clk": ["PIN reg_clk"], "scan_en": ["PIN scan_en"]}
+    for name, master, input_net, output_pin, output_net in layout["tree_cells"]:
+        connections.setdefault(input_net, []).append("%s A" % name)
+        connections.setdefault(output_net, []).append("%s %s" % (name, output_pin))
+    for name, master, pin, net in layout["ties"]:
+        connections.setdefault(net, []).append("%s %s" % (name, pin))
+    for name, clock, enable, test_enable, gated in layout["gates"]:
+        for pin, net in (("CLK", clock), ("GATE", enable), ("SCE", test_enable), ("GCLK", gated)):
+            connections.setdefault(net, []).append("%s %s" % (name, pin))
+    leaves = layout["clock_leaves"]
+    for index, (name, clock) in enumerate(flop for flop in clocked if flop[1] == "clk"):
+        connections[leaves[index % len(leaves)]].append("%s CLK" % name)
+    for name, clock in clocked:
+        if clock != "clk":
+            connections.setdefault(clock, []).append("%s CLK" % name)
+    for name, master, x, y, orient in layout["macros"]:
+        leaf = "u_decoder_gate_u_cell_level_0_clk" if name.startswith("u_decoder.") else "clknet_2_0_clk"
+        for pin in ("A_CLK", "B_CLK") if "_2P_" in master else ("A_CLK",):
+            connections[leaf].append("%s %s" % (name, pin))
+    for net, members in connections.items():
+        nets.append("- %s %s ;" % (net, " ".join("( %s )" % member for member in members)))
     nets += layout["extra_nets"]
     lines.append("NETS %d ;" % len(nets))
     lines += nets
@@ -192,13 +260,25 @@ def supply_on_top(layout):
     layout["supply_layer"] = "TopMetal2"
 
 
+def tie_test_enable_low(layout):
+    layout["ties"].append(("gamma_test_tie", "sg13g2_tielo", "L_LO", "gamma_test_low"))
+    gate = next(gate for gate in layout["gates"] if gate[0] == "u_decoder.clock_gate_gamma")
+    gate[3] = "gamma_test_low"
+
+
+def skip_gate_level(layout):
+    name, clock = layout["chains"][4][0]
+    layout["chains"][4][0] = (name, "u_core_gate.gclk")
+
+
 def main():
     folder = sys.argv[1]
     os.makedirs(folder, exist_ok=True)
     write(os.path.join(folder, "good.def"))
     for name, change in (("rotated_macro", rotate_macro), ("pin_side", move_pin), ("chain_domains", mix_domains),
                          ("chain_end", end_on_synchronizer), ("plain_flop", leave_plain_flop),
-                         ("chain_lengths", lengthen_chain), ("keepout", intrude), ("supply_layer", supply_on_top)):
+                         ("chain_lengths", lengthen_chain), ("keepout", intrude), ("supply_layer", supply_on_top),
+                         ("gate_enable", tie_test_enable_low), ("gate_level", skip_gate_level)):
         write(os.path.join(folder, name + ".def"), change)
     with open(os.path.join(folder, "standin.lef"), "w") as target:
         target.write("VERSION 5.8 ;\nMACRO standin_cells\n  CLASS CORE ;\n  SIZE %.2f BY %.2f ;\nEND standin_cells\n"
