@@ -71,7 +71,10 @@ set_dont_touch [get_cells {u_decoder_gate.u_cell u_predictor_gate.u_cell u_core_
 # multiplexers without latches, for the register bank on reg_clk, or for
 # the two critical loops, whose enables come late in the cycle: the
 # decoder's bit window with its accumulator and code state, and the lanes'
-# stage 6 registers. The unit gates cover those
+# stage 6 registers. The unit gates cover those. The SRAMs' capture
+# registers get none either: the layout puts each SRAM clock pin behind
+# the same gate as its capture registers, so that the read path sees no
+# skew between branches
 set gate_min_bits [expr {[info exists env(SYNTH_GATE_MIN_BITS)] ? $env(SYNTH_GATE_MIN_BITS) : 8}]
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits $gate_min_bits -except {
     u_predictor.u_history/*
@@ -83,6 +86,10 @@ set_clock_gating -cells sg13g2_slgcp_1 -min_bits $gate_min_bits -except {
     u_predictor.g_lane*.u_lane.weight_*
     u_predictor.g_lane*.u_lane.west
     u_predictor.g_lane*.u_lane.held_*
+    u_decoder.u_accumulators.read_data
+    u_predictor.u_line_store.g_pair*.u_sram.read_data
+    u_predictor.u_weight_store.u_*.read_data
+    u_predictor.u_carry_store.u_*.read_data
 }
 
 # ----------------------------------------------------------------------------
