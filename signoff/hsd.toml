@@ -11,6 +11,16 @@ def   = "build/hsd/final.def"
 gds   = "build/hsd/final.gds"
 
 # ----------------------------------------------------------------------------
+# Goals of release 3.0
+# ----------------------------------------------------------------------------
+
+# Power at the workload, typical corner: release 2.0 burned 54.52 mW; the
+# clock gates are to bring it to 32 mW at most
+[[goal]]
+figure = "power_mw"
+max    = 32
+
+# ----------------------------------------------------------------------------
 # Planted faults
 # ----------------------------------------------------------------------------
 
