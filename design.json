@@ -5,6 +5,7 @@
     "rtl/hsd_bit_window.v",
     "rtl/hsd_carry_save_tree.v",
     "rtl/hsd_carry_store.v",
+    "rtl/hsd_clock_gate.v",
     "rtl/hsd_code_select.v",
     "rtl/hsd_control.v",
     "rtl/hsd_entropy_decoder.v",

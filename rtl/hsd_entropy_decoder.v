@@ -19,6 +19,7 @@ module hsd_entropy_decoder (
 
     // Pass status
     output wire        busy,
+    output wire        clock_request,
     output reg         done,
     output reg         error,
     output reg  [1:0]  error_cause,
@@ -581,6 +582,7 @@ module hsd_entropy_decoder (
     wire        write_enable;
     wire [31:0] write_data;
     wire [28:0] tail_accumulator;
+    wire        accumulator_read_pending;
 
     // Up to five bands stay in the queue itself, so no read can meet a
     // write of its own word. Above five the reads run at most four bands
@@ -598,7 +600,8 @@ module hsd_entropy_decoder (
         .read_data     (read_data),
         .write_enable  (write_enable),
         .write_address (state == ACCUM ? band[7:0] : retired_band),
-        .write_data    (write_data)
+        .write_data    (write_data),
+        .read_pending  (accumulator_read_pending)
     );
 
     assign tail_accumulator = window[28:0] & accumulator_mask;
@@ -875,6 +878,18 @@ module hsd_entropy_decoder (
     end
 
     assign busy = state != IDLE;
+
+    // ========================================================================
+    // Clock request
+    // ========================================================================
+
+    // Every register that can change without a start holds a term here, in
+    // states that no pass reaches too, so that the closed clock gate never
+    // differs from the free clock. Only the product counter, done and error
+    // still move after CLOSE in a real pass.
+    assign clock_request = busy | done | error | product_step != 4'd11
+                         | fits | staged | read_wait | read_landing | retiring
+                         | buffered | !packer_empty | accumulator_read_pending;
 
     // ========================================================================
     // Error position

@@ -51,7 +51,10 @@ module hsd_lane #(
 
     // Reconstructed sample
     output wire              sample_valid,
-    output wire [31:0]       sample
+    output wire [31:0]       sample,
+
+    // Registers that still change with no phase
+    output wire              clock_request
 );
 
     // ------------------------------------------------------------------------
@@ -535,5 +538,11 @@ module hsd_lane #(
     assign weight_write_band = writeback_band;
     assign weight_read       = phase[4] & next_exists & next_first_x & ~next_first_y & weights_stored;
     assign weight_read_band  = next_band[7:0];
+
+    // ------------------------------------------------------------------------
+    // Clock request
+    // ------------------------------------------------------------------------
+
+    assign clock_request = |second_half | spectral_step;
 
 endmodule

@@ -21,7 +21,10 @@ module hsd_line_store #(
     input  wire [2*LANES-1:0]    above_pop,
     output wire [16*LANES-1:0]   above_head,
     output wire [16*LANES-1:0]   above_second,
-    output wire [3:0]            above_count
+    output wire [3:0]            above_count,
+
+    // A beat or a read still in flight
+    output wire                  clock_request
 );
 
     localparam PAIRS = (LANES + 1) / 2;
@@ -116,6 +119,7 @@ module hsd_line_store #(
     // ------------------------------------------------------------------------
 
     wire [32*PAIRS-1:0] read_word;
+    wire [PAIRS-1:0]    sram_read_pending;
 
     genvar pair;
     generate
@@ -123,13 +127,14 @@ module hsd_line_store #(
             wire write_pair = write_now & (beat_pair == pair);
 
             hsd_sram_1p_512x32 u_sram (
-                .clk        (clk),
-                .scan_mode  (scan_mode),
-                .enable     (read_now | write_pair),
-                .write      (write_pair),
-                .address    (read_now ? read_x[8:0] : write_x[8:0]),
-                .write_data (beat_data),
-                .read_data  (read_word[32*pair+:32])
+                .clk          (clk),
+                .scan_mode    (scan_mode),
+                .enable       (read_now | write_pair),
+                .write        (write_pair),
+                .address      (read_now ? read_x[8:0] : write_x[8:0]),
+                .write_data   (beat_data),
+                .read_data    (read_word[32*pair+:32]),
+                .read_pending (sram_read_pending[pair])
             );
         end
     endgenerate
@@ -159,5 +164,11 @@ module hsd_line_store #(
     endgenerate
 
     assign above_count = fifo_count[0];
+
+    // ------------------------------------------------------------------------
+    // Clock request
+    // ------------------------------------------------------------------------
+
+    assign clock_request = beat_valid | |read_pending | |sram_read_pending;
 
 endmodule

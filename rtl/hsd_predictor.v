@@ -20,6 +20,7 @@ module hsd_predictor #(
     input  wire [3:0]  cfg_vmax,
     input  wire [3:0]  cfg_tinc,
     output wire        busy,
+    output wire        clock_request,
     output wire        done,
 
     // Mapped residuals in
@@ -332,6 +333,7 @@ module hsd_predictor #(
     // ------------------------------------------------------------------------
 
     wire [56:0] carry_read_data;
+    wire        carry_read_pending;
     reg  [56:0] carry_word;
     reg  [TASKW-1:0] retire_task;
     reg         loading;
@@ -388,7 +390,8 @@ module hsd_predictor #(
         .read_data     (carry_read_data),
         .write_enable  (carry_write),
         .write_address (retire_task[31:23]),
-        .write_data    (carry_word)
+        .write_data    (carry_word),
+        .read_pending  (carry_read_pending)
     );
 
     // ------------------------------------------------------------------------
@@ -427,6 +430,8 @@ module hsd_predictor #(
     wire [2*LANES-1:0]    above_pop;
     wire [16*LANES-1:0]   above_head;
     wire [16*LANES-1:0]   above_second;
+    wire                  residual_clock_request;
+    wire                  line_clock_request;
 
     hsd_residual_buffer #(
         .LANES (LANES)
@@ -443,7 +448,8 @@ module hsd_predictor #(
         .resid_pop      (resid_pop),
         .resid_head     (resid_head),
         .task_taken     (task_taken),
-        .task_ready     (resid_ready)
+        .task_ready     (resid_ready),
+        .clock_request  (residual_clock_request)
     );
 
     hsd_line_store #(
@@ -461,7 +467,8 @@ module hsd_predictor #(
         .above_pop     (above_pop),
         .above_head    (above_head),
         .above_second  (above_second),
-        .above_count   (above_count)
+        .above_count   (above_count),
+        .clock_request (line_clock_request)
     );
 
     // ------------------------------------------------------------------------
@@ -474,6 +481,7 @@ module hsd_predictor #(
     wire [8*LANES-1:0]   weight_write_band;
     wire [114*LANES-1:0] weight_value;
     wire [113:0]         weight_load;
+    wire                 weight_read_pending;
 
     reg  [7:0]   weight_address;
     reg  [113:0] weight_data;
@@ -495,13 +503,14 @@ module hsd_predictor #(
     end
 
     hsd_weight_store u_weight_store (
-        .clk        (clk),
-        .scan_mode  (scan_mode),
-        .enable     (|weight_read | |weight_write),
-        .write      (|weight_write),
-        .address    (weight_address),
-        .write_data (weight_data),
-        .read_data  (weight_load)
+        .clk          (clk),
+        .scan_mode    (scan_mode),
+        .enable       (|weight_read | |weight_write),
+        .write        (|weight_write),
+        .address      (weight_address),
+        .write_data   (weight_data),
+        .read_data    (weight_load),
+        .read_pending (weight_read_pending)
     );
 
     // ------------------------------------------------------------------------
@@ -511,6 +520,7 @@ module hsd_predictor #(
     wire [LANES-1:0]    sample_valid;
     wire [32*LANES-1:0] sample;
     wire [3*LANES-1:0]  sample_slot;
+    wire [LANES-1:0]    lane_clock_request;
 
     genvar lane;
     generate
@@ -560,7 +570,8 @@ module hsd_predictor #(
                 .weight_value      (weight_value[114*lane+:114]),
                 .weight_load       (weight_load),
                 .sample_valid      (sample_valid[lane]),
-                .sample            (sample[32*lane+:32])
+                .sample            (sample[32*lane+:32]),
+                .clock_request     (lane_clock_request[lane])
             );
 
             assign history_slot[2*lane+:2] = lane_task[TASKW*lane+17+:2];
@@ -571,6 +582,8 @@ module hsd_predictor #(
     // ------------------------------------------------------------------------
     // Sample stream
     // ------------------------------------------------------------------------
+
+    wire packer_clock_request;
 
     hsd_sample_packer #(
         .LANES (LANES),
@@ -591,7 +604,21 @@ module hsd_predictor #(
         .m_sample_tvalid (m_sample_tvalid),
         .m_sample_tready (m_sample_tready),
         .m_sample_tlast  (m_sample_tlast),
-        .finished        (finished)
+        .finished        (finished),
+        .clock_request   (packer_clock_request)
     );
+
+    // ------------------------------------------------------------------------
+    // Clock request
+    // ------------------------------------------------------------------------
+
+    // Every register that can change without a start holds a term here, in
+    // states that no pass reaches too. The phase covers the lanes, the task
+    // generator and the stores, and the units' own terms cover what is left
+    // in flight when the phase stops. Only the lanes' half select still
+    // moves after the last beat in a real pass.
+    assign clock_request = busy | |phase | packer_clock_request | |lane_clock_request
+                         | residual_clock_request | line_clock_request
+                         | weight_read_pending | carry_read_pending;
 
 endmodule

@@ -23,7 +23,10 @@ module hsd_residual_buffer #(
 
     // Whole pixels buffered
     input  wire                  task_taken,
-    output wire                  task_ready
+    output wire                  task_ready,
+
+    // A beat still to be split
+    output wire                  clock_request
 );
 
     // ------------------------------------------------------------------------
@@ -35,6 +38,7 @@ module hsd_residual_buffer #(
     reg [1:0]  beat_slot;
 
     assign s_resid_tready = active & ~beat_valid;
+    assign clock_request  = beat_valid;
 
     // ------------------------------------------------------------------------
     // Band, pixel and group position

@@ -27,7 +27,8 @@ module hsd_sample_packer #(
     output reg                   m_sample_tvalid,
     input  wire                  m_sample_tready,
     output reg                   m_sample_tlast,
-    output wire                  finished
+    output wire                  finished,
+    output wire                  clock_request
 );
 
     // ------------------------------------------------------------------------
@@ -181,5 +182,11 @@ module hsd_sample_packer #(
     end
 
     assign slot_free = (slots_free != 4'd0);
+
+    // ------------------------------------------------------------------------
+    // Clock request
+    // ------------------------------------------------------------------------
+
+    assign clock_request = |written | m_sample_tvalid;
 
 endmodule

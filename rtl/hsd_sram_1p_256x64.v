@@ -9,12 +9,12 @@ module hsd_sram_1p_256x64 (
     input  wire        write,
     input  wire [7:0]  address,
     input  wire [63:0] write_data,
-    output reg  [63:0] read_data
+    output reg  [63:0] read_data,
+    output reg         read_pending
 );
 
     wire        memory_enable;
     wire [63:0] macro_data;
-    reg         read_pending;
 
     // Scan shift would otherwise write random words
     assign memory_enable = enable & ~scan_mode;

@@ -10,14 +10,14 @@ module hsd_sram_2p_512x32 (
     output reg  [31:0] read_data,
     input  wire        write_enable,
     input  wire [8:0]  write_address,
-    input  wire [31:0] write_data
+    input  wire [31:0] write_data,
+    output reg         read_pending
 );
 
     wire        read_memory_enable;
     wire        write_memory_enable;
     wire [31:0] macro_data;
     wire [31:0] unused_data;
-    reg         read_pending;
 
     // Scan shift would otherwise write random words
     assign read_memory_enable = read_enable & ~scan_mode;

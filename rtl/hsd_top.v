@@ -71,6 +71,21 @@ module hsd_top #(
 );
 
     // ------------------------------------------------------------------------
+    // Core clock
+    // ------------------------------------------------------------------------
+
+    // Always open, so that every clk sink is behind the same number of gate
+    // levels as the units' gated clocks
+    wire core_clk;
+
+    hsd_clock_gate u_core_gate (
+        .clk         (clk),
+        .enable      (1'b1),
+        .test_enable (scan_en),
+        .gated_clk   (core_clk)
+    );
+
+    // ------------------------------------------------------------------------
     // Resets
     // ------------------------------------------------------------------------
 
@@ -80,7 +95,7 @@ module hsd_top #(
     wire register_reset_level_n;
 
     hsd_reset_sync u_core_reset (
-        .clk         (clk),
+        .clk         (core_clk),
         .scan_mode   (scan_mode),
         .reset_in_n  (rst_n),
         .reset_out_n (core_reset_n)
@@ -96,7 +111,7 @@ module hsd_top #(
     // Reset levels sampled in their own clock, asserted and released
     // synchronously, for the flops that the other domain reads
     hsd_sync u_core_reset_level (
-        .clk       (clk),
+        .clk       (core_clk),
         .level_in  (rst_n),
         .level_out (core_reset_level_n)
     );
@@ -217,7 +232,7 @@ module hsd_top #(
     wire        reconstruct_done;
 
     hsd_control u_control (
-        .clk                    (clk),
+        .clk                    (core_clk),
         .reset_n                (core_reset_n),
         .reset_level_n          (core_reset_level_n),
         .register_reset_level_n (register_reset_level_n),
@@ -274,8 +289,21 @@ module hsd_top #(
     // Pass 1, entropy decoder
     // ------------------------------------------------------------------------
 
+    wire decoder_clock_request;
+    wire decoder_clock_enable;
+    wire decoder_clk;
+
+    assign decoder_clock_enable = decode_start | decoder_clock_request;
+
+    hsd_clock_gate u_decoder_gate (
+        .clk         (clk),
+        .enable      (decoder_clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (decoder_clk)
+    );
+
     hsd_entropy_decoder u_decoder (
-        .clk               (clk),
+        .clk               (decoder_clk),
         .rst_n             (core_reset_n),
         .scan_mode         (scan_mode),
         .start             (decode_start),
@@ -287,6 +315,7 @@ module hsd_top #(
         .cfg_gammastar     (cfg_gammastar),
         .cfg_segment_words (cfg_segment_words),
         .busy              (),
+        .clock_request     (decoder_clock_request),
         .done              (decode_done),
         .error             (decode_error),
         .error_cause       (decode_error_cause),
@@ -307,10 +336,23 @@ module hsd_top #(
     // Pass 2, predictor
     // ------------------------------------------------------------------------
 
+    wire predictor_clock_request;
+    wire predictor_clock_enable;
+    wire predictor_clk;
+
+    assign predictor_clock_enable = reconstruct_start | predictor_clock_request;
+
+    hsd_clock_gate u_predictor_gate (
+        .clk         (clk),
+        .enable      (predictor_clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (predictor_clk)
+    );
+
     hsd_predictor #(
         .LANES (LANES)
     ) u_predictor (
-        .clk             (clk),
+        .clk             (predictor_clk),
         .rst_n           (core_reset_n),
         .scan_mode       (scan_mode),
         .start           (reconstruct_start),
@@ -325,6 +367,7 @@ module hsd_top #(
         .cfg_vmax        (cfg_vmax),
         .cfg_tinc        (cfg_tinc),
         .busy            (),
+        .clock_request   (predictor_clock_request),
         .done            (reconstruct_done),
         .s_resid_tdata   (s_resid_tdata),
         .s_resid_tvalid  (s_resid_tvalid),

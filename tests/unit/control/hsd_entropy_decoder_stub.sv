@@ -6,7 +6,8 @@
 // with the cause in bits 30:29, and words_read is cfg_segment_words + 1.
 // After an error error_word is cfg_segment_words + 3 and error_step is -1,
 // so that ERROR_WORD reads cfg_segment_words + 2; both are 0 without an
-// error and are cleared at the start, as the decoder's are.
+// error and are cleared at the start, as the decoder's are. The clock
+// request stays high, so the stub's clock is never gated.
 module hsd_entropy_decoder (
     input  wire        clk,
     input  wire        rst_n,
@@ -20,6 +21,7 @@ module hsd_entropy_decoder (
     input  wire [3:0]  cfg_gammastar,
     input  wire [31:0] cfg_segment_words,
     output reg         busy,
+    output wire        clock_request,
     output reg         done,
     output reg         error,
     output reg  [1:0]  error_cause,
@@ -45,6 +47,7 @@ module hsd_entropy_decoder (
     wire [80:0] config_now = {cfg_nx, cfg_ny, cfg_nz, cfg_umax, cfg_gamma0,
                               cfg_gammastar, cfg_segment_words};
 
+    assign clock_request  = 1'b1;
     assign s_code_tready  = 1'b0;
     assign m_resid_tdata  = 32'd0;
     assign m_resid_tvalid = 1'b0;

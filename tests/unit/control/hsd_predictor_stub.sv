@@ -2,7 +2,8 @@
 // hsd_predictor_stub.sv   Pass 2 stand-in for the control testbench
 // ============================================================================
 
-// The pass lasts cfg_nx cycles.
+// The pass lasts cfg_nx cycles. The clock request stays high, so the
+// stub's clock is never gated.
 module hsd_predictor #(
     parameter LANES = 3
 ) (
@@ -21,6 +22,7 @@ module hsd_predictor #(
     input  wire [3:0]  cfg_vmax,
     input  wire [3:0]  cfg_tinc,
     output reg         busy,
+    output wire        clock_request,
     output reg         done,
     input  wire [63:0] s_resid_tdata,
     input  wire        s_resid_tvalid,
@@ -45,6 +47,7 @@ module hsd_predictor #(
     wire [62:0] config_now = {cfg_nx, cfg_ny, cfg_nz, cfg_m, cfg_theta, cfg_phi,
                               cfg_psi, cfg_vmin, cfg_vmax, cfg_tinc};
 
+    assign clock_request   = 1'b1;
     assign s_resid_tready  = 1'b0;
     assign s_prev_tready   = 1'b0;
     assign m_sample_tdata  = 64'd0;
