@@ -21,25 +21,49 @@ set block [ord::get_db_block]
 
 # The tree builder puts SRAM clock pins on a macro tree of their own, clocked
 # well before the flops. They are taken off and hung on leaves of the flop
-# tree of their clock afterwards
+# tree of their clock afterwards. An SRAM sits behind an always-open gate of
+# the second level, and its clock pin may lie far from its capture
+# registers, so it may take a leaf of any always-open gate behind the same
+# unit gate, which keeps it two gates from the root and never behind an
+# enable of its own
+
+# Flops straight behind each unit's always-open gates
+proc unit_of {gate} {
+    return [[[$gate findITerm CLK] getNet] getName]
+}
+set open_flops [dict create]
+foreach inst [$block getInsts] {
+    if {![string match $LEVEL_GATE_PATTERN [$inst getName]]
+        || [[$inst getMaster] getName] ne $CLOCK_GATE_CELL} continue
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        set sink [$load getInst]
+        if {[[$load getMTerm] getName] eq "CLK" && ![[$sink getMaster] isBlock]
+            && [[$sink getMaster] getName] ne $CLOCK_GATE_CELL} {
+            dict lappend open_flops [unit_of $inst] $sink
+        }
+    }
+}
+
 set sram_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
         if {$pin ni {A_CLK B_CLK}} continue
-        set net [$iterm getNet]
-        set flops {}
-        foreach load [$net getITerms] {
-            if {[[$load getMTerm] getName] eq "CLK" && [[[$load getInst] getMaster] getName] ne ""
-                && ![[[$load getInst] getMaster] isBlock]} {
-                lappend flops [$load getInst]
+        set driver ""
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isOutputSignal]} {
+                set driver [$load getInst]
             }
         }
-        if {![llength $flops]} {
-            error "cts: [$inst getName]/$pin shares its net with no flop"
+        if {$driver eq "" || ![string match $LEVEL_GATE_PATTERN [$driver getName]]} {
+            error "cts: [$inst getName]/$pin is not behind an always-open gate"
         }
-        lappend sram_pins $iterm $flops
+        set unit [unit_of $driver]
+        if {![dict exists $open_flops $unit]} {
+            error "cts: no flop behind the always-open gates of $unit"
+        }
+        lappend sram_pins $iterm [dict get $open_flops $unit]
         $iterm disconnect
     }
 }

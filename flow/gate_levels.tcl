@@ -99,8 +99,44 @@ foreach unit $unit_gates {
         lappend sinks [list $iterm $x $y "[$inst getName]/[[$iterm getMTerm] getName]"]
     }
 
+    # An SRAM's clock pins take the group of their nearest flops, so that
+    # the tree, which hangs them on a leaf of those flops, keeps them local
+    set groups {}
+    set macro_pins {}
+    set flops {}
+    foreach sink $sinks {
+        if {[[[[lindex $sink 0] getInst] getMaster] isBlock]} {
+            dict lappend macro_pins [[[lindex $sink 0] getInst] getName] $sink
+        } else {
+            lappend flops $sink
+        }
+    }
+    dict for {macro pins} $macro_pins {
+        lassign [lindex $pins 0] iterm px py
+        set ranked {}
+        foreach flop $flops {
+            lappend ranked [list [expr {abs([lindex $flop 1] - $px) + abs([lindex $flop 2] - $py)}] $flop]
+        }
+        set ranked [lsort -real -index 0 $ranked]
+        set room [expr {$LEVEL_GROUP_SIZE - [llength $pins]}]
+        set group $pins
+        foreach entry [lrange $ranked 0 [expr {$room - 1}]] {
+            lappend group [lindex $entry 1]
+        }
+        set taken [lmap entry [lrange $ranked 0 [expr {$room - 1}]] {lindex $entry 1 3}]
+        set kept {}
+        foreach flop $flops {
+            if {[lindex $flop 3] ni $taken} {
+                lappend kept $flop
+            }
+        }
+        set flops $kept
+        lappend groups $group
+    }
+    set groups [concat $groups [split_groups $flops $LEVEL_GROUP_SIZE]]
+
     set number 0
-    foreach group [split_groups $sinks $LEVEL_GROUP_SIZE] {
+    foreach group $groups {
         set name [string map {. _} [$unit getName]]_level_$number
         incr number
         set sum_x 0.0

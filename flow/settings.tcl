@@ -138,6 +138,7 @@ set LEVEL_CLOCK        clk
 set UNIT_GATE_PATTERN  {u_*_gate.u_cell}
 set UNIT_GATE_COUNT    3
 set LEVEL_GROUP_SIZE   8
+set LEVEL_GATE_PATTERN {*_level_*}
 set LEVEL_GATE_TIE     sg13g2_tiehi
 set LEVEL_GATE_TIE_PIN L_HI
 
@@ -165,8 +166,10 @@ set PLACE_DENSITY      0.62
 # At the default of 1.0 the entropy decoder's low-entropy tables, which all
 # read the head of the bit window, overflowed the global route by 16 to 53
 # gcell edges after the clock tree; at 0.8 by none to 2, and at 0.75 by
-# none
-set PLACE_ROUTE_TARGET 0.75
+# none. The gated design's first trial at 0.75 left one edge over after
+# repair, in the decoder's tables, where the gates' enable and clock nets
+# now cross too
+set PLACE_ROUTE_TARGET 0.70
 
 # Global placement first keeps each lane, and the history file, inside a
 # region of its own, given as boxes in um (x0 y0 x1 y1) on the frozen
@@ -235,7 +238,6 @@ set SPARE_PIN_NETS {
     RESET_B  high
 }
 set SPARE_CLOCK        clk
-set SPARE_CLOCK_GATES  {*_level_*}
 set SPARE_TIE_LOW      sg13g2_tielo
 set SPARE_TIE_HIGH     sg13g2_tiehi
 

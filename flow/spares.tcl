@@ -20,7 +20,7 @@ array set pin_net $SPARE_PIN_NETS
 # level, so that it is two gates from the root like every other sink
 set level_gates {}
 foreach inst [$block getInsts] {
-    if {[string match $SPARE_CLOCK_GATES [$inst getName]]
+    if {[string match $LEVEL_GATE_PATTERN [$inst getName]]
         && [[$inst getMaster] getName] eq $CLOCK_GATE_CELL} {
         set box [$inst getBBox]
         lappend level_gates [list [[$inst findITerm GCLK] getNet] \
@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {![llength $level_gates]} {
-    error "spares: no gate matches $SPARE_CLOCK_GATES"
+    error "spares: no gate matches $LEVEL_GATE_PATTERN"
 }
 
 proc nearest_clock {x y} {
