@@ -11,7 +11,19 @@ import os
 import sys
 import tempfile
 
-LIMIT_PS = 5.0
+# Bounds on flow - sign-off, in ps
+# A hopeful reading (flow slack above sign-off's) leaves paths under-repaired
+# and comes straight out of the 0.03 ns margin of the last hold repair, so it
+# is held to a sixth of that margin
+HOPEFUL_PS = 5.0
+HOPEFUL_REASON = "under-repairs, out of the last hold repair's 0.03 ns margin"
+
+# A pessimistic reading only has the repair spend cells on paths that sign-off
+# passes. Up to the 0.05 ns margin of the last setup repair it costs no more
+# than that margin paid once again
+PESSIMISTIC_PS = 50.0
+PESSIMISTIC_REASON = "spends cells only, at most the last setup repair's 0.05 ns margin again"
+
 METHOD = "each endpoint's worst path on both sides, set side by side only where both have the same startpoint"
 
 
@@ -90,9 +102,18 @@ def print_rows(header, rows, numbers):
     print(rule)
 
 
+def side(difference):
+    """Which bound a difference in ps breaks, if any."""
+    if difference > HOPEFUL_PS:
+        return "hopeful"
+    if difference < -PESSIMISTIC_PS:
+        return "pessimistic"
+    return ""
+
+
 def table(title, flow, signoff, ends, count):
     """The flow's count worst endpoints among ends whose two readings have the
-    same startpoint; returns the largest difference in ps and the refusals."""
+    same startpoint; returns their differences in ps and the refusals."""
     order = sorted(ends, key=lambda end: (flow[end][0] if end in flow else signoff[end][0], end))
     compared = []
     refused = []
@@ -114,9 +135,11 @@ def table(title, flow, signoff, ends, count):
     print(f"Method: {METHOD}")
     print()
     if compared:
-        rows = [(str(index), f"{slack:+.4f}", f"{reference:+.4f}", f"{1000.0 * (slack - reference):+.1f}", end, start)
+        rows = [(str(index), f"{slack:+.4f}", f"{reference:+.4f}", f"{1000.0 * (slack - reference):+.1f}",
+                 side(1000.0 * (slack - reference)), end, start)
                 for index, (slack, reference, end, start) in enumerate(compared, 1)]
-        print_rows(("#", "Flow (ns)", "Sign-off (ns)", "Flow - sign-off (ps)", "Endpoint", "Startpoint"), rows, 4)
+        print_rows(("#", "Flow (ns)", "Sign-off (ns)", "Flow - sign-off (ps)", "Over", "Endpoint", "Startpoint"),
+                   rows, 4)
         print()
     print(f"Refused for a different startpoint: {len(refused)} of the {len(compared) + len(refused)} "
           f"worst candidate endpoints")
@@ -129,31 +152,36 @@ def table(title, flow, signoff, ends, count):
     print()
     if not compared:
         raise TableError(f"{title}: no endpoint left to compare")
-    worst = max(abs(1000.0 * (slack - reference)) for slack, reference, end, start in compared)
-    return worst, len(refused)
+    differences = [1000.0 * (slack - reference) for slack, reference, end, start in compared]
+    return differences, len(refused)
 
 
 def report(signoff_run, holds, setups, count):
     """Tables of every reading; returns the exit status."""
-    worst = 0.0
+    differences = []
     refused = 0
     for mode, path in holds:
         flow = read_flow(path)
         signoff = read_signoff(corner_folder(signoff_run, mode, "fast"), "min")
-        difference, refusals = table(f"Hold, {mode} mode, fast corner", flow, signoff, set(flow), count)
-        worst = max(worst, difference)
+        found, refusals = table(f"Hold, {mode} mode, fast corner", flow, signoff, set(flow), count)
+        differences += found
         refused += refusals
     for mode, path in setups:
         flow = read_flow(path)
         signoff = read_signoff(corner_folder(signoff_run, mode, "slow"), "max")
-        difference, refusals = table(f"Port setup, {mode} mode, slow corner", flow, signoff,
-                                     port_endpoints(flow, signoff), count)
-        worst = max(worst, difference)
+        found, refusals = table(f"Port setup, {mode} mode, slow corner", flow, signoff,
+                                port_endpoints(flow, signoff), count)
+        differences += found
         refused += refusals
-    state = "agree" if worst <= LIMIT_PS else "DIFFER"
-    print(f"timing_table: largest difference {worst:.1f} ps against {LIMIT_PS:.0f} ps, readings {state}; "
-          f"candidate rows refused for a different startpoint: {refused}")
-    return 0 if worst <= LIMIT_PS else 1
+
+    hopeful = sum(1 for difference in differences if side(difference) == "hopeful")
+    pessimistic = sum(1 for difference in differences if side(difference) == "pessimistic")
+    state = "agree" if hopeful == pessimistic == 0 else "DIFFER"
+    print(f"timing_table: flow - sign-off from {min(differences):+.1f} to {max(differences):+.1f} ps; "
+          f"hopeful bound +{HOPEFUL_PS:.0f} ps ({HOPEFUL_REASON}), rows beyond it: {hopeful}; "
+          f"pessimistic bound -{PESSIMISTIC_PS:.0f} ps ({PESSIMISTIC_REASON}), rows beyond it: {pessimistic}; "
+          f"readings {state}; candidate rows refused for a different startpoint: {refused}")
+    return 0 if state == "agree" else 1
 
 
 def run(signoff_run, holds, setups, count):
@@ -191,30 +219,40 @@ def selftest_case(work, name, check, signoff_line, flow_line):
 
 
 def selftest():
-    """A like-for-like pair within the limit must pass; a flow reading 10 ps
-    away from sign-off's, and a port path set beside sign-off's worst path
-    from another startpoint, must both be refused."""
+    """Readings 1 ps hopeful and 49.9 ps pessimistic must pass; one 5.1 ps
+    hopeful, one 50.1 ps pessimistic, and a port path set beside sign-off's
+    worst path from another startpoint must be refused."""
     with tempfile.TemporaryDirectory() as work:
         good = selftest_case(work, "good input", "hold",
                              "slack\tmin\thold\t0\t0.0500\tu_flop/D\tin_port",
                              "0.0510\tu_flop/D\tin_port")
-        apart = selftest_case(work, "10 ps apart", "hold",
-                              "slack\tmin\thold\t0\t0.0500\tu_flop/D\tin_port",
-                              "0.0600\tu_flop/D\tin_port")
+        hopeful = selftest_case(work, "hopeful by 5.1 ps", "hold",
+                                "slack\tmin\thold\t0\t0.0500\tu_flop/D\tin_port",
+                                "0.0551\tu_flop/D\tin_port")
+        pessimistic = selftest_case(work, "pessimistic by 49.9 ps", "setup",
+                                    "slack\tmax\tsetup\t1\t0.1000\tout_port\tu_flop/Q",
+                                    "0.0501\tout_port\tu_flop/Q")
+        too_pessimistic = selftest_case(work, "pessimistic by 50.1 ps", "setup",
+                                        "slack\tmax\tsetup\t1\t0.1000\tout_port\tu_flop/Q",
+                                        "0.0499\tout_port\tu_flop/Q")
         other = selftest_case(work, "other startpoint", "setup",
                               "slack\tmax\tsetup\t0\t0.1438\tu_flop/D\tu_loop/Q",
                               "0.1450\tu_flop/D\tin_port")
     failures = []
     if good[0] != 0:
         failures.append("good input refused")
-    if apart[0] == 0 or "readings DIFFER" not in apart[1]:
-        failures.append("reading 10 ps apart accepted")
+    if hopeful[0] == 0 or "margin), rows beyond it: 1;" not in hopeful[1]:
+        failures.append("reading 5.1 ps hopeful accepted")
+    if pessimistic[0] != 0:
+        failures.append("reading 49.9 ps pessimistic refused")
+    if too_pessimistic[0] == 0 or "again), rows beyond it: 1;" not in too_pessimistic[1]:
+        failures.append("reading 50.1 ps pessimistic accepted")
     if other[0] == 0 or "Refused for a different startpoint: 1 of the 1 " not in other[1]:
         failures.append("path from another startpoint accepted")
     if failures:
         print("timing_table: self-test FAILED: " + ", ".join(failures))
         return 1
-    print("timing_table: good input accepted, both bad inputs refused")
+    print("timing_table: both inputs within the bounds accepted, all three bad inputs refused")
     return 0
 
 
