@@ -177,3 +177,4 @@ clean:
 FORCE:
 include flow/backend.mk
 include tools/release.mk
+include tools/gate_proofs.mk

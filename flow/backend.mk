@@ -25,7 +25,7 @@ STAMP_hold_func    := $(BUILD)/eco_spef.stamp flow/hold_fast.tcl $(BACKEND_COMMO
 STAMP_hold_shift   := $(BUILD)/hold_func.stamp flow/hold_fast.tcl $(BACKEND_COMMON)
 STAMP_final        := $(BUILD)/hold_shift.stamp flow/final.tcl $(BACKEND_COMMON)
 STAMP_final_report := $(BUILD)/final.stamp flow/final_report.tcl flow/final_paths.tcl \
-                      flow/path_groups.tcl $(BACKEND_COMMON)
+                      flow/path_groups.tcl $(SDC_SHIFT) $(BACKEND_COMMON)
 
 .PHONY: cts route_global route_detail eco route final-report gds views check-views check-views-selftest \
         layout-picture layout-pictures signoff signoff-run signoff-checks
@@ -146,7 +146,9 @@ check-views-selftest:
 # The worst path of every endpoint of the final layout, one corner and mode
 # a session, beside the last sign-off run's reading: hold in each mode and
 # the port setup paths. Only final.odb and its parasitics are read, so any
-# final layout serves, that of a metal-only ECO too
+# final layout serves, that of a metal-only ECO too. The table fails on a
+# row more hopeful than sign-off by over 5 ps or more pessimistic by over
+# 50 ps, the script's two bounds
 timing-table:
 	TIMING_MODE=func TIMING_CORNER=slow $(call run_layout,flow/timing_paths.tcl,$(BUILD)/timing_paths_func_slow.log)
 	TIMING_MODE=func TIMING_CORNER=fast $(call run_layout,flow/timing_paths.tcl,$(BUILD)/timing_paths_func_fast.log)
@@ -212,15 +214,30 @@ signoff-checks: final-report
 # Netlist simulations
 # ============================================================================
 
-.PHONY: scan-sim scan-sim-selftest control-sim control-sim-selftest backend-selftest
+.PHONY: scan-sim scan-sim-selftest scan-sim-unit control-sim control-sim-selftest backend-selftest
 
 scan-sim: $(BUILD)/final.odb
 	python3 scripts/scan_shift_sim.py --netlist $(BUILD)/final.v \
 	    --chains $(BUILD)/reports/scan_chains.rpt --work $(BUILD)/scan_sim
 
+# A closed gate must cost bits in a chain, not only fail the test enable check
 scan-sim-selftest: $(BUILD)/final.odb
 	! python3 scripts/scan_shift_sim.py --netlist $(BUILD)/final.v --break-chain \
 	    --chains $(BUILD)/reports/scan_chains.rpt --work $(BUILD)/scan_sim_bad
+	! python3 scripts/scan_shift_sim.py --netlist $(BUILD)/final.v --close-gate \
+	    --chains $(BUILD)/reports/scan_chains.rpt --work $(BUILD)/scan_sim_closed | tee $(BUILD)/scan_sim_closed.log
+	grep -q "flops FAILS" $(BUILD)/scan_sim_closed.log
+
+# The simulation and the clock gate's model on a small netlist, which needs
+# no layout: eight chains of four flops, five of them behind gates
+SCAN_UNIT := tests/scan_shift/gated_chains
+scan-sim-unit:
+	python3 scripts/scan_shift_sim.py --netlist $(SCAN_UNIT).v --chains $(SCAN_UNIT).rpt --work $(BUILD)/scan_unit/good
+	! python3 scripts/scan_shift_sim.py --netlist $(SCAN_UNIT).v --chains $(SCAN_UNIT).rpt \
+	    --work $(BUILD)/scan_unit/broken --break-chain
+	! python3 scripts/scan_shift_sim.py --netlist $(SCAN_UNIT).v --chains $(SCAN_UNIT).rpt \
+	    --work $(BUILD)/scan_unit/closed --close-gate | tee $(BUILD)/scan_unit/closed.log
+	grep -q "flops FAILS" $(BUILD)/scan_unit/closed.log
 
 control-sim: $(BUILD)/final.odb
 	$(call run_netlist_simulation,$(BUILD)/control_sim,control_reset_tb,$(BUILD)/final.v tests/control_reset/control_reset_tb.sv,)

@@ -58,6 +58,14 @@ step cases         300 bash -c 'python3 tests/make_cases.py > build/tests/cases.
 step control_unit  600 env BUILD="$PWD/build/unit/control" sh tests/unit/control/run.sh
 
 # ----------------------------------------------------------------------------
+# Clock gate proofs and the scan shift of a small netlist
+# ----------------------------------------------------------------------------
+
+step gate_proofs   600 make gate-proofs
+step gate_fault    600 make gate-proofs-selftest
+step scan_unit     120 make scan-sim-unit
+
+# ----------------------------------------------------------------------------
 # Flow and its checks
 # ----------------------------------------------------------------------------
 

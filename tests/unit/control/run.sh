@@ -26,7 +26,9 @@ build() {
         "$HERE/tb_control.sv" \
         "$HERE/hsd_entropy_decoder_stub.sv" \
         "$HERE/hsd_predictor_stub.sv" \
+        "$ROOT/tests/models/sg13g2_slgcp_1.v" \
         "$ROOT/rtl/hsd_top.v" \
+        "$ROOT/rtl/hsd_clock_gate.v" \
         "$ROOT/rtl/hsd_sync.v" \
         "$ROOT/rtl/hsd_reset_sync.v" \
         "$@" \
