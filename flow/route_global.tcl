@@ -28,6 +28,30 @@ foreach {layer adjustment} $ROUTE_ADJUSTMENTS {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The ring between the core and the die beside an SRAM that is flush with
+# the core's edge is closed to signal wiring, so that the stacks' channels
+# carry their wires to their west ends, as the floorplan plans. Left open,
+# the repair's buffers on scan_en and the tree's branches into the carry
+# channel ran along the east edge beside carry SRAM 0 and left eight gcell
+# edges there one track over
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set halo  [expr {round($MACRO_HALO_OTHER * [$block getDefUnits])}]
+set ring_blocks 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$core xMax] - [$box xMax] > $halo} continue
+    foreach layer [list $MIN_ROUTING_LAYER Metal3 Metal4 $MAX_ROUTING_LAYER] {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+            [$core xMax] [expr {max([$die yMin], [$box yMin] - $halo)}] \
+            [$die xMax] [expr {min([$die yMax], [$box yMax] + $halo)}]
+    }
+    incr ring_blocks
+}
+puts "route_global: the ring closed beside $ring_blocks SRAMs on the east edge"
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
