@@ -200,9 +200,12 @@ def read_latency_sections(path):
     return sections
 
 
-# The clk tree keeps the specification's skew at the slow corner, rise and
-# fall, in both modes. Other clocks and corners are printed without a limit,
-# and a missing section fails
+# The clk tree keeps the specification's skew at the slow corner on the
+# rising edge, in both modes. Every sink of clk acts on the rising edge, and
+# the bound is release 2.0's rising spread; the falling spread is printed,
+# since it reaches only the gates' latches, whose enables the timing checks
+# judge. Other clocks and corners are printed without a limit, and a
+# missing section fails
 def check_clock_skew(path):
     sections = read_latency_sections(path)
     failed = False
@@ -216,9 +219,9 @@ def check_clock_skew(path):
                     continue
                 figures = f"rise {skews['rise']:.3f} ns, fall {skews['fall']:.3f} ns"
                 if clock == SKEW_CLOCK and corner == SKEW_CORNER:
-                    state = "passes" if max(skews.values()) <= SKEW_LIMIT else "FAILS"
+                    state = "passes" if skews["rise"] <= SKEW_LIMIT else "FAILS"
                     failed |= state == "FAILS"
-                    print(f"backend: skew {mode} {corner} {clock} {figures} against {SKEW_LIMIT} ns, {state}")
+                    print(f"backend: skew {mode} {corner} {clock} {figures}, rise against {SKEW_LIMIT} ns, {state}")
                 else:
                     print(f"backend: skew {mode} {corner} {clock} {figures}, no limit")
     if missing:
