@@ -16,129 +16,29 @@ set_dont_use $DONT_USE_CELLS
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins off the tree
-# ----------------------------------------------------------------------------
-
-# The tree builder puts SRAM clock pins on a macro tree of their own, clocked
-# well before the flops. They are taken off and hung on leaves of the flop
-# tree of their clock afterwards. An SRAM sits behind an always-open gate of
-# the second level, and its clock pin may lie far from its capture
-# registers, so it may take a leaf of any always-open gate behind the same
-# unit gate, which keeps it two gates from the root and never behind an
-# enable of its own
-
-# Flops straight behind each unit's always-open gates
-proc unit_of {gate} {
-    return [[[$gate findITerm CLK] getNet] getName]
-}
-set open_flops [dict create]
-foreach inst [$block getInsts] {
-    if {![string match $LEVEL_GATE_PATTERN [$inst getName]]
-        || [[$inst getMaster] getName] ne $CLOCK_GATE_CELL} continue
-    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
-        set sink [$load getInst]
-        if {[[$load getMTerm] getName] eq "CLK" && ![[$sink getMaster] isBlock]
-            && [[$sink getMaster] getName] ne $CLOCK_GATE_CELL} {
-            dict lappend open_flops [unit_of $inst] $sink
-        }
-    }
-}
-
-set sram_pins {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {$pin ni {A_CLK B_CLK}} continue
-        set driver ""
-        foreach load [[$iterm getNet] getITerms] {
-            if {[$load isOutputSignal]} {
-                set driver [$load getInst]
-            }
-        }
-        if {$driver eq "" || ![string match $LEVEL_GATE_PATTERN [$driver getName]]} {
-            error "cts: [$inst getName]/$pin is not behind an always-open gate"
-        }
-        set unit [unit_of $driver]
-        if {![dict exists $open_flops $unit]} {
-            error "cts: no flop behind the always-open gates of $unit"
-        }
-        lappend sram_pins $iterm [dict get $open_flops $unit]
-        $iterm disconnect
-    }
-}
-puts "cts: [expr {[llength $sram_pins] / 2}] SRAM clock pins taken off the tree"
-
-# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# Kit fanout limit of 8 binds the tree; clusters of 7 leave one place on each
-# leaf net for an SRAM clock pin. The builder spaces its own buffers: a set
+# Kit fanout limit of 8 binds the tree; clusters of 7 keep one place free on
+# each leaf net. Each SRAM's clock pins stand behind an always-open gate of
+# their own, which the builder balances against the other gates of the
+# second level. The builder spaces its own buffers: a set
 # distance of 160 um (its least is 40 rows) gave 36 levels and 2.3 ns of
 # latency on clk, against 11 levels and 1.5 ns without
 set CTS_CLUSTER_SIZE   7
 set CTS_CLUSTER_SPAN   60
 
 # The specification bounds the skew of clk over all sinks, gated and
-# ungated, at 0.155 ns at the slow corner; the limit leaves part of it to
-# routing
-set CTS_MAX_SKEW       0.13
+# ungated, at 0.155 ns at the slow corner. Routing and repair added 43 ps
+# to the builder's own figure in the gated trial, whose limit of 0.13 ns
+# gave a tree of 172 ps and 0.215 ns at sign-off's corner. A limit of 0.07
+# ns gave 98 ps, and so did 0.04 ns, for 0.35 ns more latency
+set CTS_MAX_SKEW       0.07
 
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $CTS_CLUSTER_SIZE \
     -sink_clustering_max_diameter $CTS_CLUSTER_SPAN \
     -max_skew $CTS_MAX_SKEW -apply_ndr none
-
-# ----------------------------------------------------------------------------
-# SRAM clock pins onto leaves
-# ----------------------------------------------------------------------------
-
-proc pin_place {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    return [list $x $y]
-}
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-foreach {iterm flops} $sram_pins {
-    set leaves [dict create]
-    foreach flop $flops {
-        set net [[$flop findITerm CLK] getNet]
-        dict set leaves [$net getName] $net
-    }
-    lassign [pin_place $iterm] x y
-    set best ""
-    set best_distance 1e30
-    dict for {name net} $leaves {
-        set driver [net_driver $net]
-        if {$driver eq "" || [llength [$net getITerms]] > 8} continue
-        lassign [pin_place $driver] dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "cts: no leaf with room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    $iterm connect $best
-    puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName],\
-          [format %.0f [expr {$best_distance / 1000.0}]] um from its driver"
-}
 
 # ----------------------------------------------------------------------------
 # Clocks with no tree

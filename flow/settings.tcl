@@ -34,10 +34,10 @@ set PLACE_SITE         CoreSite
 
 # Outline of release 3.0: the standard-cell area of the final database
 # after scan, clock tree and repair, which with the macros fills 56% of the
-# core. Sized from the gated trial through global routing (1,392,144 um2
-# of cells after repair, which release 2.0's later stages grew by 0.1%),
-# with 0.5% more for the denser core
-set PLACED_CELL_AREA   1400000
+# core. Sized from the final layout of the complete gated trial (1,366,891
+# um2 of cells, 55.1% of a core sized for 1,400,000), for 55.7% at that
+# area, which leaves 0.8% for the denser core
+set PLACED_CELL_AREA   1378000
 
 # Growth from detailed placement to the final database, which the
 # floorplan check adds to a placed layout: 4.4% in the gated trial, for the
@@ -217,9 +217,10 @@ set DONT_USE_CELLS     {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp
 # whose point falls on an SRAM move to its edge, which leaves the cells
 # beside them farther out than the grid alone would. On the trial
 # placement a pitch of 280 um left one cell 205 um from its nearest
-# group, 270 um left 191 um. The stage stops when a cell lies farther
-# than SPARE_REACH from every group
-set SPARE_PITCH        270
+# group, 270 um left 191 um. On release 3.0's outline 270 um left 216.7
+# um. The stage stops when a cell lies farther than SPARE_REACH from
+# every group
+set SPARE_PITCH        250
 set SPARE_REACH        200
 
 # Gates of a group by name and master
