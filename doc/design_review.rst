@@ -24,7 +24,9 @@ H8 come from the reading of the signed-off layout in run
 2.0 is. Findings N1 to N5 come from the review of the plan of release 2.0,
 and N6 to N12 were found while it was laid out (section 4). Findings F1 to
 F6, H9, H10 and G1 to G6 belong to release 2.1, a metal-only ECO on release
-2.0's layout (section 5). No requirement was eased.
+2.0's layout (section 5). Findings P1 to P4 come from the review of the
+plan of release 3.0, which gates the clocks, and H11 and I1 from a reading
+of release 2.1's landed records (section 6). No requirement was eased.
 
 1 Findings
 ==========
@@ -780,3 +782,98 @@ was made (runs record "ECO 2").
        must have none. The abstract is compared with release 2.0's
        statement by statement (integration notes, section 12).
      - ``make eco-layout``; integration notes, section 12
+
+6 Review of release 3.0
+=======================
+
+Release 3.0 gates the clocks for power and folds ECO 2 into the source
+(specification, section 6.4). Its plan was reviewed once against the
+requirements, with the released documents for figures, before any trial.
+P2 and P3 were serious and were fixed in the plan. H11 and I1 come from a
+reading of release 2.1's records, and H10 from release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - The locked bench was expected to hold ``ID`` 0x4853_4403 and fail
+       0x4853_4404.
+     - Not a fault
+     - The bench reads the expected ``ID`` from the cases' ``id.hex``,
+       which the model writes, so a new value changes the cases and not
+       the bench. What holds: the locked bench takes no new check, so the
+       unit gates are checked by a formal proof.
+     - The locked bench's ``axil`` run on release 3.0's RTL;
+       ``make gate-proofs``
+   * - P2
+     - Gates inside the history file would put latches in it, which the
+       requirements forbid.
+     - Serious
+     - No gate inside the history file, coarse or fine. It runs on the
+       predictor's gated clock from outside the module, and synthesis is
+       told to infer no gate there.
+     - The netlist's structure of ``u_history`` (no latch or gate cell)
+       and its area and read slack in the release record
+   * - P3
+     - The tree builder balances gated against ungated branches coarsely
+       (270 to 330 ps at about 17,000 cells), which would break the lanes'
+       stage 3 (+0.266 ns), the SRAM capture paths (+0.304 ns) and
+       fast-corner hold (+0.089 ns).
+     - Serious
+     - Every sink of ``clk`` is behind exactly two gates, SRAM clock pins
+       included: an SRAM or a register group without a gate of its own
+       gets an always-open gate of the layout, kept by ``dont_touch``. The
+       tree is built to a skew limit, and a placed trial through the clock
+       tree came before the outline was fixed.
+     - ``clock_gates`` of the floorplan check; the skew check of the
+       back-end checks; the release record's skew, path-class slack and
+       hold cell count
+   * - P4
+     - The freed area left out some 600 gates of 30.84 um2, and the power
+       parts summed to 17 to 20 mW, not 22.
+     - Minor
+     - The figures were restated, and the outline is sized from the gated
+       layout's measured cell area.
+     - The release record's area and power tables
+   * - H10
+     - The core reset reached its flops through about 35 repair buffers in
+       series (recovery +1.38 ns at the slow corner in release 2.0).
+     - Minor
+     - Release 3.0 builds a buffer tree of at most 8 loads a buffer after
+       placement, three levels to every flop, kept from repair by
+       ``dont_touch`` (specification, section 6.2). All regions leave
+       reset in the same cycle.
+     - Recovery and removal slack at both corners in the release record;
+       the bench's reset runs
+   * - H11
+     - The specification (section 6.3) and the integration notes (section
+       6.1) said that the clock gates are held open in shift, and releases
+       1.0 to 2.1 had none.
+     - Minor
+     - Release 3.0 has the gates, each with its test enable on
+       ``scan_en``, so the statement is true from release 3.0 on. It was
+       untrue for releases 1.0, 1.1, 2.0 and 2.1.
+     - ``clock_gates`` of the floorplan check; the scan shift through
+       every chain on release 3.0's layout
+   * - I1
+     - ``make timing-table`` and ``make eco-timing-table`` exited 1: the
+       flow read the port setup paths up to 82 ps more pessimistic than
+       sign-off, against the script's 5 ps limit, and the README did not
+       list it.
+     - Minor
+     - The flow's timing session states each output delay against the
+       late (setup) or early (hold) arrival at its reference pin without
+       common-path credit, as sign-off does. The table's rule is signed: 5
+       ps on the hopeful side, a sixth of the last hold repair's margin,
+       and 50 ps on the pessimistic side, the last setup repair's margin.
+       The extraction's difference on small nets has no setting and
+       stays; the README lists what is over the bound.
+     - ``make timing-table-selftest``; the table on release 3.0's layout
+       in the release record
+

@@ -575,6 +575,18 @@ follows the reset and is absorbed in the ready delay of the interface
 specification, section 2. No port accepts a transfer while the logic behind
 it is in reset.
 
+The core reset leaves its synchronizer through the scan bypass and
+reaches about 1,040 flops of ``clk`` through a buffer tree that the layout
+builds after placement (``flow/reset_tree.tcl``). Each level splits its
+loads in halves across the longer side of their spread until a group holds
+at most 8, the kit's fanout limit, and puts a buffer at the group's centre.
+The tree has three levels (about 144, 32 and 4 buffers), so every flop is
+three buffers from the synchronizer, and it holds no register: every
+region leaves reset in the same ``clk`` cycle, the second after the
+synchronizer's first stage samples ``rst_n`` high. The tree's delay lies in
+the recovery and removal paths from ``u_core_reset``, which are timed at
+both corners.
+
 6.3 Modes
 ---------
 
@@ -586,6 +598,57 @@ by their test enables. There are eight scan chains, each within one clock
 domain, on ``scan_in[7:0]`` and ``scan_out[7:0]``. Scan flops and chains
 are inserted after the floorplan and stitched by placement. The scan ports
 stand in the RTL with the outputs tied low.
+
+6.4 Clock gates
+---------------
+
+Every clock gate is the kit's latch-based integrated gate with a test
+enable (``sg13g2_slgcp_1``), held in the wrapper ``hsd_clock_gate``. Its
+latch is transparent while the clock is low, so an enable sampled in one
+cycle decides whether the next rising edge passes. Every test enable is on
+``scan_en``, so that every gate is open in ``shift``, and the functional
+enables rule in ``func`` and in capture.
+
+The gates of ``clk`` stand in two levels, and every sink of ``clk``, flops
+and SRAM clock pins alike, is behind exactly two gates. This lets the tree
+builder balance like branches, so that gated and ungated registers meet
+within the skew bound of section 9.
+
+========  ===============================  ===========================================
+Level     Gate                             Enable
+========  ===============================  ===========================================
+1         ``u_decoder_gate``               Pass 1: the start, the decode, the drain
+                                           and the status updates
+1         ``u_predictor_gate``             Pass 2: the start and every register of
+                                           the predictor that can still change
+1         ``u_core_gate``                  Always open; pass control, reset
+                                           synchronizers and the crossings' ends
+2         Inferred by synthesis            A register set's own load enable, for
+                                           sets of 8 bits or more
+2         Always-open gate of the layout   None; groups of up to 8 sinks that have no
+                                           gate of their own, each SRAM with its
+                                           capture registers
+========  ===============================  ===========================================
+
+The level 1 enables are built from register outputs, so they are ready
+early in the cycle. A register behind a level 1 gate keeps its own load
+enable in the RTL, and with the gate's enable low every such register
+holds its value, in every state (section 11). Synthesis turns the load
+enables of the other registers into level 2 gates, which removes the
+enable multiplexers in front of their data inputs. It builds no gate for:
+
+- the history file, which stays flops and multiplexers without latches,
+- the decoder's bit window, accumulator and code state, and the lanes'
+  stage 6 registers, whose enables are computed late in the same cycle
+  on the two critical loops: a gate's latch closes at the gate's own
+  clock pin, which is earlier than its registers' by the gated branch's
+  delay, so such an enable would lose that delay from its period,
+- the SRAMs' capture registers, which share their SRAM's gate,
+- the register bank on ``reg_clk``, which has no gate.
+
+These registers keep their multiplexers and sit behind their unit's level
+1 gate and an always-open level 2 gate. ``reg_clk`` has no gate at any
+level.
 
 7 Error handling
 ================
@@ -755,7 +818,7 @@ total out between its own levels.
 ---------------
 
 Spare gates are placed for later metal-only ECOs. They stand in groups on
-the points of a 270 um grid over the core, each at the free place nearest
+the points of a 250 um grid over the core, each at the free place nearest
 its point, so that every standard cell has a group within 200 um. The
 placement stage stops when a cell lies farther than that from every
 group. Each group holds the cells below, with every input tied by the
@@ -774,8 +837,10 @@ Tie cells                   sg13g2_tielo,     3
                             sg13g2_tiehi
 ==========================  ================  =====
 
-The spare flop is a plain flop. Its clock pin is on ``clk``, so the clock
-tree reaches it, its reset is tied high and its data input low. It is on
+The spare flop is a plain flop. Its clock pin is on the nearest
+always-open gate of the second level (section 6.4), so the clock tree
+reaches it two gates from the root like every other sink, its reset is
+tied high and its data input low. It is on
 no scan chain, and the scan checks know it by its name (``spare_*``). The
 spare gates are kept from the timing repairs. Groups, cell count, area and
 spacing of the release are given in the integration notes, section 6.
@@ -820,6 +885,12 @@ SRAM input hold      Hold of 0.92 to 1.07 ns (slow) and 0.34 to 0.42 ns     one 
                      (fast) against a launch of about 0.35 ns               delay cells
 Lane stage and       8.26 ns after uncertainty, 7.87 ns after 5% OCV,       about 7.3 ns
 decoder loop         less about 0.55 ns of clock-to-output and setup        of logic
+Clock skew on        Release 2.0's spread over all sinks at the slow        at most
+``clk``              corner; gated and ungated sinks alike, each behind     0.155 ns
+                     two gates (section 6.4)
+Clock gate enable    Registered, or from logic off the critical loops;      setup to the
+                     the gate's latch closes at its own clock pin,          gate's pin
+                     earlier than its registers' by the branch's delay
 ===================  =====================================================  ==============
 
 Stage 3 holds the most logic of a lane since it shares the product array
@@ -951,3 +1022,15 @@ Figure line                               Meaning                               
 
 At the rates of section 3 the workload gives about 6,001 and 1,000, because
 its 12 bands fill every group at 3 and 4 lanes and its lines are long.
+
+The clock gates of the entropy decoder and the predictor are checked by a
+formal proof rather than by the bench, which cannot reach every state. A
+register or SRAM behind ``u_decoder_gate`` or ``u_predictor_gate`` must
+keep its value in every state in which the gate's enable is low, whether a
+pass reaches that state or not, so that a closed gate never differs from a
+free clock. The proof pairs every register of the RTL with the same
+register of a copy whose gate wrappers are plain wires, and reads each gate
+as the enable of the flops behind it. An SRAM behind a gate passes when its
+memory enables are low whenever the gate is closed. ``make gate-proofs``
+runs the proof in CI, and ``make gate-proofs-selftest`` plants a fault that
+drops one term of the decoder's clock request, which the proof must find.
