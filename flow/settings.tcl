@@ -163,7 +163,12 @@ set RESET_TREE_BYPASS_CELLS {sg13g2_mux2_*}
 # Placement
 # ----------------------------------------------------------------------------
 
-set PLACE_DENSITY      0.62
+# Target density of global placement. On release 3.0's smaller core, at
+# 0.62 the first global route ended with two gcell edges one track over
+# their reserve, in a patch of unnamed logic at (446, 534) to (475, 563)
+# um that the router read at 105% of what it can fill, before and after
+# repair; more rounds of the router did not clear them
+set PLACE_DENSITY      0.60
 
 # Routing demand over capacity that routability-driven placement aims for.
 # At the default of 1.0 the entropy decoder's low-entropy tables, which all
