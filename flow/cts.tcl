@@ -29,11 +29,12 @@ set CTS_CLUSTER_SIZE   7
 set CTS_CLUSTER_SPAN   60
 
 # The specification bounds the skew of clk over all sinks, gated and
-# ungated, at 0.155 ns at the slow corner. Routing and repair added 43 ps
-# to the builder's own figure in the gated trial, whose limit of 0.13 ns
-# gave a tree of 172 ps and 0.215 ns at sign-off's corner. A limit of 0.07
-# ns gave 98 ps, and so did 0.04 ns, for 0.35 ns more latency
-set CTS_MAX_SKEW       0.07
+# ungated, at 0.155 ns at the slow corner. In the gated trial a limit of
+# 0.13 ns gave the builder's 172 ps and 0.215 ns on the routed layout. A
+# limit of 0.07 ns gave 100 ps for 0.35 ns more latency and 113 more hold
+# cells, and 0.265 ns on the routed layout. A limit of 0.10 ns gave 149 ps
+# with no more latency
+set CTS_MAX_SKEW       0.10
 
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $CTS_CLUSTER_SIZE \
