@@ -28,8 +28,10 @@ run_layout = RESULTS_DIR=$(BUILD) laypnr -exit $(1) > $(2) 2>&1 && tools/check_l
 
 # $(call run_equivalence,WORK_DIR,NETLIST). Two proofs: the synthesized
 # netlist against the RTL, with the hints of synthesis (its stages and the
-# clock gates that it inferred), and the layout
-# netlist against the synthesized one, register by register. The checker
+# clock gates that it inferred), and the layout netlist, with its
+# always-open gates of the second level joined through, against the
+# synthesized one, register by register. The join refuses a gate whose
+# enable is not a tie-high cell. The checker
 # refuses paths through links and inputs in its own folder, so each runs in
 # a real folder with the inputs one below
 run_equivalence = work=$$(realpath -m $(1)) && rm -rf $$work && mkdir -p $$work/rtl/in $$work/layout/in && \
@@ -38,7 +40,8 @@ run_equivalence = work=$$(realpath -m $(1)) && rm -rf $$work && mkdir -p $$work/
         -o $$work/rtl/in/ref.v $(abspath $(RTL_COPY)) > $$work/rtl/ref.log 2>&1 && \
     python3 tools/strip_ports.py $(abspath $(BUILD)/synth.v) $$work/rtl/in/synth.v $(SCAN_OUTPUTS) && \
     cp $$work/rtl/in/synth.v $$work/layout/in/synth.v && \
-    python3 tools/strip_ports.py $(2) $$work/layout/in/layout.v $(SCAN_OUTPUTS) && \
+    python3 tools/strip_ports.py $(2) $$work/layout/stripped.v $(SCAN_OUTPUTS) && \
+    python3 scripts/open_level_gates.py $$work/layout/stripped.v $$work/layout/in/layout.v && \
     cp -r $(BUILD)/synth_hints $$work/rtl/in/hints && \
     tools/equivalence_job.sh rtl $(TOP) "$(CELL_LIB) $(SRAM_LIBS)" > $$work/rtl/job.yaml && \
     tools/equivalence_job.sh layout $(TOP) "$(CELL_LIB) $(SRAM_LIBS)" > $$work/layout/job.yaml && \
