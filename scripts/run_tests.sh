@@ -81,6 +81,7 @@ step flow_checks   300 make check-flow-selftest
 step backend_checks 60 make backend-selftest
 step views_checks  60 make check-views-selftest
 step timing_checks 60 make timing-table-selftest
+step gate_join     60 python3 scripts/open_level_gates.py --selftest
 
 # A job that left no status failed
 wait $benches
