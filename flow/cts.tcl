@@ -33,8 +33,9 @@ set CTS_CLUSTER_SPAN   60
 # 0.13 ns gave the builder's 172 ps and 0.215 ns on the routed layout. A
 # limit of 0.07 ns gave 100 ps for 0.35 ns more latency and 113 more hold
 # cells, and 0.265 ns on the routed layout. A limit of 0.10 ns gave 149 ps
-# with no more latency
-set CTS_MAX_SKEW       0.10
+# with no more latency, but its run left a gcell edge over in the global
+# route on the release outline's first sizing
+set CTS_MAX_SKEW       0.13
 
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $CTS_CLUSTER_SIZE \

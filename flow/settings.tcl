@@ -34,12 +34,11 @@ set PLACE_SITE         CoreSite
 
 # Outline of release 3.0: the standard-cell area of the final database
 # after scan, clock tree and repair, which with the macros fills 56% of the
-# core. The complete gated trial ended with 1,366,891 um2 of cells (55.1%
-# of a core sized for 1,400,000 um2). Its first run on a core sized for
-# 1,378,000 um2, with a tree limit of 0.07 ns and the lower placement
-# density, ended with 1,393,100 um2 (56.4%); the core is sized for the
-# middle of the two, 55.75% at 1,380,000 um2
-set PLACED_CELL_AREA   1384000
+# core. The gated layouts ended with 1,366,891 um2 of cells at a placement
+# density of 0.62 (trial h) and 1,391,659 and 1,393,100 um2 at 0.60 (runs
+# k and r3), whose wider spread the repair pays for. Sized for 1,400,000
+# um2, the core holds 1,392,000 um2 at 55.8%
+set PLACED_CELL_AREA   1400000
 
 # Growth from detailed placement to the final database, which the
 # floorplan check adds to a placed layout: 4.4% in the gated trial, for the
