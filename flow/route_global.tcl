@@ -17,9 +17,12 @@ set_dont_use $DONT_USE_CELLS
 # Metal2 carries the cells' pin access and Metal3 most of the short wires,
 # so they keep the most room in reserve. At 0.65, 0.5 and 0.15 the global
 # route overflowed 4,673 gcell edges (3,700 after 50 rounds) while using 35%
-# of the tracks; at these values 21 edges were left, all with free tracks
+# of the tracks; at these values 21 edges were left, all with free tracks.
+# The gated design's runs on release 3.0's outline each left one edge one
+# track over after repair, at an SRAM's corner where a gcell lies mostly
+# over the macro (capacity 3 to 17), at a Metal2 reserve of 0.35
 set ROUTE_ADJUSTMENTS {
-    Metal2  0.35
+    Metal2  0.30
     Metal3  0.20
     Metal4  0.10
     Metal5  0.10
