@@ -36,10 +36,11 @@ set PLACE_SITE         CoreSite
 # after scan, clock tree and repair, which with the macros fills 56% of the
 # core. The gated layouts ended with 1,366,891 um2 of cells at a placement
 # density of 0.62 (trial h) and 1,391,659 and 1,393,100 um2 at 0.60 (runs
-# k and r3), whose wider spread the repair pays for. Cores of 4,826 to
-# 4,833 sites each left one gcell edge over at carry SRAM 0's north-west
-# corner, whose gcell then lies mostly over the SRAM; release 2.0's core
-# of 4,835 sites, sized for 1,404,000 um2, holds 1,392,000 um2 at 55.7%
+# k and r3), whose wider spread the repair pays for. Cores of 4,813 and
+# 4,831 sites each left one gcell edge over at carry SRAM 0's north-west
+# corner, whose gcell then lies mostly over the SRAM, and 4,806 sites
+# routed at 56.4%; release 2.0's core of 4,835 sites, sized for 1,404,000
+# um2, holds 1,392,000 um2 at 55.7%
 set PLACED_CELL_AREA   1404000
 
 # Growth from detailed placement to the final database, which the
