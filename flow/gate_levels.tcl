@@ -50,9 +50,9 @@ if {[llength $unit_gates] != $UNIT_GATE_COUNT} {
 # Groups by place
 # ----------------------------------------------------------------------------
 
-# Sinks straight behind a unit gate are split in halves across the longer
-# side of their spread until a group holds at most LEVEL_GROUP_SIZE, so
-# that each group's gate stands among its sinks
+# Sinks straight behind a unit gate are split across the longer side of
+# their spread, in parts sized for full groups, until a group holds at most
+# LEVEL_GROUP_SIZE, so that each group's gate stands among its sinks
 proc sink_place {iterm} {
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
@@ -77,7 +77,8 @@ proc split_groups {sinks limit} {
     set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set index [expr {$span_x >= $span_y ? 1 : 2}]
     set sorted [lsort -integer -index $index [lsort -dictionary -index 3 $sinks]]
-    set half [expr {[llength $sorted] / 2}]
+    set count [expr {([llength $sorted] + $limit - 1) / $limit}]
+    set half [expr {round([llength $sorted] * ($count / 2) / double($count))}]
     return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
                    [split_groups [lrange $sorted $half end] $limit]]
 }
@@ -99,8 +100,9 @@ foreach unit $unit_gates {
         lappend sinks [list $iterm $x $y "[$inst getName]/[[$iterm getMTerm] getName]"]
     }
 
-    # An SRAM's clock pins take the group of their nearest flops, so that
-    # the tree, which hangs them on a leaf of those flops, keeps them local
+    # Each SRAM's clock pins get an always-open gate of their own beside
+    # them. Its capture registers may stand hundreds of um from its clock
+    # pin, and the tree builder balances the gate against the others
     set groups {}
     set macro_pins {}
     set flops {}
@@ -112,26 +114,7 @@ foreach unit $unit_gates {
         }
     }
     dict for {macro pins} $macro_pins {
-        lassign [lindex $pins 0] iterm px py
-        set ranked {}
-        foreach flop $flops {
-            lappend ranked [list [expr {abs([lindex $flop 1] - $px) + abs([lindex $flop 2] - $py)}] $flop]
-        }
-        set ranked [lsort -real -index 0 $ranked]
-        set room [expr {$LEVEL_GROUP_SIZE - [llength $pins]}]
-        set group $pins
-        foreach entry [lrange $ranked 0 [expr {$room - 1}]] {
-            lappend group [lindex $entry 1]
-        }
-        set taken [lmap entry [lrange $ranked 0 [expr {$room - 1}]] {lindex $entry 1 3}]
-        set kept {}
-        foreach flop $flops {
-            if {[lindex $flop 3] ni $taken} {
-                lappend kept $flop
-            }
-        }
-        set flops $kept
-        lappend groups $group
+        lappend groups $pins
     }
     set groups [concat $groups [split_groups $flops $LEVEL_GROUP_SIZE]]
 

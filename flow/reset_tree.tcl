@@ -88,8 +88,9 @@ puts "reset_tree: [$root_net getName] reaches [llength $sinks] pins"
 # Tree
 # ----------------------------------------------------------------------------
 
-# Each level splits its loads in halves across the longer side of their
-# spread until a group holds at most RESET_TREE_FANOUT, and puts a buffer at
+# Each level splits its loads across the longer side of their spread, in
+# parts sized for full groups, until a group holds at most
+# RESET_TREE_FANOUT, and puts a buffer at
 # each group's centre. Levels are added until the driver's own loads fit,
 # so every flop is the same number of buffers from the synchronizer
 proc split_groups {sinks limit} {
@@ -106,7 +107,8 @@ proc split_groups {sinks limit} {
     set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set index [expr {$span_x >= $span_y ? 1 : 2}]
     set sorted [lsort -integer -index $index [lsort -dictionary -index 3 $sinks]]
-    set half [expr {[llength $sorted] / 2}]
+    set count [expr {([llength $sorted] + $limit - 1) / $limit}]
+    set half [expr {round([llength $sorted] * ($count / 2) / double($count))}]
     return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
                    [split_groups [lrange $sorted $half end] $limit]]
 }
