@@ -13,16 +13,17 @@ give what the chip needs beyond the interface specification: the views,
 the pins, the clocks and their insertion delay, the port budgets, the
 resets, scan and spare cells, the supply and the block's state of sign-off.
 
-These notes describe release 2.1, which is release 2.0's layout with
-``IRQ_STATUS`` added and ``ID`` reading 0x4853_4403 (interface
-specification, section 4), made in metal alone on release 2.0's spare
-cells. Release 2.0 was a new layout from synthesis of the same design,
-with ECO 1 in the source. Every figure in sections 1 to 10 comes from the
-final layout of release 2.0 and names the run record that gives it, and
-holds for release 2.1 as well, since its cells, pins, clock tree and
-supply are release 2.0's. Section 11 lists what changed at the block's
-edge from release 1.1 to 2.0, and section 12 what release 2.1 changes.
-The README gives each release's commit.
+These notes describe release 3.0, a new layout from synthesis with ECO 2
+in the source. ``IRQ_STATUS`` at 0x38 is therefore part of the register
+bank, and ``ID`` reads 0x4853_4404 (interface specification, section 4).
+Release 3.0 gates ``clk`` in two levels (specification, section 6.4) and
+drives the core reset through a buffer tree (specification, section 6.2).
+Its outline, obstructions and supply straps are those of release 2.1.
+Every figure in sections 1 to 10 comes from the final layout of release
+3.0 and names the run record that gives it. Section 11 lists what changed
+at the block's edge from release 1.1 to 2.0, section 12 what release 2.1
+changed, and section 13 what release 3.0 changes against release 2.1. The
+README gives the commit of each signed-off release.
 
 1 Views
 =======
@@ -73,26 +74,33 @@ coordinate origin, so a strip of 0.08 um on the west and 1.34 um on the
 south lies inside the abstract and outside the drawn die.
 
 The signal pins are placed as given below, each by the lower-left corner
-of its shape (runs record "Run release_2_0"). Every pin is one shape,
+of its shape (runs record "Run release_3_0"). Every pin is one shape,
 0.20 by 0.72 um on Metal2 or 0.72 by 0.20 um on Metal3.
 
 =====  ======  =====  =====================================================
 Edge   Layer   Pins   Ports, from the west or north end
 =====  ======  =====  =====================================================
-North  Metal2  103    ``s_axil_awaddr``, ``s_axil_araddr`` (x 15.8 to
-                      446.9 um), ``clk`` (x 139.7), ``s_axil_rdata`` (x
-                      311.5 to 450.7), ``s_axil_bresp``, ``reg_clk`` (x
-                      323.0), ``s_axil_rresp``, ``s_axil_wdata`` (x 358.5
-                      to 427.7), ``s_axil_wstrb`` and the AXI4-Lite
-                      handshakes, ``reg_rst_n`` (x 432.5), ``rst_n`` (x
-                      447.8), ``irq`` (x 451.7)
-West   Metal3  271    ``s_code_`` (y 1,249.9 to 1,305.3 um), ``m_resid_``
-                      (y 930.7 to 959.3), ``s_resid_`` (y 595.5 to 651.0),
-                      ``s_prev_`` (y 469.5 to 498.1), ``m_sample_`` (y
-                      413.3 to 468.7)
-East   Metal3  18     ``scan_in`` (y 1,286.9 to 1,297.8 um),
-                      ``scan_mode`` (y 1,152.5), ``scan_out`` (y 830.7 to
-                      841.7), ``scan_en`` (y 573.7)
+North  Metal2  103    ``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]`` (x
+                      15.8 to 18.7 um), ``s_axil_bresp``, ``s_axil_rresp``
+                      (x 349.9 to 354.7), ``s_axil_wvalid``,
+                      ``s_axil_wstrb``, ``s_axil_wready`` (x 361.4 to
+                      366.2), ``s_axil_wdata`` (x 367.2 to 415.2) with
+                      the other handshakes, ``s_axil_araddr[7:6]`` (x
+                      377.7 to 378.7), ``reg_clk`` (x 382.5),
+                      ``s_axil_awaddr[7:2]`` (x 393.1 to 397.9) and
+                      ``irq`` (x 399.8) among its bits, ``s_axil_rdata``
+                      (x 416.1 to 444.9, bit 1 at x 392.1),
+                      ``s_axil_araddr[5:2]`` (x 445.9 to 448.8),
+                      ``rst_n`` (x 449.7), ``reg_rst_n`` (x 450.7),
+                      ``clk`` (x 451.7)
+West   Metal3  271    ``s_code_`` (y 1,267.5 to 1,323.0 um), ``m_resid_``
+                      (y 1,064.3 to 1,092.8), ``s_resid_`` (y 595.5 to
+                      651.0), ``s_prev_`` (y 469.5 to 498.1),
+                      ``m_sample_`` (y 413.3 to 468.7)
+East   Metal3  18     ``scan_in[7:1]`` (y 1,286.9 to 1,297.8 um),
+                      ``scan_en`` (y 1,197.8), ``scan_mode`` (y 977.7),
+                      ``scan_out`` (y 832.4 to 845.0), ``scan_in[0]`` (y
+                      573.7)
 =====  ======  =====  =====================================================
 
 The block routes its signals on Metal1 to Metal5, and its abstract
@@ -120,31 +128,48 @@ section 6.1). The chip must therefore hold the skew of ``reg_clk`` against
 ``clk`` at the block's pins within +/-100 ps at the slow and the fast
 corner. This is a chip-level check, which the block's own run cannot make.
 
+``clk`` passes two clock gates on its way to every sink, a unit gate of
+the RTL and then a second-level gate, which synthesis inferred from a load
+enable or the layout added always open (specification, section 6.4).
+In the final netlist this holds for all 6,256 sinks of ``clk``, which are
+the 6,176 flops on the scan chains, the 70 spare flops and the ten SRAM
+clock pins. The netlist holds 805 gates (3 unit gates, 560 inferred and
+242 always open), all of them ``sg13g2_slgcp_1`` with the test enable on
+``scan_en`` (runs record "Run release_3_0"). ``reg_clk`` has no gate.
+
 The insertion delay of each clock, from its pin to the register and SRAM
 clock pins of the final layout, is given below (runs record "Run
-release_2_0"). Earliest and latest are the extremes over all register and
+release_3_0"). Earliest and latest are the extremes over all register and
 SRAM clock pins without derating, the SRAMs' internal clock delay
 included, and the spread is their difference. They are taken by the final
 report stage on the final extraction, with the sign-off constraints'
-``sg13g2_buf_4`` driving the clock pins.
+``sg13g2_buf_4`` driving the clock pins. The shift mode gives the same
+figures.
 
 ===========  ======  ========  ========  ========
 Clock        Corner  Earliest  Latest    Spread
                      (ns)      (ns)      (ns)
 ===========  ======  ========  ========  ========
-``clk``      slow    1.139     1.294     0.155
-``clk``      fast    0.549     0.622     0.073
-``reg_clk``  slow    1.198     1.213     0.014
-``reg_clk``  fast    0.501     0.511     0.011
+``clk``      slow    1.825     2.123     0.298
+``clk``      fast    0.796     0.937     0.141
+``reg_clk``  slow    1.959     1.972     0.013
+``reg_clk``  fast    0.822     0.837     0.014
 ===========  ======  ========  ========  ========
+
+The spread of ``clk`` at the slow corner, 0.298 ns, is over the
+specification's bound of 0.155 ns (specification, section 9). Its earliest
+sink is the clock pin of line SRAM 1 and its latest a register of the
+predictor's carry word. The block's own timing counts every sink at its own
+arrival, so the spread reaches the chip only through the arcs of the
+models.
 
 Sign-off's mean arrival over the rising-edge registers, midway between
 early and late with its 5% derating and with the same driving cell, is
-given in runs record "Run release_2_0". With an ideal edge at the pins the
-mean arrivals are 1.122 and 0.548 ns for ``clk`` and 1.174 and 0.496 ns
+given in runs record "Run release_3_0". With an ideal edge at the pins the
+mean arrivals are 1.875 and 0.835 ns for ``clk`` and 1.930 and 0.817 ns
 for ``reg_clk`` at the slow and fast corners (the session that writes the
 hand-off SDC). On that reading the mean insertion delay of ``reg_clk`` is
-0.052 ns longer than that of ``clk`` at the slow corner and 0.052 ns
+0.055 ns longer than that of ``clk`` at the slow corner and 0.018 ns
 shorter at the fast one. The block's crossing paths are timed with these
 delays in place, so the chip balances the two clock *pins* against each
 other, not the registers behind them. To balance its own registers against
@@ -180,9 +205,9 @@ Every port in shift mode                     10.0 ns      --           its chain
 ===========================================  ===========  ===========  ==========
 
 The reference registers of the final layout, the same in both modes, are
-``u_predictor.g_lane[2].u_lane.west[8]$_DFFE_PP_/CLK`` for ``clk``
-and ``u_regbank.image_y[4]$_DFFE_PP_/CLK`` for ``reg_clk`` (runs
-record "Run release_2_0"). The sign-off run drives every input with
+``u_predictor.g_lane[1].u_lane.diff_band1[8]$_DFFE_PP_/CLK`` for ``clk``
+and ``u_regbank.write_data[2]$_DFFE_PP_/CLK`` for ``reg_clk`` (runs
+record "Run release_3_0"). The sign-off run drives every input with
 ``sg13g2_buf_4``. The hand-off SDC leaves the driving cells out, and the
 chip's own drivers take their place. The loads of the sign-off constraints
 stay: 20 fF on the stream and scan outputs and 30 fF on AXI4-Lite and
@@ -191,12 +216,13 @@ stay: 20 fF on the stream and scan outputs and 30 fF on AXI4-Lite and
 The Liberty models are written by the layout tool's timer on its own
 extraction. Its reading of the port paths was set beside the sign-off
 command's path by path, with startpoints matched, on the layouts of
-releases 2.0 and 2.1 (runs record "Run release_2_1", section 4). On every
-compared port setup path the flow reads 6 to 82 ps less slack than
-sign-off, so the models are no more hopeful there. On the port hold paths
-the two readings agree within 2.7 ps, the flow reading up to 2.3 ps more
-room on some AXI4-Lite write inputs. The chip must keep 5 ps of hold
-margin on the block's inputs when it times them from the models.
+releases 2.0 and 2.1 (runs record "Run release_2_1", section 4). There,
+on every compared port setup path the flow read 6 to 82 ps less slack than
+sign-off, and on the port hold paths the two readings agreed within 2.7
+ps, the flow reading up to 2.3 ps more room on some AXI4-Lite write
+inputs. The comparison needs sign-off's own paths of a layout, and it has
+not been made on release 3.0's. The chip must keep 5 ps of hold margin on
+the block's inputs when it times them from the models.
 
 5 Resets
 ========
@@ -232,6 +258,13 @@ up to 4 cycles of its clock. The testbench runs each reset alone in
 mid-traffic and both at their minimum length (tests ``reset_alone`` and
 ``reset_min``).
 
+The core reset leaves its synchronizer through a buffer tree of 151
+buffers in three levels, which reaches 1,044 pins (runs record "Run
+release_3_0"). Every flop behind it is three buffers from the
+synchronizer, so every region of the core leaves reset in the same
+``clk`` cycle (specification, section 6.2). Nothing of this changes what
+the chip sees at the reset pins.
+
 6 Scan, test and spare cells
 ============================
 
@@ -241,34 +274,37 @@ mid-traffic and both at their minimum length (tests ``reset_alone`` and
 ``scan_mode`` and ``scan_en`` are held low in functional operation. In
 shift mode the tester drives both clock pins at 25 MHz (40 ns) in phase,
 with ``scan_mode`` and ``scan_en`` high. The resets then reach the flops
-straight from their pins, the clock gates are held open and the SRAMs are
-disabled. There are eight chains, each within one clock domain, with the
-lengths below in the final netlist (runs record "Run release_2_0").
+straight from their pins and the SRAMs are disabled. Every clock gate has
+its test enable on ``scan_en``, so all 805 gates are open in shift, and
+each ``clk`` chain shifts through the two gates in front of its flops.
+There are eight chains, each within one clock domain, with the lengths
+below in the final netlist (runs record "Run release_3_0").
 
 =====  ===========  ======================  =================================
 Chain  Clock        Flops                   Ports
 =====  ===========  ======================  =================================
-0      ``clk``      883                     ``scan_in[0]``, ``scan_out[0]``
-1-6    ``clk``      882 each                ``scan_in[6:1]``, ``scan_out[6:1]``
+0-1    ``clk``      883 each                ``scan_in[1:0]``, ``scan_out[1:0]``
+2-6    ``clk``      882 each                ``scan_in[6:2]``, ``scan_out[6:2]``
 7      ``reg_clk``  276                     ``scan_in[7]``, ``scan_out[7]``
 =====  ===========  ======================  =================================
 
 The seven ``clk`` chains differ by at most one flop, so a full shift takes
-883 cycles. The chains hold every flop of the block except the 63 spare
+883 cycles. The chains hold every flop of the block except the 70 spare
 flops (section 6.2), which are plain flops on no chain. The SRAMs are not
 on the chains and have no test of their own (section 7). ``make
-scan-sim`` shifts a pattern through every chain of the final netlist
-(runs record "Run release_2_0").
+scan-sim`` shifts a pattern through every chain of the final netlist,
+gates included, as part of ``make signoff``.
 
 6.2 Spare cells for a metal-only ECO
 ------------------------------------
 
-Spare gates are placed for later metal-only ECOs. They stand in 63 groups
-on a 9 by 7 grid at a pitch of 270 um over the core, each group at the
+Spare gates are placed for later metal-only ECOs. They stand in 70 groups
+on a 10 by 7 grid at a pitch of 250 um over the core, each group at the
 free place nearest its grid point. The largest distance from a standard
-cell to its nearest group is 191.0 um, measured centre to centre at the
-spare stage (runs record "Run release_2_0"). The 630 spare cells take
-7,772.9 um2. Each group holds the cells below.
+cell to its nearest group is 190.3 um, measured centre to centre at the
+spare stage, within the specification's 200 um (runs record "Run
+release_3_0"). The 700 spare cells take 8,636.5 um2. Each group holds the
+cells below.
 
 =================  ===================  =====  ====================================
 Cell               Master               Count  Name after ``spare_<column>_<row>_``
@@ -283,12 +319,13 @@ Tie low            ``sg13g2_tielo``     2      ``tielow_0``, ``tielow_1``
 Tie high           ``sg13g2_tiehi``     1      ``tiehigh_0``
 =================  ===================  =====  ====================================
 
-A cell is named ``spare_<column>_<row>_<cell>``, with columns 0 to 8 from
+A cell is named ``spare_<column>_<row>_<cell>``, with columns 0 to 9 from
 west to east and rows 0 to 6 from south to north (for example
 ``spare_4_3_nand2``). Every gate input is tied low by the group's own tie
 cells and every output is open. The spare flop is a plain flop. Its clock
-pin is on ``clk`` at a leaf of the clock tree, its reset is tied high and
-its data input low. The spare gates and their tie nets are kept from the
+pin is on an always-open gate of the second level, so it is two gates from
+the root like every other sink of ``clk``, its reset is tied high and its
+data input low. The spare gates and their tie nets are kept from the
 timing repairs.
 
 A metal-only ECO reaches a spare gate by disconnecting its inputs from
@@ -297,7 +334,8 @@ the touched nets are routed, in a session where every other net is held
 as fixed wiring, and their wiring is spliced into the layout, so that every
 base-layer shape and every untouched wire stays. A new register can take
 the spare flop, whose clock is already on the tree. Release 2.1 was made
-this way on 14 spare gates of four groups (section 12).
+this way on 14 spare gates of four groups (section 12). Release 3.0 has
+that change in its source, and none of its spare cells is in use.
 
 7 SRAM pins that are tied
 =========================
@@ -309,10 +347,10 @@ ports (``*_BIST_EN``, ``*_BIST_CLK``, ``*_BIST_MEN``, ``*_BIST_WEN``,
 to 0. The block has no memory self-test, and the chip cannot reach the
 SRAMs from outside except through the decoder's own data paths. The data,
 bit-mask and enable inputs that the design holds constant are tied as
-well, 1,428 SRAM inputs in all.
+well, 1,428 SRAM inputs in all (runs record "Run release_3_0").
 
 Each tied input has a tie cell of its own beside its pin, as in releases
-1.0 and 1.1. Tie cells shared by neighbouring pins were tried and left a
+1.0 to 2.1. Tie cells shared by neighbouring pins were tried and left a
 Metal2 spacing fault against the macro's own shapes at sign-off (runs
 record "Release 2.0 placement trials").
 
@@ -322,11 +360,11 @@ record "Release 2.0 placement trials").
 The block's static IR drop is limited to 3% on each rail. It is measured
 with ideal supplies on the block's TopMetal1 pins and the workload's
 activity at the typical corner. The drop on ``VDD`` and ``VSS`` and the
-power are given in runs record "Run release_2_0". The chip's grid adds its
-own drop from the pads to these pins. Since the drops add and the
-specification's 3% holds for the whole path from the pads to the cells,
-the chip's grid may use 3% less the block's figure on each rail at the
-block's pins.
+power of release 3.0 are given in runs record "Run release_3_0". The
+chip's grid adds its own drop from the pads to these pins. Since the drops
+add and the specification's 3% holds for the whole path from the pads to
+the cells, the chip's grid may use 3% less the block's figure on each rail
+at the block's pins.
 
 9 Timing models' limits
 =======================
@@ -359,30 +397,34 @@ and must give the budgets above against one reference pin for each clock,
 and the abstract must give a diffusion area on every output and, on every
 input that drives a gate, a gate area equal to the gates that its net
 reaches in the final netlist. The abstract also gives the metal area of
-each pin's net inside the block on each layer. In release 2.0's abstract
-233 inputs give a gate area, and 8 of them, which carry a diode inside the
-block, also a diffusion area. All 153 outputs give a diffusion area. The
-inputs that drive no gate (the two low address bits of each AXI4-Lite
+each pin's net inside the block on each layer. In release 3.0's abstract
+233 inputs give a gate area, and 15 of them, which carry a diode inside
+the block, also a diffusion area. All 153 outputs give a diffusion area.
+The inputs that drive no gate (the two low address bits of each AXI4-Lite
 address and the two unread ``tlast`` inputs) give no gate area (runs
-record "Run release_2_0").
+record "Run release_3_0"). The check passes on release 3.0's views.
 
 Release 1.1's GDS was also run with the kit's antenna deck changed so that
 a diode counts only from the layer at which it joins the net (runs record
 "Run antenna_strict"). It gave no marker, the inputs' nets included,
-with no credit for a driver in the chip. That check was not run on release
-2.0, whose wiring is new. The chip's own metal on the inputs' nets is
-judged by the chip's check from the abstract's figures.
+with no credit for a driver in the chip. That check was not run on
+releases 2.0 and 3.0, whose wiring is new. The chip's own metal on the
+inputs' nets is judged by the chip's check from the abstract's figures.
 
 10 Sign-off state
 =================
 
-Releases 2.0 and 2.1 are judged by the whole sign-off run with the
-release bars on a fresh clone, together with the project's own checks of
-``make signoff``, each on its own layout. The results and figures of both,
-the sign-off slack, power and IR drop among them, are given in runs record
-"Run release_2_1"; release 2.0's first release run is recorded in "Run
-release_2_0". Releases 1.0 and 1.1 were signed off the same way (runs
-records "Run release_1_0" and "Run release_1_1").
+Release 3.0 is judged by the whole sign-off run with the release bars on a
+fresh clone, together with the project's own checks of ``make signoff``,
+as releases 2.0 and 2.1 were. Its results and figures, the sign-off slack,
+power and IR drop among them, are given in runs record "Run release_3_0".
+The flow's own reports of the final layout, each corner timed alone, give
+a worst setup slack of +0.066 ns at the slow corner and a worst hold slack
+of +0.070 ns at the fast corner (runs record "Run release_3_0"). The
+spread of ``clk`` is over the specification's bound (section 3).
+Releases 2.0 and 2.1 are recorded in runs records "Run release_2_0" and
+"Run release_2_1", and releases 1.0 and 1.1 in "Run release_1_0" and "Run
+release_1_1".
 
 11 Changes at the block's edge from release 1.1
 ===============================================
@@ -612,3 +654,272 @@ Group          Used                                             Left
 The output of ``spare_1_5_inv_0`` lies under a clk leaf wire on Metal2 and
 cannot be reached without moving that wire. Of the 378 spare gates (flops
 and tie cells aside), 364 remain.
+
+13 Changes from release 2.1 to release 3.0
+==========================================
+
+Release 3.0 is laid out again from synthesis, so its edge was compared
+with release 2.1's view by view, as in section 11. The LEF abstracts were
+compared statement by statement (pins, directions, layers, shapes and
+places, obstructions, antenna figures and supply straps). The Liberty
+models were compared as lists of arcs and then by value. The hand-off
+SDCs were compared line by line, the scan chains by their reports and the
+spare cells by the spare stage's log. Release 2.1's figures come from its
+views and reports (runs record "Run release_2_1"), and its spare cells and
+chains are release 2.0's (runs record "Run release_2_0"). Release 3.0's
+figures come from runs record "Run release_3_0". The netlists, the GDS and
+the SPEF files were not compared.
+
+13.1 The block
+--------------
+
+The block as a whole changed as given below.
+
+===============================  ======================  ========================
+Item                             Release 2.1             Release 3.0
+===============================  ======================  ========================
+``ID``                           0x4853_4403             0x4853_4404
+``IRQ_STATUS`` at 0x38           on spare gates, in      in the source
+                                 metal alone
+Die                              2,340.80 x 1,671.86 um  unchanged
+Abstract size                    2,340.88 x 1,673.20 um  unchanged
+Obstructions                     Metal1 to Metal5 and    unchanged
+                                 TopMetal1, whole die
+Supply straps                    61 ``VDD``, 62 ``VSS``  unchanged, same places
+                                 on TopMetal1            and lengths
+Signal pins                      392 (239 in, 153 out)   same names, directions,
+                                                         edges, layers and shapes
+Pins moved along their edge      none                    212 of 392
+Clock gates                      none                    805, two on the way to
+                                                         every sink of ``clk``
+Core reset                       through repair buffers  buffer tree, 151 buffers
+                                                         in three levels
+Inputs with a diode inside       8                       15, of which 4 the same
+Largest antenna ratio (Metal5)   622.0                   846.6
+                                 (``m_sample_tready``)   (``scan_in[7]``)
+Tie cells on SRAM inputs         1,428, one a pin        unchanged
+Spare cells                      630 in 63 groups, 14    700 in 70 groups, none
+                                 gates in use            in use
+===============================  ======================  ========================
+
+The outline is release 2.1's, since the core of release 3.0 is again sized
+for 1,404,000 um2 of placed cells (specification, section 8.1).
+
+13.2 Registers
+--------------
+
+``ID`` reads 0x4853_4404, and ``IRQ_STATUS`` at 0x38 reads the three
+enabled events as in release 2.1 (interface specification, section 4).
+The register is now built from the source by synthesis instead of on
+spare gates, and nothing else of the register map or of the block's
+behaviour changes.
+
+13.3 Pins
+---------
+
+Of the 392 signal pins, 212 moved along their edge. Every pin kept its
+edge, its layer and its shape. The groups that moved are listed below by
+the lower-left corner of their shapes. The ``s_resid_``, ``s_prev_`` and
+``m_sample_`` streams, ``scan_in[7:2]``, the two low bits of each
+AXI4-Lite address and ``s_axil_araddr[4]`` kept their places.
+
+========================================  =====  ========================  ========================
+Pins                                      Edge   Release 2.1 (um)          Release 3.0 (um)
+========================================  =====  ========================  ========================
+``s_code_``                               West   y 1,249.9 to 1,305.3      y 1,267.5 to 1,323.0
+``m_resid_``                              West   y 930.7 to 959.3          y 1,064.3 to 1,092.8
+``s_axil_araddr[7:6]``                    North  x 417.1 to 418.1          x 377.7 to 378.7
+``s_axil_araddr[5:2]``                    North  x 444.0 to 446.9          x 445.9 to 448.8
+``s_axil_awaddr[7:2]``                    North  x 422.9 to 435.3          x 393.1 to 397.9
+``s_axil_rdata``                          North  x 311.5 to 450.7          x 392.1 to 444.9
+``s_axil_wdata``                          North  x 358.5 to 427.7          x 367.2 to 415.2
+``s_axil_bresp``, ``s_axil_rresp``        North  x 321.1 to 325.9          x 349.9 to 354.7
+``s_axil_wstrb``, AXI4-Lite handshakes    North  x 377.7 to 404.6          x 361.4 to 391.2
+``clk``                                   North  x 139.7                   x 451.7
+``reg_clk``                               North  x 323.0                   x 382.5
+``irq``                                   North  x 451.7                   x 399.8
+``rst_n``                                 North  x 447.8                   x 449.7
+``reg_rst_n``                             North  x 432.5                   x 450.7
+``scan_in[0]``                            East   y 1,286.9                 y 573.7
+``scan_in[1]``                            East   y 1,287.7                 y 1,286.9
+``scan_en``                               East   y 573.7                   y 1,197.8
+``scan_mode``                             East   y 1,152.5                 y 977.7
+``scan_out``                              East   y 830.7 to 841.7          y 832.4 to 845.0
+========================================  =====  ========================  ========================
+
+Note that ``clk`` moved 312 um east, to the east end of the north pin
+field beside the resets. ``scan_in[0]`` moved 713 um south into the place
+that ``scan_en`` held, ``scan_en`` 624 um north and ``scan_mode`` 175 um
+south, and the ``m_resid_`` stream moved 134 um north. No other pin moved
+by more than 115 um.
+
+13.4 Abstract
+-------------
+
+The two LEF abstracts hold the same macro size, the same obstructions on
+Metal1 to Metal5 and TopMetal1 over the whole die, and the same 123
+TopMetal1 supply straps at the same places and lengths. Their signal pins
+have the same names, directions and layers, and each is still one shape
+of 0.20 by 0.72 um (Metal2) or 0.72 by 0.20 um (Metal3). The antenna
+statements differ on 386 of the 392 signal pins, since the wiring is new,
+and number 2,951 against 2,773. The same 233 inputs give a gate area, and
+the same six inputs give none (section 9). The inputs with a diode inside
+the block are now ``m_sample_tready``, ``s_code_tlast``,
+``s_prev_tdata[5]``, ``[14]``, ``[16]``, ``[17]``, ``[18]``, ``[20]``,
+``[21]``, ``[23]`` and ``[27]``, ``s_resid_tvalid``, ``scan_en``,
+``scan_in[1]`` and ``scan_in[7]``. The largest antenna ratio on each layer
+is given below.
+
+===========  =============================  =============================
+Layer        Release 2.1                    Release 3.0
+===========  =============================  =============================
+Metal2       37.6 (``s_axil_wstrb[0]``)     41.8 (``s_axil_wdata[8]``)
+Metal3       59.0 (``s_axil_wdata[23]``)    102.5 (``s_resid_tdata[21]``)
+Metal4       183.2 (``s_prev_tdata[17]``)   273.6 (``s_prev_tdata[20]``)
+Metal5       622.0 (``m_sample_tready``)    846.6 (``scan_in[7]``)
+===========  =============================  =============================
+
+13.5 Clocks and hand-off constraints
+------------------------------------
+
+The clock now passes two gates and a deeper tree, and ``reg_clk`` is
+delayed at its root to meet ``clk``, so both insertion delays grew. The
+figures are given below. The mean arrivals are read with an ideal edge at
+the pins as the hand-off SDC is written, and the earliest and latest
+arrivals come from the final report stage (section 3).
+
+======================================  ==============  ==============
+Figure (ns)                             Release 2.1     Release 3.0
+======================================  ==============  ==============
+``clk`` mean arrival, slow / fast       1.122 / 0.548   1.875 / 0.835
+``reg_clk`` mean arrival, slow / fast   1.175 / 0.496   1.930 / 0.817
+``clk`` earliest to latest, slow        1.139 to 1.294  1.825 to 2.123
+``clk`` earliest to latest, fast        0.549 to 0.622  0.796 to 0.937
+``reg_clk`` earliest to latest, slow    1.199 to 1.214  1.959 to 1.972
+``reg_clk`` earliest to latest, fast    0.501 to 0.511  0.822 to 0.837
+======================================  ==============  ==============
+
+The mean insertion delay grew by 0.753 ns on ``clk`` and 0.755 ns on
+``reg_clk`` at the slow corner, and by 0.287 and 0.321 ns at the fast
+corner. Release 2.1's reference pins were
+``u_predictor.g_lane[2].u_lane.west[8]$_DFFE_PP_/CLK`` and
+``u_regbank.image_y[4]$_DFFE_PP_/CLK``, and release 3.0's are given in
+section 4. Apart from their comment lines and these two pins, the func SDC
+(982 lines) and the shift SDC (966 lines) are the same as release 2.1's,
+line for line.
+
+13.6 Timing models
+------------------
+
+Both Liberty models of both releases hold the same 762 timing groups at
+each corner, for the same pins, related pins and timing types, with 2,120
+tables. Their values were compared as in section 11, at a slew of 0.0966
+ns on the clock and on the data pin and for outputs at the sign-off loads.
+Each figure is the larger of the rise and fall values, over the bits of
+its port group, in ns. The clock pins' arcs are given below.
+
+======================================  =======  =======  =======  =======
+Arc                                     2.1      3.0      2.1      3.0
+                                        slow     slow     fast     fast
+======================================  =======  =======  =======  =======
+``clk`` minimum period                  8.440    8.444    3.491    3.491
+``reg_clk`` minimum period              11.104   10.842   4.436    4.413
+``clk`` clock-tree path, latest         1.290    2.114    0.632    0.947
+``reg_clk`` clock-tree path, latest     1.242    1.997    0.545    0.869
+======================================  =======  =======  =======  =======
+
+The minimum periods stay under the periods of 8.51 and 17.02 ns. Every
+port arc counts from the clock pin, so most of each change below is the
+longer clock tree. Clock-to-output and hold grow by about the growth of
+the mean insertion delay, and setup shrinks by about as much. The port
+arcs that changed most are listed below with the budget that each sits in
+(section 4).
+
+======================================  =======  =======  =======  =======  ============
+Arc                                     2.1      3.0      2.1      3.0      Budget
+                                        slow     slow     fast     fast
+======================================  =======  =======  =======  =======  ============
+``s_prev_tvalid`` setup                 2.073    0.483    0.705    0.044    Streams
+``s_resid_tvalid`` setup                1.287    -0.140   0.373    -0.195   Streams
+``s_axil_araddr`` setup                 3.708    2.455    1.241    0.790    AXI4-Lite
+``s_code_tvalid`` setup                 2.437    1.345    0.837    0.436    Streams
+``m_sample_tready`` setup               2.180    1.175    0.753    0.368    Streams
+``m_resid_tready`` setup                3.055    2.532    1.098    0.913    Streams
+``s_axil_arvalid`` setup                2.523    2.320    0.818    0.766    AXI4-Lite
+``s_axil_araddr`` hold                  -0.224   0.775    -0.014   0.381    AXI4-Lite
+``s_axil_arvalid`` hold                 0.531    1.404    0.256    0.626    AXI4-Lite
+``m_resid_tlast`` clock-to-output       1.794    2.952    0.823    1.225    Streams
+``m_sample_tvalid`` clock-to-output     2.489    3.636    1.062    1.492    Streams
+``m_resid_tdata`` clock-to-output       1.885    3.008    0.853    1.284    Streams
+``s_axil_rdata`` clock-to-output        2.109    3.138    0.873    1.280    AXI4-Lite
+``s_resid_tready`` clock-to-output      3.870    4.033    1.536    1.647    Streams
+``s_prev_tready`` clock-to-output       5.096    4.964    2.036    2.062    Streams
+======================================  =======  =======  =======  =======  ============
+
+Taken net of the growth in mean insertion delay, the clock-to-output of
+``s_prev_tready`` and ``s_resid_tready`` fell by 0.885 and 0.589 ns at the
+slow corner, the setup of ``s_prev_tvalid`` and ``s_resid_tvalid`` by
+0.837 and 0.674 ns and that of ``s_axil_araddr`` by 0.498 ns, and the
+setup of ``s_axil_arvalid`` grew by 0.552 ns. Release 2.1 read
+``IRQ_STATUS`` through spare gates (section 12.3), and release 3.0 reads
+it through the logic of synthesis. No other port arc moved by more
+than 0.41 ns beyond the insertion delay at the slow corner, or 0.16 ns at
+the fast corner.
+
+The budgets count from the reference register, so the mean insertion
+delay of section 3 is added to a setup and taken from a clock-to-output
+before they are set against the inside budget. At the slow corner the
+tightest stream input is then ``m_resid_tready``, at 4.407 ns of its 4.8
+ns, and the tightest AXI4-Lite input ``s_axil_araddr[6]``, at 4.385 ns of
+9.0 ns. The latest outputs are ``s_code_tready`` and ``s_prev_tready`` at
+3.130 and 3.089 ns of 4.8 ns, and ``s_axil_rdata`` at 1.208 ns of 9.0 ns.
+Every hold arc lies below the mean insertion delay of its clock, so the
+budgets' minimum delay of 0 meets it, by at least 0.151 ns
+(``scan_in[5]`` at the fast corner).
+
+At the slow corner the pins' capacitance changed on 380 of the 392 pins,
+most on the scan pins (``scan_mode`` from 0.244 to 0.070 pF).
+``s_prev_tready`` now has 0.151 pF against 0.004 pF, and its limit is 0.6
+pF instead of 0.3 pF. The four AXI4-Lite response outputs are still held
+at 0, each by a tie cell of its own, and have no arc.
+
+13.7 Scan chains
+----------------
+
+The scan chains were balanced again, as given below. The ``clk`` chains
+hold 6,176 flops against 6,175 in release 2.1, and the ``reg_clk`` chain
+is unchanged. In release 3.0 every ``clk`` chain shifts through the
+clock gates, which ``scan_en`` holds open (section 6.1).
+
+=====  ===========  ===========  ===========
+Chain  Clock        Release 2.1  Release 3.0
+=====  ===========  ===========  ===========
+0      ``clk``      883          883
+1      ``clk``      882          883
+2-6    ``clk``      882 each     882 each
+7      ``reg_clk``  276          276
+=====  ===========  ===========  ===========
+
+13.8 Spare cells
+----------------
+
+The spare grid was drawn again on a finer pitch, as given below. The
+cells of a group are those of section 6.2, as before.
+
+==================================================  ==============  ==============
+Figure                                              Release 2.1     Release 3.0
+==================================================  ==============  ==============
+Groups                                              63, 9 by 7      70, 10 by 7
+Pitch of the grid                                   270 um          250 um
+Spare cells                                         630             700
+Area of the spare cells                             7,772.9 um2     8,636.5 um2
+Largest distance from a cell to its nearest group   191.0 um        190.3 um
+Spare gates in use                                  14 (ECO 2)      none
+==================================================  ==============  ==============
+
+13.9 Power
+----------
+
+Release 2.1 drew 54.524 mW at the workload, typical corner (runs record
+"Run release_2_1"). Release 3.0's power at the same workload and corner,
+and its IR drop, are given in runs record "Run release_3_0".
