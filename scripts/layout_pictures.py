@@ -40,6 +40,8 @@ SKIPPED_MASTERS = ("sg13g2_fill_", "sg13g2_decap_")
 NEW_CELL = (0, 0, 0)
 SPARE_CELL = (0, 0, 0)
 SPARE_PREFIX = "spare_"
+GATE_MASTER = "sg13g2_slgcp_1"
+GATE_CELL = (255, 0, 200)
 REGION_EDGE = (60, 60, 60)
 SRAM_FILL = (90, 90, 90)
 SRAM_EDGE = (20, 20, 20)
@@ -304,6 +306,7 @@ def paint_placement(die, components, pins, sizes, units, scale, path, new_cells=
     canvas = Canvas(die, scale)
     macros = []
     marked = []
+    gates = []
     unknown = set()
     for name, master, x, y, orient in components:
         if master.startswith(SKIPPED_MASTERS):
@@ -317,6 +320,9 @@ def paint_placement(die, components, pins, sizes, units, scale, path, new_cells=
             continue
         if (new_cells is not None and name in new_cells) or name.startswith(SPARE_PREFIX):
             marked.append(rect)
+            continue
+        if master == GATE_MASTER:
+            gates.append(rect)
             continue
         colour = unit_colour(units.get(name))
         if new_cells is not None:
@@ -334,6 +340,11 @@ def paint_placement(die, components, pins, sizes, units, scale, path, new_cells=
         cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
         half = max((x1 - x0) / 2, 1.5 * scale)
         canvas.fill((cx - half, cy - half, cx + half, cy + half), NEW_CELL)
+    # Clock gates of both levels, drawn the same way
+    for x0, y0, x1, y1 in gates:
+        cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
+        half = max((x1 - x0) / 2, 1.5 * scale)
+        canvas.fill((cx - half, cy - half, cx + half, cy + half), GATE_CELL)
     # Regions of the first placement, outlined
     for boxes in (regions or {}).values():
         for box in boxes:
@@ -427,6 +438,7 @@ def legend():
     lines.append(f"  SRAMs: rgb{SRAM_FILL}, outlined")
     lines.append(f"  regions of the first placement (PLACE_REGIONS): outlined rgb{REGION_EDGE}")
     lines.append(f"  spare cells (names {SPARE_PREFIX}*): rgb{SPARE_CELL}, at least 3 pixels wide")
+    lines.append(f"  clock gates ({GATE_MASTER}): rgb{GATE_CELL}, at least 3 pixels wide")
     lines.append(f"  with --start: cells that the start layout lacks rgb{NEW_CELL}, the other cells faded")
     for label, _pattern, colour in PIN_GROUPS:
         lines.append(f"  pins, {label}: rgb{colour}")
