@@ -688,22 +688,29 @@ um inside it. The core area is
 
 where the final standard-cell area is that of the routed database after
 scan, clock trees, hold cells and repair, and 743,368 um2 is the area of
-the seven SRAMs. The outline was frozen with the RTL from the final layout
-of the frozen netlist, as given below (runs record "RTL freeze").
+the seven SRAMs. Release 3.0 sizes its outline from complete gated trials
+(runs record "Release 3.0: clock gating work"). Its gates free the enable
+multiplexers of about 4,500 register bits, but the always-open gates, the
+deeper tree and its hold cells take most of that back, so the final cells
+are 1.5% under release 2.0's. Cores narrower than release 2.0's left a
+gcell edge over in the global route at carry SRAM 0's corner or overfilled,
+and release 3.0 keeps release 2.0's core, as given below.
 
-========================================  ======================
-Figure                                    Value
-========================================  ======================
-Final standard-cell area                  1,388,624 um2
-Area that sizes the core                  1,404,000 um2
-SRAM area                                 743,368 um2
-Core area at 56%                          3,834,585 um2
-Core                                      2,320.80 x 1,651.86 um
-Die                                       2,340.80 x 1,671.86 um
-========================================  ======================
+========================================  ======================  ======================
+Figure                                    Release 2.0             Release 3.0
+========================================  ======================  ======================
+Final standard-cell area                  1,402,829 um2           1,382,478 um2
+Area that sizes the core                  1,404,000 um2           1,404,000 um2
+SRAM area                                 743,368 um2             743,368 um2
+Core area at 56%                          3,834,585 um2           3,834,585 um2
+Core                                      2,320.80 x 1,651.86 um  unchanged
+Die                                       2,340.80 x 1,671.86 um  unchanged
+Final utilization                         55.98%                  55.45%
+========================================  ======================  ======================
 
-The core is sized from 1.1% more than the final area, because the timing
-repair adds cells on a denser core, and the final layout fills 55.6% of it.
+The specification asks for a final utilization of 55.5% to 56.0%; release
+3.0's 55.45% misses it by 0.05 points and stands on the pending list with
+the die, which is not smaller.
 
 At the mission's 33,000 cells of about 19 um2 the core would be about
 2.45 mm2, or about 1,850 by 1,320 um.

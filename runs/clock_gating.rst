@@ -139,8 +139,50 @@ Tree limit      Builder's skew (ps)    Latency (ns)        Setup after tree
 0.07, 0.04 ns   98.0                   2.419 to 2.517      +0.235 ns
 ==============  =====================  ==================  ===================
 
-Routing and repair added 43 ps to the builder's figure in trial h, so the
-release takes 0.07 ns.
+Routing and repair added 43 ps to the builder's figure in trial h. The
+complete runs on the release's outline that followed are given below, with
+the rising skew of ``clk`` at the slow corner on the routed layout, the
+flow's own worst slack at each corner and the final utilization.
+
+=====  ===================================  ==========  =========  =========  ===========
+Run    Settings                             Skew (ns)   Setup      Hold       Utilization
+=====  ===================================  ==========  =========  =========  ===========
+h      Limit 0.13 ns, density 0.62, core    0.215       +0.095     --         55.1%
+       for 1,400,000 um2
+r3     Limit 0.07 ns, density 0.60, core    0.265       +0.078     +0.094     56.4%
+       for 1,378,000 um2
+k      Limit 0.13 ns, density 0.60, core    0.230       +0.055     +0.085     56.2%
+       for 1,384,000 um2
+j      Limit 0.10 ns, density 0.60, core    --          --         --         --
+       for 1,384,000 um2                    (one gcell edge over in the global
+                                            route, at carry SRAM 0's corner)
+l, m   Limits 0.13 and 0.10 ns, core for    --          --         --         --
+       1,400,000 um2 (4,831 sites), with    (one gcell edge over at carry SRAM
+       the Metal2 reserve at 0.35 and       0's corner in each, whose gcell
+       then 0.30                            lies three quarters over it)
+n      Limit 0.13 ns, core of 4,820 sites   --          --         --         --
+       and 436 rows                         (one gcell edge over)
+l2     Limit 0.13 ns, density 0.60,         0.298       +0.066     +0.070     55.45%
+       release 2.0's core (4,835 sites),
+       Metal2 reserve 0.30
+=====  ===================================  ==========  =========  =========  ===========
+
+Runs j, k and m ran from clean clones with the second level's earlier
+grouping, in which each SRAM's clock pins took the group of their nearest
+flops; the others ran with each SRAM behind its own always-open gate.
+Run l2 is the release's configuration (runs record "Run release_3_0").
+Its sinks arrive between 1.825 and 2.123 ns at the slow corner, and 98%
+of them within 1.882 to 2.037 ns (0.155 ns): the SRAM clock pins on their
+own gates come first, and one leaf of ``carry_word`` last.
+
+The tighter limit of run r3 built the tree 0.35 ns later and took 113 more
+hold cells, and the routed spread grew further from the builder's figure
+(100 ps before routing, 265 ps after). In every run 98% of the sinks lie
+within about 130 ps; the tails are SRAM capture registers and lane
+registers far from their unit gate on the late side, and lane registers
+and spare flops on the early side. No run met the specification's 0.155
+ns, and a repair of the routed tree's skew, by delay cells on the early
+leaves, was not tried.
 
 In trials c to g the scan enable's repair buffers and the predictor tree's
 branches ran from the carry channel to the logic north of the carry stack
