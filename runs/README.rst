@@ -313,3 +313,57 @@ session, and the cell area counts the spare cells where a trial has them
      - 0
      - 0
      - 1,402,829
+   * - gating_trials
+     - d42472e to f173aac, working trees
+     - Trials a to g of the gated design on release 2.0's outline, from synthesis to global route: SRAM clock pins, second-level groups, the ring beside the east SRAMs (runs record "Release 3.0: clock gating work")
+     - -0.275 to +0.250 (after the tree)
+     - --
+     - --
+     - 1 to 168
+     - --
+     - 1,392,144 (trial g, after global route)
+   * - trial_h
+     - working tree on f173aac
+     - Complete gated flow, core for 1,400,000 um2, placement density 0.62, tree limit 0.13 ns: final utilization 55.1%, rising clk skew 0.215 ns at the slow corner; sign-off slack, electrical and power passed (27.33 mW)
+     - +0.095 (flow)
+     - 0.000
+     - --
+     - 0
+     - 0
+     - 1,366,891
+   * - r3
+     - working tree on 0f33299
+     - Complete, core for 1,378,000 um2 (4,806 sites), density 0.60, tree limit 0.07 ns: utilization 56.4%, skew 0.265 ns
+     - +0.078 (flow)
+     - 0.000
+     - +0.094 (flow)
+     - 0
+     - 0
+     - 1,393,100
+   * - k
+     - 0605171 with limit 0.13 ns, clean clone
+     - Complete, core for 1,384,000 um2, density 0.60: utilization 56.2%, skew 0.230 ns
+     - +0.055 (flow)
+     - 0.000
+     - +0.085 (flow)
+     - 0
+     - 0
+     - 1,391,659
+   * - j, l, m, n
+     - 0605171 to 447220f
+     - Stopped at global route after repair with one gcell edge over at carry SRAM 0's corner (cores of 4,813, 4,831, 4,831 and 4,820 sites)
+     - --
+     - --
+     - --
+     - 1 to 2
+     - --
+     - --
+   * - l2
+     - working tree on 75e5727, as 7bb2d68
+     - Complete on release 2.0's core, density 0.60, tree limit 0.13 ns, Metal2 reserve 0.30: utilization 55.45%, skew 0.298 ns; the release's configuration
+     - +0.066 (flow)
+     - 0.000
+     - +0.070 (flow)
+     - 0
+     - 0
+     - 1,382,478
