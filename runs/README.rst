@@ -367,3 +367,12 @@ session, and the cell area counts the spare cells where a trial has them
      - 0
      - 0
      - 1,382,478
+   * - record30
+     - build of 7bb2d68's content (layout of l2)
+     - Whole sign-off with --record: SIGNOFF PASS hsd (30 checks); wrote release 3.0's rows of runs/signoff.csv; power 27.63 mW
+     - +0.097
+     - 0.000
+     - +0.067
+     - 0
+     - 0
+     - 1,382,478
