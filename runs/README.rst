@@ -376,3 +376,12 @@ session, and the cell area counts the spare cells where a trial has them
      - 0
      - 0
      - 1,382,478
+   * - release_3_0
+     - 391b13b
+     - Release 3.0 from a fresh clone with the release bars: SIGNOFF PASS hsd (31 checks), power 27.63 mW; project checks failed on clk skew (0.298 ns) and final utilization (55.45%); exit 2
+     - +0.097
+     - 0.000
+     - +0.067
+     - 0
+     - 0
+     - 1,382,478

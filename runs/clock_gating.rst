@@ -153,21 +153,22 @@ r3     Limit 0.07 ns, density 0.60, core    0.265       +0.078     +0.094     56
        for 1,378,000 um2
 k      Limit 0.13 ns, density 0.60, core    0.230       +0.055     +0.085     56.2%
        for 1,384,000 um2
-j      Limit 0.10 ns, density 0.60, core    --          --         --         --
-       for 1,384,000 um2                    (one gcell edge over in the global
-                                            route, at carry SRAM 0's corner)
-l, m   Limits 0.13 and 0.10 ns, core for    --          --         --         --
-       1,400,000 um2 (4,831 sites), with    (one gcell edge over at carry SRAM
-       the Metal2 reserve at 0.35 and       0's corner in each, whose gcell
-       then 0.30                            lies three quarters over it)
-n      Limit 0.13 ns, core of 4,820 sites   --          --         --         --
-       and 436 rows                         (one gcell edge over)
+j      Limit 0.10 ns, density 0.60, core    stopped     --         --         --
+       for 1,384,000 um2
+l, m   Limits 0.13 and 0.10 ns, core for    stopped     --         --         --
+       1,400,000 um2 (4,831 sites), Metal2
+       reserve 0.35 and then 0.30
+n      Limit 0.13 ns, core of 4,820 sites   stopped     --         --         --
+       and 436 rows
 l2     Limit 0.13 ns, density 0.60,         0.298       +0.066     +0.070     55.45%
        release 2.0's core (4,835 sites),
        Metal2 reserve 0.30
 =====  ===================================  ==========  =========  =========  ===========
 
-Runs j, k and m ran from clean clones with the second level's earlier
+Runs j, l, m and n stopped at the global route after repair, each with
+one gcell edge (two in m) one track over at carry SRAM 0's north-west
+corner, whose gcell lies mostly over the SRAM on those cores. Runs j, k
+and m ran from clean clones with the second level's earlier
 grouping, in which each SRAM's clock pins took the group of their nearest
 flops; the others ran with each SRAM behind its own always-open gate.
 Run l2 is the release's configuration (runs record "Run release_3_0").

@@ -8,105 +8,134 @@ and SDC. The chip's DMA engine runs it in two passes: pass 1 decodes a
 compressed segment, read last word first, into mapped residuals, and pass 2
 reconstructs the samples in three prediction lanes.
 
-![Routed layout of hsd_top, release 2.0, whose cells and upper metal release 2.1 keeps](runs/layout.png)
+![Routed layout of hsd_top, release 3.0](runs/layout.png)
 
-## Release 2.1
+## Release 3.0
 
-**Release 2.1 is commit `9f58b64`, signed off by run `release_2_1`**. It
-is release 2.0's layout with a change in metal alone: the read-only
-register `IRQ_STATUS` at 0x38 gives the host's interrupt handler the
-enabled events, and `ID` reads 0x4853_4403 (interface specification,
-section 4). Fourteen of release 2.0's spare gates, in four groups 131 to
-265 um from the register bank, carry the change. No cell is added,
-removed, moved or resized, and only the masks of Metal1, Via1, Metal2,
-Via2 and Metal3 change (`runs/eco2.rst`).
+Release 3.0 is a new layout from synthesis. It gates the core clock for
+power: three unit gates in the RTL (the entropy decoder's, the predictor's
+and an always-open one for the rest), 560 gates that synthesis infers from
+the registers' load enables, and an always-open gate of the layout in front
+of every group of sinks without a gate of its own, so that every sink of
+`clk` is two gates from the root (specification, section 6.4). Every
+gate's test enable is `scan_en`. ECO 2 is folded into the source, so
+`IRQ_STATUS` is part of the RTL, and `ID` reads 0x4853_4404. The core reset
+reaches its flops through a planned buffer tree (specification, section
+6.2). The RTL was frozen for release 3.0 at commit `628f898`, where the
+bench, the gate proofs and the equivalence proofs passed.
 
-The head's RTL, bench, model and cases stay release 2.0's. The change
-stands in `eco/` as patches, which `make eco-src` applies to a copy under
-`build/eco2/`. `make eco-layout` starts from release 2.0's routed layout,
-rebuilt by make, and stops unless its `final.def` has release 2.0's MD5
-sum. It routes only the touched nets, in a session where every other
-wire is held, and splices their wiring into the layout.
+**Release 3.0 is not signed off.** From a fresh clone of commit `391b13b`, `make signoff
+RELEASE=1` (49.4 minutes, run `release_3_0`) gave `SIGNOFF PASS hsd: 31
+passed` under the release bars, with the power goal met at 27.63 mW
+against release 2.0's 54.52 mW, and the project's checks passed but for
+two: the skew of `clk` (0.298 ns against 0.155 ns) and the final
+utilization (55.45% against 55.5% to 56.0%), so the run exited 2; the die
+is release 2.0's and not smaller. These three stand in
+`signoff/pending` with their best figures and causes, and the record of the
+run is `runs/release_3_0.rst`; the gating work and its trials are in
+`runs/clock_gating.rst`.
 
-A fresh clone of that commit, through `make signoff RELEASE=1`, rebuilt
-release 2.0 and then release 2.1 and gave `SIGNOFF PASS` for `hsd` and
-for `hsd_eco2` under the release bars, and the project's own checks
-passed on both layouts (`runs/release_2_1.rst`). The hand-off views of
-release 2.1 are built by `make eco-views` into `build/eco2/views/`; what
-changed from release 2.0 is listed in `doc/integration.rst`, section 12.
+The table below gives each target of release 3.0 against the figures of
+run `release_3_0` on commit `391b13b`, with release 2.0's beside them
+(run `release_2_0`; release 2.1 kept release 2.0's layout).
 
-The table below gives each target against release 2.1's figures, from run
-`release_2_1` on commit `9f58b64`, with release 2.0's from the same run.
-
-| Target | Specification | Release 2.1 | Release 2.0 |
+| Target | Specification | Release 3.0 | Release 2.0 and 2.1 |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.51 ns, slack >= 0 | +0.108 ns (decoder loop) | +0.108 ns |
-| Hold, fast corner, 50 ps uncertainty | slack >= 0 | +0.089 ns, a scan input into its chain's first flop | +0.089 ns |
-| Register clock | 17.02 ns, synchronous, 100 ps pin skew allowed | crossings keep 0.116 ns of hold at the fast corner beyond the skew, and 0.322 ns at the slow one | 0.116 and 0.323 ns |
-| Stream, AXI4-Lite and interrupt budgets | 3.4 ns and 7.7 ns outside | sdc, constrained and clocks pass; the `s_axil_araddr` setup arcs grow to 4.05 ns of the 9.0 ns inside | the same; arcs up to 2.80 ns |
-| Modes | func, shift at 25 MHz | both timed at three corners; all 8 chains shift (seven of 883 or 882 flops, one of 276) | the same |
-| Outline | die at most 3,914,000 um2, locked | 3,913,490 um2; 55.98% utilization | the same |
-| Metal-only change | spare cells only; Via4, Metal5, TopVia1, TopMetal1 unchanged | 0 cells added, removed, moved or resized; 37 nets rerouted (the plan's 37); masks of Metal1 to Metal3 and Via1 to Via2 | -- |
-| Global route before detailed routing | no overflow | 0 gcell edges in the ECO's route of the touched nets | 0 gcell edges |
-| Static IR drop | 3% per rail | 0.035% | 0.035% |
-| Cells | size check at 99,000 logic cells | 96,574 logic cells in the patched RTL's synthesis; the layout keeps release 2.0's cells | 96,239 |
+| Power, workload, typical corner | at most 32 mW (goal `power_mw`) | 27.63 mW (goal met) | 54.52 mW |
+| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.51 ns, slack >= 0 | +0.097 ns (decoder loop) | +0.108 ns |
+| Hold, fast corner, 50 ps uncertainty | slack >= 0 | +0.067 ns, an address input of line SRAM 1 | +0.089 ns |
+| Register clock crossings, beyond the 100 ps pin skew | >= 0 at both corners | 0.134 ns of hold at the fast corner, 0.531 ns at the slow one (flow's final report) | 0.116 and 0.323 ns |
+| Clock skew on `clk`, all sinks, slow corner | at most 0.155 ns | **0.298 ns, missed** (best of the trials 0.215 ns); 98% of the sinks within 0.155 ns | 0.155 ns |
+| Every `clk` sink behind the same gate levels | two gates, test enables on `scan_en` | 6,256 sinks behind two of 805 gates (3 unit, 560 inferred, 242 always open); floorplan check passes | no gate |
+| Final utilization | 55.5% to 56.0% | **55.45%, missed** | 55.98% |
+| Die | smaller by the area freed; at most 3,914,000 um2 (locked) | **3,913,490 um2, not smaller** | 3,913,490 um2 |
+| Global route before detailed routing | no overflow | 0 gcell edges | 0 |
+| Core reset | a designed distribution (H10) | buffer tree of 151 cells in 3 levels to 1,044 pins; recovery +4.870 ns (slow corner), removal +0.636 ns (fast corner) | 35 repair buffers in series, recovery +1.38 ns |
 | Throughput | <= 6,030 and <= 1,005 cycles | 6,000 and 1,000 | 6,000 and 1,000 |
-| Bench, coverage, mutants | 12 runs, 90% lines and branches, 85% and 70% of mutants | 12 of 12 pass; 97.6% and 95.7%; 29 of 30 and 17 of 20; 3 of 3 planted faults caught | 12 of 12; 97.6% and 95.7%; 29 of 30 and 17 of 20 |
-| DRC and LVS, IHP decks | no marker | DRC 0 violations (without the extra and density rules); LVS passes | the same |
-| Power, workload at the typical corner | reported | 54.52 mW | 54.52 mW |
-| Spare cells | a group within about 200 um of every cell | 14 gates of 4 groups used; 364 of 378 gates left | 63 groups, 630 cells, 7,773 um2 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built; `make eco-check-views` passes | all built; `make check-views` passes |
+| Function | release 2.1's, `ID` 0x4853_4404 | equal from reset to release 2.1's RTL with gates read open and `ID` set aside; `ID` 0x4853_4404 | `ID` 0x4853_4403 |
+| Unit gates | no register loaded behind a closed gate | proved register by register in every state (`make gate-proofs`); planted fault found | -- |
+| Bench, coverage, mutants on the locked bench | 12 runs, 90% lines and branches, 85% and 70% of mutants | 12 of 12 pass with 6,000 and 1,000 cycles; 97.6% and 95.7%; 27 of 30 and 17 of 20; 3 of 3 planted faults caught | 12 of 12; 97.6% and 95.7%; 29 of 30 and 17 of 20 |
+| History file | flops and muxes, no latch; area and read slack reported | no latch or gate inside; 2,919 cells, 49,495 um2; read paths +6.012 ns (lanes) and +5.130 ns (gather) | 2,891 cells, 49,190 um2 |
+| Static IR drop | 3% per rail | 0.036% | 0.035% |
+| DRC and LVS, IHP decks | no marker | DRC 0 violations (without the extra and density rules); LVS passes | DRC 0 violations; LVS passes |
+| Scan | 8 chains, gates open in shift | chains of 883, 883, 882 x 5 and 276 flops; all 8 shift through the gates (`make scan-sim`); a gate's test enable held low breaks its chain | 883, 882 x 6, 276 |
+| Spare cells | a group within about 200 um of every cell | 70 groups, 700 cells, 8,636.5 um2; largest distance 190.3 um | 63 groups, 630 cells |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built; `make check-views` passes | all built |
 
 ## Earlier releases
 
-Each earlier release is rebuilt and signed off from its own commit, in a
-fresh clone with an empty build folder, by `make signoff RELEASE=1`. Its
-record holds its table of targets against results.
+Each earlier release is rebuilt from its own commit, in a fresh clone with
+an empty build folder, by `make signoff RELEASE=1`. Releases 2.0 and 2.1
+are both rebuilt from commit `9f58b64`, which signs off release 2.0 and
+then lays release 2.1 on it. The bench is now locked to release 2.1's
+patched bench, which commit `9f58b64` holds only as a patch, so the
+sign-off command's `lock` check fails there on `tb/hsd_tb.sv` alone, for
+`hsd` and `hsd_eco2` (seen in a clone of that commit on this machine);
+every other check is as its record gives it. The older commits hold older
+benches still, and their `lock` check fails the same way.
 
 | Release | Commit | Run | Record | Content |
 |---|---|---|---|---|
+| 2.1 | `9f58b64` | `release_2_1` | `runs/release_2_1.rst` | Release 2.0's layout with `IRQ_STATUS` in metal alone |
 | 2.0 | `a2a9635` | `release_2_0` | `runs/release_2_0.rst` | Release 1.1's design with ECO 1 in the source, laid out again with spare cells |
 | 1.1 | `9bdfda1` | `release_1_1` | `runs/release_1_1.rst` | Release 1.0 rebuilt, with ECO 1 (`ERROR_WORD`) on its routed database |
 | 1.0 | `9e6cc62` | `release_1_0` | `runs/release_1_0.rst` | The first signed-off layout of the frozen RTL |
 
+With ECO 2 in the source, the head no longer rebuilds release 2.0's
+layout, so the ECO stage of release 2.1, its scripts, the patches of
+`eco/` and the `hsd_eco2` sign-off configuration were dropped from the
+head. They stay in commit `9f58b64`.
+
 ## What is closed and what is open
 
-Closed: every target of the table, for both layouts, under the release
-bars. Nothing is open: there is no `signoff/pending`. The findings of the
-review of release 2.1 (F1 to F6), the port timing table (H9) and the
-ECO's own findings (G1 to G6) are closed with their tests or runs in
-`doc/design_review.rst`, section 5. H10, the serial buffer chain of the
-core reset, waits for the next full layout, since a metal-only release
-cannot change it. Four mutants survive and are listed with their reasons
-in `tb/README.rst`.
+Closed under run `release_3_0`: every check of the sign-off command, the
+power goal (27.63 mW against 32 mW, from 54.52 mW), timing at every corner
+and mode, the crossings, the history file's structure, area and read
+slack, the gates' test enables and levels, the scan shift through every
+chain, the control outputs after reset with the gates' latches in the
+simulation, and the hand-off views. The findings of the review of release
+3.0's plan (P1 to P4), H10 (the core reset tree), H11 (the gates that the
+documents named now exist) and I1 (the timing table's rule) are closed
+with their runs in `doc/design_review.rst`, section 6.
 
-The port timing table now sets the flow's and sign-off's readings side by
-side only where both have the same startpoint (H9). On release 2.0's and
-2.1's layouts the flow reads the port setup paths 6.5 to 82.2 ps more
-pessimistic than sign-off and the port hold paths within 2.7 ps, so the
-0.36 to 0.41 ns of finding N11 compared different paths, and no port
-margin is needed (`runs/release_2_1.rst`, section 4).
+Open, and listed in `signoff/pending` with their best figures and causes:
+
+* **Skew of `clk`**: 0.298 ns rising at the slow corner against the
+  specification's 0.155 ns (best 0.215 ns in a trial). 98% of the sinks
+  lie within 0.155 ns; the tails are the SRAM clock pins on their own
+  always-open gates and single leaves of `carry_word` and the stores'
+  capture registers. Tree limits of 0.13, 0.10 and 0.07 ns were tried; a
+  repair of the routed tree's skew was not (runs record "Release 3.0:
+  clock gating work"). The paths that the skew could hurt keep their
+  slack: lane stage 3 +0.257 ns, the SRAM reads +0.362 ns, hold +0.067 ns.
+* **Final utilization**: 55.45% against 55.5% to 56.0%, and **the die**,
+  which is release 2.0's and not smaller. The gates free the enable
+  multiplexers, but the always-open gates, the deeper tree and its 980
+  hold cells take most of that back (cells 1.5% under release 2.0's).
+  Narrower cores left a gcell edge over at carry SRAM 0's corner or
+  overfilled (specification, section 8.1).
 
 These stay as observations or limits of what was run:
 
-* The kit's strict antenna deck (a diode counted only from its own
-  layer) was run on release 1.1 (`runs/antenna_strict.rst`) and not on
-  releases 2.0 and 2.1, and the project no longer holds it.
-* The DRC of sign-off runs without the kit's extra rules and without the
-  density rules, as sign-off does for a design of over 10,000 cells, and
-  the SRAM macros are black boxes to DRC and LVS.
-* The static IR drop is taken with ideal supplies on the block's TopMetal1
-  pin shapes, so the chip's own grid drop comes on top.
-* `ID` tells releases 2.1 and 2.0 apart and from releases 1.0 and 1.1,
-  but not those two apart, and a 0 at `ERROR_WORD` with `STATUS.ERROR`
-  set means release 1.0 or the wrap of the position at the largest
-  segment, which rests on the model alone (interface specification,
-  section 4.1).
-* The patched bench reads `IRQ_STATUS` with fixed AXI4-Lite timing, in
-  the `axil` and `reset_alone` runs only (`tb/README.rst`).
-* The decoder loop keeps +0.070 ns of setup slack in the flow's reading,
-  against 0.147 ns in release 1.0, because the placement spreads the
-  decoder's tables for routing (specification, section 9).
+* `make timing-table` exits 1 on release 3.0's layout: the rows read from
+  -30.4 to +5.3 ps against sign-off, and one SRAM input's hold row
+  (`u_carry_store.u_high` `B_ADDR[4]`, +5.3 ps, sign-off +98.5 ps of
+  slack) is over the hopeful bound of 5 ps. Its cause is the flow's
+  extraction, which reads about 15% more capacitance on small nets and
+  has no setting for it. The output budgets are now read as sign-off reads
+  them.
+* Six mutants survive on the locked bench, within the bars; the two that
+  only keep a clock gate open longer, and the four of release 2.x, are
+  listed with their reasons in `tb/README.rst`, section 4.1.
+* In the four-state simulation the latches of the decoder's and the
+  predictor's gates stay unknown after reset until the first start,
+  because the SRAM wrappers' `read_pending` flags, terms of the clock
+  requests, have no reset. The control outputs are known. In silicon the
+  flags clear at the first edge that the gate passes.
+* The kit's strict antenna deck was not run on release 3.0. The DRC runs
+  without the kit's extra and density rules, and the SRAMs are black
+  boxes to DRC and LVS. The static IR drop is taken with ideal supplies
+  on the TopMetal1 pins.
 
 The chip-level checks that the block's run cannot make (the skew of the
 two clock pins, the reset assertion from the pads, scan shift at the chip)
@@ -115,47 +144,43 @@ are listed in `doc/integration.rst`, section 9.
 ## Running it
 
 The project needs the machine's sign-off command `signoff`, Verilator, Yosys,
-OpenROAD, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`. The team's
-own tools for synthesis, layout, simulation and equivalence, with their
-versions and the step that each one runs, are listed in `tools/README.rst`.
+OpenROAD, KLayout, Icarus Verilog, Python 3 and the IHP SG13G2 kit in
+`$PDK_ROOT`. The team's own tools for synthesis, layout, simulation and
+equivalence, with their versions and the step that each one runs, are
+listed in `tools/README.rst`.
 
 The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the bench with its coverage and mutants, the same for release
-2.1's patched copy, the model's self-check, the test-case regeneration of
-both copies, the control unit bench, the layout flow through detailed
-placement (spare cells and chains included) with its timing and floorplan
-checks, the equivalence proofs of that flow's netlists against the RTL,
-the early sign-off of the placed design, and the self-tests of the
-project's checks. `make signoff` rebuilds release 2.0 to a routed GDS and
-the hand-off views (`make gds views`, into `build/hsd/` and
-`build/hsd/views/`), runs the whole sign-off with the project's own
-checks, then builds release 2.1 on that layout (`make eco-layout
-eco-views`, into `build/eco2/`) and signs it off the same way with
-`signoff/hsd_eco2.toml`; `make signoff RELEASE=1` applies the release
-bars. From a fresh clone the whole of `make signoff RELEASE=1` took
-110.8 minutes (run `release_2_1`). `make timing-table` and `make
-eco-timing-table` set the flow's worst paths beside the last sign-off
-run's on either layout, and `make equivalence-release` proves the RTL
-against release 1.1's; they run outside `make signoff`. The hand-off
-views and what each holds are listed in `doc/integration.rst`, section 1,
-and `make check-views` and `make eco-check-views` check them as they are
-handed off.
+It runs the locked bench with its coverage, mutants and planted faults,
+the model's self-check, the test-case regeneration, the control unit
+bench, the proof of the unit clock gates with its planted fault, the scan
+shift of a small gated netlist, the layout flow through detailed placement
+(gates of both levels, reset tree, spare cells and chains included) with
+its timing and floorplan checks, the equivalence proofs of that flow's
+netlists against the RTL, the early sign-off of the placed design, and
+the self-tests of the project's checks. `make signoff` rebuilds the layout
+to a routed GDS and the hand-off views (`make gds views`, into `build/hsd/`
+and `build/hsd/views/`) and runs the whole sign-off with the project's own
+checks; `make signoff RELEASE=1` applies the release bars. `make
+timing-table` sets the flow's port paths beside the last sign-off run's,
+and `make equivalence-release` proves the RTL, with its clock gates read
+as open, against release 2.1's; they run outside `make signoff`. The
+hand-off views and what each holds are listed in `doc/integration.rst`,
+section 1, and `make check-views` checks them as they are handed off.
 
 ## Where things are
 
 | Folder | Content |
 |---|---|
 | `rtl/` | Verilog of `hsd_top` and its units |
-| `tb/` | Self-checking top-level testbench |
+| `tb/` | Self-checking top-level testbench, locked |
 | `model/` | Reference model in Python and the generator of the code-table RTL |
-| `tests/` | Test cases, their generator, unit benches and checker self-tests |
+| `tests/` | Test cases, their generator, unit benches, planted faults, the gate proofs' wrapper and checker self-tests |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Layout scripts, one a stage, and their settings |
 | `signoff/` | Sign-off configuration and locked limits |
 | `doc/` | Specification, interface, integration notes and design review |
-| `eco/` | Release 2.1's change as patches against the head's files |
 | `runs/` | Run table, run records, the layout picture and the placement and congestion pictures |
 | `tools/` | Command lines and scripts of the team's tools |
