@@ -92,7 +92,10 @@ signoff-checks``).
 The final utilization prints as 55.5% and is 55.45%, under the floor.
 In the shift simulation 560 gates had their functional enable low in
 some cycle and 24 in every cycle, and every chain shifted, because the
-test enables on ``scan_en`` hold all gates open.
+test enables on ``scan_en`` hold all gates open. The same simulation on
+the release's netlist with the test enable of ``clockgate$_451`` tied low
+(its enable is low in all 979 shift cycles), run in the working tree after
+the release run, failed chain 4 and named that gate, as it must.
 
 3 Release 3.0 against release 2.0
 =================================

@@ -58,7 +58,7 @@ run `release_3_0` on commit `391b13b`, with release 2.0's beside them
 | History file | flops and muxes, no latch; area and read slack reported | no latch or gate inside; 2,919 cells, 49,495 um2; read paths +6.012 ns (lanes) and +5.130 ns (gather) | 2,891 cells, 49,190 um2 |
 | Static IR drop | 3% per rail | 0.036% | 0.035% |
 | DRC and LVS, IHP decks | no marker | DRC 0 violations (without the extra and density rules); LVS passes | DRC 0 violations; LVS passes |
-| Scan | 8 chains, gates open in shift | chains of 883, 883, 882 x 5 and 276 flops; all 8 shift through the gates (`make scan-sim`); a gate's test enable held low broke its chain on a placed trial's netlist (`make scan-sim-selftest` was not run on the release) | 883, 882 x 6, 276 |
+| Scan | 8 chains, gates open in shift | chains of 883, 883, 882 x 5 and 276 flops; all 8 shift through the gates (`make scan-sim`); with one gate's test enable tied low, chain 4 fails on the release's netlist | 883, 882 x 6, 276 |
 | Spare cells | a group within about 200 um of every cell | 70 groups, 700 cells, 8,636.5 um2; largest distance 190.3 um | 63 groups, 630 cells |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built; `make check-views` passes | all built |
 
