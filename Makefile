@@ -17,7 +17,7 @@ SDC_SHIFT    := constraints/hsd_shift.sdc
 MACROS       := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
                 RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 SCAN_OUTPUTS := scan_out
-FLOW_COMMON  := flow/settings.tcl flow/common.tcl tools/tools.mk
+FLOW_COMMON  := flow/settings.tcl flow/common.tcl tools/tools.mk tools/layout_hooks.tcl
 
 # Synthesis and the equivalence check read one copy of the RTL, taken when
 # synthesis starts, since the sources can change while the flow runs

@@ -8,6 +8,9 @@ file mkdir $RESULTS_DIR $REPORTS_DIR
 
 set_thread_count $NUM_CORES
 
+# The place-and-route tool's own commands, by the names that the stages call
+source tools/layout_hooks.tcl
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------

@@ -108,7 +108,7 @@ connect_supplies
 check_placement -verbose
 check_supplies
 
-puts "eco_spef: [check_wiring] wiring faults"
+puts "eco_spef: [hook_check_wiring] wiring faults"
 detailed_route -check_only -output_drc $REPORTS_DIR/final_drc.rpt
 check_antennas
 report_design_area

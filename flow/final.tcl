@@ -16,7 +16,7 @@ unset_case_analysis [get_ports scan_en]
 # Checks and final database
 # ----------------------------------------------------------------------------
 
-puts "final: [check_wiring] wiring faults"
+puts "final: [hook_check_wiring] wiring faults"
 detailed_route -check_only -output_drc $REPORTS_DIR/final_drc.rpt
 check_antennas
 check_placement -verbose

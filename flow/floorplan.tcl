@@ -89,7 +89,7 @@ puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" \
 foreach {layer x_pitch y_pitch} $TRACKS {
     make_tracks $layer -x_pitch $x_pitch -y_pitch $y_pitch -x_offset 0 -y_offset 0
 }
-align_tracks
+hook_align_tracks
 
 # ----------------------------------------------------------------------------
 # SRAMs

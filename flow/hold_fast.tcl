@@ -84,7 +84,7 @@ filler_placement $FILL_CELLS
 connect_supplies
 check_placement -verbose
 check_supplies
-puts "hold_fast: [check_wiring] wiring faults"
+puts "hold_fast: [hook_check_wiring] wiring faults"
 report_design_area
 
 save_stage $stage

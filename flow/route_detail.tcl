@@ -34,7 +34,7 @@ check_supplies
 # Checks and checkpoint
 # ----------------------------------------------------------------------------
 
-puts "route: [check_wiring] wiring faults"
+puts "route: [hook_check_wiring] wiring faults"
 detailed_route -check_only -output_drc $REPORTS_DIR/route_detail_check.rpt
 report_design_area
 
