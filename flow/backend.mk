@@ -19,7 +19,8 @@ SIGNOFF_BARS   := $(if $(filter 1,$(RELEASE)),--release,)
 STAMP_cts          := $(BUILD)/place_detail.stamp flow/cts.tcl $(BACKEND_COMMON)
 STAMP_route_global := $(BUILD)/cts.stamp flow/route_global.tcl $(BACKEND_COMMON)
 STAMP_route_detail := $(BUILD)/route_global.stamp flow/route_detail.tcl $(BACKEND_COMMON)
-STAMP_eco          := $(BUILD)/route_detail.stamp flow/eco.tcl $(BACKEND_COMMON)
+STAMP_clock_eco    := $(BUILD)/route_detail.stamp flow/clock_eco.tcl flow/clock_trim.tcl $(BACKEND_COMMON)
+STAMP_eco          := $(BUILD)/clock_eco.stamp flow/eco.tcl $(BACKEND_COMMON)
 STAMP_eco_spef     := $(BUILD)/eco.stamp flow/eco_spef.tcl $(BACKEND_COMMON)
 STAMP_hold_func    := $(BUILD)/eco_spef.stamp flow/hold_fast.tcl $(BACKEND_COMMON)
 STAMP_hold_shift   := $(BUILD)/hold_func.stamp flow/hold_fast.tcl $(BACKEND_COMMON)
@@ -27,7 +28,7 @@ STAMP_final        := $(BUILD)/hold_shift.stamp flow/final.tcl $(BACKEND_COMMON)
 STAMP_final_report := $(BUILD)/final.stamp flow/final_report.tcl flow/final_paths.tcl \
                       flow/path_groups.tcl $(SDC_SHIFT) $(BACKEND_COMMON)
 
-.PHONY: cts route_global route_detail eco route final-report gds views check-views check-views-selftest \
+.PHONY: cts route_global route_detail clock-eco eco route final-report gds views check-views check-views-selftest \
         layout-picture layout-pictures signoff signoff-run signoff-checks
 
 # ============================================================================
@@ -37,6 +38,7 @@ STAMP_final_report := $(BUILD)/final.stamp flow/final_report.tcl flow/final_path
 cts: $(BUILD)/cts.odb
 route_global: $(BUILD)/route_global.odb
 route_detail: $(BUILD)/route_detail.odb
+clock-eco: $(BUILD)/clock_eco.odb
 eco: $(BUILD)/eco.odb
 route: $(BUILD)/final.odb
 final-report: $(BUILD)/reports/history_file.rpt
@@ -58,7 +60,12 @@ $(BUILD)/route_detail.odb: $(BUILD)/route_detail.stamp $(BUILD)/route_global.odb
 	$(call run_layout,flow/route_detail.tcl,$(BUILD)/route_detail.log)
 	grep -h "^route:\|violations" $(BUILD)/route_detail.log | tail -4
 
-$(BUILD)/eco.odb: $(BUILD)/eco.stamp $(BUILD)/route_detail.odb
+# Skew of the routed clk tree, repaired and trimmed
+$(BUILD)/clock_eco.odb: $(BUILD)/clock_eco.stamp $(BUILD)/route_detail.odb
+	$(call run_layout,flow/clock_eco.tcl,$(BUILD)/clock_eco.log)
+	grep -h "^clock_eco:\|violations" $(BUILD)/clock_eco.log | tail -4
+
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp $(BUILD)/clock_eco.odb
 	$(call run_layout,flow/eco.tcl,$(BUILD)/eco.log)
 	grep -h "^eco:\|violations" $(BUILD)/eco.log | tail -3
 

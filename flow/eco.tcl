@@ -9,7 +9,7 @@ source flow/corners.tcl
 set ROUTE_THREADS      8
 set_thread_count $ROUTE_THREADS
 
-load_corner_stage route_detail
+load_corner_stage clock_eco
 unset_case_analysis [get_ports scan_en]
 set_dont_use $DONT_USE_CELLS
 set_extraction_rules_file $RCX_RULES
@@ -30,10 +30,18 @@ set ECO_MAX_SLEW       0.75
 set ECO_SETUP_MARGIN   0.40
 set ECO_HOLD_MARGIN    0.03
 
+# Setup repair in small steps only. On release 3.0's trimmed tree the
+# repair's buffering step stood where it had been taken back on the
+# untrimmed one: it resized 8,314 cells and added 1,066 buffers, 1.3% of
+# the area, for the last 0.03 to 0.09 ns of the margin, and the final
+# layout ended 0.139 ns over setup and at 56.4% utilization
+set ECO_SMALL_STEPS    1
+
 set_max_transition $ECO_MAX_SLEW [current_design]
-repair_routed_timing -setup_margin $ECO_SETUP_MARGIN -hold_margin $ECO_HOLD_MARGIN \
-    -extract_args [list -ext_model_file $RCX_RULES] \
-    -route_args [list -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER]
+hook_repair_routed_timing $ECO_SETUP_MARGIN $ECO_HOLD_MARGIN \
+    [list -ext_model_file $RCX_RULES] \
+    [list -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER] \
+    $ECO_SMALL_STEPS
 
 connect_supplies
 check_placement -verbose
@@ -43,7 +51,7 @@ check_supplies
 # Checks and final database
 # ----------------------------------------------------------------------------
 
-puts "eco: [check_wiring] wiring faults"
+puts "eco: [hook_check_wiring] wiring faults"
 detailed_route -check_only -output_drc $REPORTS_DIR/eco_drc.rpt
 check_antennas
 report_design_area
