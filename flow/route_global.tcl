@@ -20,10 +20,15 @@ set_dont_use $DONT_USE_CELLS
 # of the tracks; at these values 21 edges were left, all with free tracks.
 # The gated design's runs on release 3.0's outline each left one edge one
 # track over after repair, at an SRAM's corner where a gcell lies mostly
-# over the macro (capacity 3 to 17), at a Metal2 reserve of 0.35
+# over the macro (capacity 3 to 17), at a Metal2 reserve of 0.35. On the
+# smaller cores the edge left at or over capacity lay in the horizontal
+# layers just north of carry SRAM 0's west end, where the wires of its pin
+# edge turn west past the wires that leave the carry channel's mouth; a
+# Metal3 reserve of 0.15 gives each such gcell about one track more, and
+# detailed routing on this kit has room for it (29% of the tracks used)
 set ROUTE_ADJUSTMENTS {
     Metal2  0.30
-    Metal3  0.20
+    Metal3  0.15
     Metal4  0.10
     Metal5  0.10
 }

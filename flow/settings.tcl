@@ -36,12 +36,15 @@ set PLACE_SITE         CoreSite
 # after scan, clock tree and repair, which with the macros fills 56% of the
 # core. The gated layouts ended with 1,366,891 um2 of cells at a placement
 # density of 0.62 (trial h) and 1,391,659 and 1,393,100 um2 at 0.60 (runs
-# k and r3), whose wider spread the repair pays for. Cores of 4,813 and
-# 4,831 sites each left one gcell edge over at carry SRAM 0's north-west
-# corner, whose gcell then lies mostly over the SRAM, and 4,806 sites
-# routed at 56.4%; release 2.0's core of 4,835 sites, sized for 1,404,000
-# um2, holds 1,392,000 um2 at 55.7%
-set PLACED_CELL_AREA   1404000
+# k and r3), whose wider spread the repair pays for; release 2.0's core of
+# 4,835 sites and 437 rows, sized for 1,404,000 um2, held release 3.0's
+# first layout at 55.45%. Sized for 1,398,000 um2 the core has 4,829 sites
+# and 436 rows, 0.35% less area. On cores of 4,813 to 4,831 sites the
+# global route left one gcell edge at or over capacity in the horizontal
+# layers at carry SRAM 0's north-west corner until the Metal3 reserve came
+# down to 0.15 (flow/route_global.tcl); at 4,824 sites and that reserve one
+# vertical edge in the decoder's tables was one track over
+set PLACED_CELL_AREA   1398000
 
 # Growth from detailed placement to the final database, which the
 # floorplan check adds to a placed layout: 4.4% in the gated trial, for the
