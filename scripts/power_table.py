@@ -13,13 +13,13 @@ import csv
 import re
 import sys
 
-# Class by master, in this order; the clock tree by the names its builder
-# gives its cells
+# Class by master, in this order; the clock tree by the names that its
+# builder and the clock ECO's trim give its cells
 CLASSES = (
     ("SRAM macros", lambda cell, name: cell.startswith("RM_IHPSG13")),
     ("Clock gates", lambda cell, name: cell == "sg13g2_slgcp_1"),
     ("Flip-flops", lambda cell, name: re.match(r"sg13g2_s?df", cell) is not None),
-    ("Clock tree buffers and inverters", lambda cell, name: name.startswith(("clkbuf", "clkinv", "clkload"))),
+    ("Clock tree buffers and inverters", lambda cell, name: name.startswith(("clkbuf", "clkinv", "clkload", "clock_trim"))),
     ("Other logic", lambda cell, name: True),
 )
 
