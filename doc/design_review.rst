@@ -830,7 +830,11 @@ reading of release 2.1's records, and H10 from release 2.0's.
        included: an SRAM or a register group without a gate of its own
        gets an always-open gate of the layout, kept by ``dont_touch``. The
        tree is built to a skew limit, and a placed trial through the clock
-       tree came before the outline was fixed.
+       tree came before the outline was fixed. The tree limit alone left
+       the routed spread at 0.298 ns in the first release run, since the
+       builder's estimates miss the routes round the SRAMs, so a clock ECO
+       stage after routing trims the routed tree into a 0.140 ns window
+       (specification, section 6.4).
      - ``clock_gates`` of the floorplan check; the skew check of the
        back-end checks; the release record's skew, path-class slack and
        hold cell count

@@ -67,8 +67,8 @@ them.
 2 Pins, layers and supply
 =========================
 
-The abstract is 2,340.88 by 1,673.20 um. The die inside it runs from
-(0.08, 1.34) to (2,340.88, 1,673.20) um in the block's coordinates, which
+The abstract is 2,338.00 by 1,669.42 um. The die inside it runs from
+(0.08, 1.34) to (2,338.00, 1,669.42) um in the block's coordinates, which
 the GDS, the LEF and the DEF share. The abstract's outline starts at the
 coordinate origin, so a strip of 0.08 um on the west and 1.34 um on the
 south lies inside the abstract and outside the drawn die.
@@ -82,35 +82,35 @@ Edge   Layer   Pins   Ports, from the west or north end
 =====  ======  =====  =====================================================
 North  Metal2  103    ``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]`` (x
                       15.8 to 18.7 um), ``s_axil_bresp``, ``s_axil_rresp``
-                      (x 349.9 to 354.7), ``s_axil_wvalid``,
-                      ``s_axil_wstrb``, ``s_axil_wready`` (x 361.4 to
-                      366.2), ``s_axil_wdata`` (x 367.2 to 415.2) with
+                      (x 350.9 to 355.7), ``s_axil_wvalid``,
+                      ``s_axil_wstrb``, ``s_axil_wready`` (x 360.5 to
+                      365.3), ``s_axil_wdata`` (x 366.2 to 414.2) with
                       the other handshakes, ``s_axil_araddr[7:6]`` (x
-                      377.7 to 378.7), ``reg_clk`` (x 382.5),
-                      ``s_axil_awaddr[7:2]`` (x 393.1 to 397.9) and
-                      ``irq`` (x 399.8) among its bits, ``s_axil_rdata``
-                      (x 416.1 to 444.9, bit 1 at x 392.1),
-                      ``s_axil_araddr[5:2]`` (x 445.9 to 448.8),
-                      ``rst_n`` (x 449.7), ``reg_rst_n`` (x 450.7),
-                      ``clk`` (x 451.7)
-West   Metal3  271    ``s_code_`` (y 1,267.5 to 1,323.0 um), ``m_resid_``
-                      (y 1,064.3 to 1,092.8), ``s_resid_`` (y 595.5 to
-                      651.0), ``s_prev_`` (y 469.5 to 498.1),
-                      ``m_sample_`` (y 413.3 to 468.7)
-East   Metal3  18     ``scan_in[7:1]`` (y 1,286.9 to 1,297.8 um),
-                      ``scan_en`` (y 1,197.8), ``scan_mode`` (y 977.7),
-                      ``scan_out`` (y 832.4 to 845.0), ``scan_in[0]`` (y
-                      573.7)
+                      376.8 to 377.7), ``reg_clk`` (x 380.6),
+                      ``s_axil_awaddr[7:2]`` (x 391.2 to 396.0) and
+                      ``irq`` (x 412.3) among its bits, ``s_axil_rdata``
+                      (x 415.2 to 444.0, bit 1 at x 396.9),
+                      ``s_axil_araddr[5:2]`` (x 444.9 to 447.8),
+                      ``rst_n`` (x 448.8), ``reg_rst_n`` (x 449.7),
+                      ``clk`` (x 450.7)
+West   Metal3  271    ``s_code_`` (y 1,272.6 to 1,328.0 um), ``m_resid_``
+                      (y 1,061.7 to 1,090.3), ``s_resid_`` (y 594.7 to
+                      650.1), ``s_prev_`` (y 468.7 to 497.3),
+                      ``m_sample_`` (y 412.4 to 467.9)
+East   Metal3  18     ``scan_in[7:6]`` (y 1,291.1 to 1,291.9 um),
+                      ``scan_en`` (y 1,165.1), ``scan_mode`` (y 972.7),
+                      ``scan_out`` (y 832.4 to 844.2), ``scan_in[5:0]``
+                      (y 573.7 to 577.9)
 =====  ======  =====  =====================================================
 
 The block routes its signals on Metal1 to Metal5, and its abstract
 obstructs Metal1 to Metal5 and TopMetal1 over the whole die. The chip may
 route over the block on TopMetal2 only.
 
-The supply pins are the block's TopMetal1 straps: 61 ``VDD`` and 62
-``VSS`` straps, 2.2 um wide, running north to south over the core (1,652.3
-um long, or 1,652.7 um for 20 straps of each net), each net on a pitch of
-37.8 um, the first ``VSS`` strap at x 22.58 um and the first ``VDD``
+The supply pins are the block's TopMetal1 straps: 61 ``VDD`` and 61
+``VSS`` straps, 2.2 um wide, running north to south over the core (1,648.5
+um long, or 1,648.9 and 1,649.3 um for 23 and 9 of the ``VSS`` straps),
+each net on a pitch of 37.8 um, the first ``VSS`` strap at x 22.58 um and the first ``VDD``
 strap at x 41.48 um. The chip's grid connects to them from TopMetal2 with
 vias onto the straps, anywhere along their length. The straps feed the
 block's Metal5 straps and the Metal1 rails through via stacks, and the
@@ -150,26 +150,27 @@ figures.
 Clock        Corner  Earliest  Latest    Spread
                      (ns)      (ns)      (ns)
 ===========  ======  ========  ========  ========
-``clk``      slow    1.825     2.123     0.298
-``clk``      fast    0.796     0.937     0.141
-``reg_clk``  slow    1.959     1.972     0.013
-``reg_clk``  fast    0.822     0.837     0.014
+``clk``      slow    1.959     2.103     0.144
+``clk``      fast    0.822     0.945     0.123
+``reg_clk``  slow    1.967     1.985     0.018
+``reg_clk``  fast    0.819     0.832     0.013
 ===========  ======  ========  ========  ========
 
-The spread of ``clk`` at the slow corner, 0.298 ns, is over the
-specification's bound of 0.155 ns (specification, section 9). Its earliest
-sink is the clock pin of line SRAM 1 and its latest a register of the
-predictor's carry word. The block's own timing counts every sink at its own
+The spread of ``clk`` at the slow corner, 0.144 ns, is within the
+specification's bound of 0.155 ns (specification, section 9). The flow's
+clock ECO stage evened the routed tree's rising edges out to it (section
+6.4 of the specification); the falling edges spread over 0.261 ns, which
+no register uses. The block's own timing counts every sink at its own
 arrival, so the spread reaches the chip only through the arcs of the
 models.
 
 Sign-off's mean arrival over the rising-edge registers, midway between
 early and late with its 5% derating and with the same driving cell, is
 given in runs record "Run release_3_0". With an ideal edge at the pins the
-mean arrivals are 1.875 and 0.835 ns for ``clk`` and 1.930 and 0.817 ns
+mean arrivals are 1.952 and 0.855 ns for ``clk`` and 1.942 and 0.815 ns
 for ``reg_clk`` at the slow and fast corners (the session that writes the
 hand-off SDC). On that reading the mean insertion delay of ``reg_clk`` is
-0.055 ns longer than that of ``clk`` at the slow corner and 0.018 ns
+0.010 ns shorter than that of ``clk`` at the slow corner and 0.040 ns
 shorter at the fast one. The block's crossing paths are timed with these
 delays in place, so the chip balances the two clock *pins* against each
 other, not the registers behind them. To balance its own registers against
@@ -205,8 +206,8 @@ Every port in shift mode                     10.0 ns      --           its chain
 ===========================================  ===========  ===========  ==========
 
 The reference registers of the final layout, the same in both modes, are
-``u_predictor.g_lane[1].u_lane.diff_band1[8]$_DFFE_PP_/CLK`` for ``clk``
-and ``u_regbank.write_data[2]$_DFFE_PP_/CLK`` for ``reg_clk`` (runs
+``u_predictor.g_lane[1].u_lane.task_now[10]$_DFFE_PP0P_/CLK`` for ``clk``
+and ``u_regbank.image_y[6]$_DFFE_PP_/CLK`` for ``reg_clk`` (runs
 record "Run release_3_0"). The sign-off run drives every input with
 ``sg13g2_buf_4``. The hand-off SDC leaves the driving cells out, and the
 chip's own drivers take their place. The loads of the sign-off constraints
@@ -301,7 +302,7 @@ gates included, as part of ``make signoff``.
 Spare gates are placed for later metal-only ECOs. They stand in 70 groups
 on a 10 by 7 grid at a pitch of 250 um over the core, each group at the
 free place nearest its grid point. The largest distance from a standard
-cell to its nearest group is 190.3 um, measured centre to centre at the
+cell to its nearest group is 183.2 um, measured centre to centre at the
 spare stage, within the specification's 200 um (runs record "Run
 release_3_0"). The 700 spare cells take 8,636.5 um2. Each group holds the
 cells below.
@@ -681,29 +682,30 @@ Item                             Release 2.1             Release 3.0
 ``ID``                           0x4853_4403             0x4853_4404
 ``IRQ_STATUS`` at 0x38           on spare gates, in      in the source
                                  metal alone
-Die                              2,340.80 x 1,671.86 um  unchanged
-Abstract size                    2,340.88 x 1,673.20 um  unchanged
+Die                              2,340.80 x 1,671.86 um  2,337.92 x 1,668.08 um
+Abstract size                    2,340.88 x 1,673.20 um  2,338.00 x 1,669.42 um
 Obstructions                     Metal1 to Metal5 and    unchanged
                                  TopMetal1, whole die
-Supply straps                    61 ``VDD``, 62 ``VSS``  unchanged, same places
-                                 on TopMetal1            and lengths
+Supply straps                    61 ``VDD``, 62 ``VSS``  61 ``VDD``, 61 ``VSS``,
+                                 on TopMetal1            shorter and moved
 Signal pins                      392 (239 in, 153 out)   same names, directions,
                                                          edges, layers and shapes
-Pins moved along their edge      none                    212 of 392
+Pins moved along their edge      none                    387 of 392
 Clock gates                      none                    805, two on the way to
                                                          every sink of ``clk``
 Core reset                       through repair buffers  buffer tree, 151 buffers
                                                          in three levels
-Inputs with a diode inside       8                       15, of which 4 the same
-Largest antenna ratio (Metal5)   622.0                   846.6
-                                 (``m_sample_tready``)   (``scan_in[7]``)
+Inputs with a diode inside       8                       13, of which 4 the same
+Largest antenna ratio (Metal5)   622.0                   868.1
+                                 (``m_sample_tready``)   (``scan_in[0]``)
 Tie cells on SRAM inputs         1,428, one a pin        unchanged
 Spare cells                      630 in 63 groups, 14    700 in 70 groups, none
                                  gates in use            in use
 ===============================  ======================  ========================
 
-The outline is release 2.1's, since the core of release 3.0 is again sized
-for 1,404,000 um2 of placed cells (specification, section 8.1).
+The die is 2.88 um narrower and 3.78 um lower than release 2.1's, 13,625
+um2 or 0.35% smaller, since release 3.0's core is sized for 1,398,000 um2
+of placed cells in place of 1,404,000 um2 (specification, section 8.1).
 
 13.2 Registers
 --------------
@@ -717,66 +719,68 @@ behaviour changes.
 13.3 Pins
 ---------
 
-Of the 392 signal pins, 212 moved along their edge. Every pin kept its
-edge, its layer and its shape. The groups that moved are listed below by
-the lower-left corner of their shapes. The ``s_resid_``, ``s_prev_`` and
-``m_sample_`` streams, ``scan_in[7:2]``, the two low bits of each
-AXI4-Lite address and ``s_axil_araddr[4]`` kept their places.
+Of the 392 signal pins, 387 moved along their edge, since the die is
+smaller and the pins were placed again. Every pin kept its edge, its
+layer and its shape. The groups are listed below by the lower-left corner
+of their shapes; on the west edge a group's pins moved together.
 
 ========================================  =====  ========================  ========================
 Pins                                      Edge   Release 2.1 (um)          Release 3.0 (um)
 ========================================  =====  ========================  ========================
-``s_code_``                               West   y 1,249.9 to 1,305.3      y 1,267.5 to 1,323.0
-``m_resid_``                              West   y 930.7 to 959.3          y 1,064.3 to 1,092.8
-``s_axil_araddr[7:6]``                    North  x 417.1 to 418.1          x 377.7 to 378.7
-``s_axil_araddr[5:2]``                    North  x 444.0 to 446.9          x 445.9 to 448.8
-``s_axil_awaddr[7:2]``                    North  x 422.9 to 435.3          x 393.1 to 397.9
-``s_axil_rdata``                          North  x 311.5 to 450.7          x 392.1 to 444.9
-``s_axil_wdata``                          North  x 358.5 to 427.7          x 367.2 to 415.2
-``s_axil_bresp``, ``s_axil_rresp``        North  x 321.1 to 325.9          x 349.9 to 354.7
-``s_axil_wstrb``, AXI4-Lite handshakes    North  x 377.7 to 404.6          x 361.4 to 391.2
-``clk``                                   North  x 139.7                   x 451.7
-``reg_clk``                               North  x 323.0                   x 382.5
-``irq``                                   North  x 451.7                   x 399.8
-``rst_n``                                 North  x 447.8                   x 449.7
-``reg_rst_n``                             North  x 432.5                   x 450.7
-``scan_in[0]``                            East   y 1,286.9                 y 573.7
-``scan_in[1]``                            East   y 1,287.7                 y 1,286.9
-``scan_en``                               East   y 573.7                   y 1,197.8
-``scan_mode``                             East   y 1,152.5                 y 977.7
-``scan_out``                              East   y 830.7 to 841.7          y 832.4 to 845.0
+``s_code_``                               West   y 1,249.9 to 1,305.3      y 1,272.6 to 1,328.0
+``m_resid_``                              West   y 930.7 to 959.3          y 1,061.7 to 1,090.3
+``s_resid_``                              West   y 595.5 to 651.0          y 594.7 to 650.1
+``s_prev_``                               West   y 469.5 to 498.1          y 468.7 to 497.3
+``m_sample_``                             West   y 413.3 to 468.7          y 412.4 to 467.9
+``s_axil_araddr``                         North  x 417.1 to 446.9          x 376.8 to 447.8
+``s_axil_awaddr``                         North  x 422.9 to 435.3          x 391.2 to 396.0
+``s_axil_rdata``                          North  x 311.5 to 450.7          x 396.9 to 444.0
+``s_axil_wdata``                          North  x 358.5 to 427.7          x 366.2 to 414.2
+``s_axil_bresp``, ``s_axil_rresp``        North  x 321.1 to 325.9          x 350.9 to 355.7
+``s_axil_wstrb``, AXI4-Lite handshakes    North  x 377.7 to 404.6          x 360.5 to 390.2
+``clk``                                   North  x 139.7                   x 450.7
+``reg_clk``                               North  x 323.0                   x 380.6
+``irq``                                   North  x 451.7                   x 412.3
+``rst_n``                                 North  x 447.8                   x 448.8
+``reg_rst_n``                             North  x 432.5                   x 449.7
+``scan_in[5:0]``                          East   y 1,286.9 to 1,296.1      y 573.7 to 577.9
+``scan_in[7:6]``                          East   y 1,296.9 to 1,297.8      y 1,291.1 to 1,291.9
+``scan_en``                               East   y 573.7                   y 1,165.1
+``scan_mode``                             East   y 1,152.5                 y 972.7
+``scan_out``                              East   y 830.7 to 841.7          y 832.4 to 844.2
 ========================================  =====  ========================  ========================
 
-Note that ``clk`` moved 312 um east, to the east end of the north pin
-field beside the resets. ``scan_in[0]`` moved 713 um south into the place
-that ``scan_en`` held, ``scan_en`` 624 um north and ``scan_mode`` 175 um
-south, and the ``m_resid_`` stream moved 134 um north. No other pin moved
-by more than 115 um.
+Note that ``clk`` moved 311 um east, to the east end of the north pin
+field beside the resets. ``scan_in[5:0]`` moved 713 to 718 um south, to
+the place that ``scan_en`` held, ``scan_en`` 591 um north and
+``scan_mode`` 180 um south, and the ``m_resid_`` stream moved 131 um north.
+No other pin moved by more than 114 um (a bit of ``s_axil_rdata``).
 
 13.4 Abstract
 -------------
 
-The two LEF abstracts hold the same macro size, the same obstructions on
-Metal1 to Metal5 and TopMetal1 over the whole die, and the same 123
-TopMetal1 supply straps at the same places and lengths. Their signal pins
-have the same names, directions and layers, and each is still one shape
-of 0.20 by 0.72 um (Metal2) or 0.72 by 0.20 um (Metal3). The antenna
-statements differ on 386 of the 392 signal pins, since the wiring is new,
-and number 2,951 against 2,773. The same 233 inputs give a gate area, and
-the same six inputs give none (section 9). The inputs with a diode inside
-the block are now ``m_sample_tready``, ``s_code_tlast``,
-``s_prev_tdata[5]``, ``[14]``, ``[16]``, ``[17]``, ``[18]``, ``[20]``,
-``[21]``, ``[23]`` and ``[27]``, ``s_resid_tvalid``, ``scan_en``,
-``scan_in[1]`` and ``scan_in[7]``. The largest antenna ratio on each layer
+The abstract of release 3.0 is 2.88 um narrower and 3.78 um lower, with
+the same obstructions on Metal1 to Metal5 and TopMetal1 over the whole
+die. Its TopMetal1 supply straps are 122 against 123 (61 ``VDD`` and 61
+``VSS``), 1,648.5 to 1,649.3 um long against 1,652.3 to 1,652.7 um, on the
+smaller core's pitch. The signal pins have the same names, directions and
+layers, and each is still one shape of 0.20 by 0.72 um (Metal2) or 0.72 by
+0.20 um (Metal3). The antenna statements differ on 385 of the 392 signal
+pins, since the wiring is new, and number 2,916 against 2,773. The same
+233 inputs give a gate area, and the same six inputs give none (section
+9). The inputs with a diode inside the block are now ``m_resid_tready``,
+``m_sample_tready``, ``s_axil_araddr[3]`` and ``[4]``, ``s_code_tlast``,
+``s_prev_tdata[22]``, ``[23]``, ``[28]`` and ``[29]``, ``scan_in[0]``,
+``scan_in[1]``, ``scan_in[7]`` and ``scan_mode``. The largest antenna ratio on each layer
 is given below.
 
 ===========  =============================  =============================
 Layer        Release 2.1                    Release 3.0
 ===========  =============================  =============================
-Metal2       37.6 (``s_axil_wstrb[0]``)     41.8 (``s_axil_wdata[8]``)
-Metal3       59.0 (``s_axil_wdata[23]``)    102.5 (``s_resid_tdata[21]``)
-Metal4       183.2 (``s_prev_tdata[17]``)   273.6 (``s_prev_tdata[20]``)
-Metal5       622.0 (``m_sample_tready``)    846.6 (``scan_in[7]``)
+Metal2       37.6 (``s_axil_wstrb[0]``)     40.2 (``s_axil_wstrb[3]``)
+Metal3       59.0 (``s_axil_wdata[23]``)    111.4 (``s_resid_tdata[4]``)
+Metal4       183.2 (``s_prev_tdata[17]``)   223.9 (``s_prev_tdata[23]``)
+Metal5       622.0 (``m_sample_tready``)    868.1 (``scan_in[0]``)
 ===========  =============================  =============================
 
 13.5 Clocks and hand-off constraints
@@ -791,16 +795,16 @@ arrivals come from the final report stage (section 3).
 ======================================  ==============  ==============
 Figure (ns)                             Release 2.1     Release 3.0
 ======================================  ==============  ==============
-``clk`` mean arrival, slow / fast       1.122 / 0.548   1.875 / 0.835
-``reg_clk`` mean arrival, slow / fast   1.175 / 0.496   1.930 / 0.817
-``clk`` earliest to latest, slow        1.139 to 1.294  1.825 to 2.123
-``clk`` earliest to latest, fast        0.549 to 0.622  0.796 to 0.937
-``reg_clk`` earliest to latest, slow    1.199 to 1.214  1.959 to 1.972
-``reg_clk`` earliest to latest, fast    0.501 to 0.511  0.822 to 0.837
+``clk`` mean arrival, slow / fast       1.122 / 0.548   1.952 / 0.855
+``reg_clk`` mean arrival, slow / fast   1.175 / 0.496   1.942 / 0.815
+``clk`` earliest to latest, slow        1.139 to 1.294  1.959 to 2.103
+``clk`` earliest to latest, fast        0.549 to 0.622  0.822 to 0.945
+``reg_clk`` earliest to latest, slow    1.199 to 1.214  1.967 to 1.985
+``reg_clk`` earliest to latest, fast    0.501 to 0.511  0.819 to 0.832
 ======================================  ==============  ==============
 
-The mean insertion delay grew by 0.753 ns on ``clk`` and 0.755 ns on
-``reg_clk`` at the slow corner, and by 0.287 and 0.321 ns at the fast
+The mean insertion delay grew by 0.830 ns on ``clk`` and 0.767 ns on
+``reg_clk`` at the slow corner, and by 0.307 and 0.319 ns at the fast
 corner. Release 2.1's reference pins were
 ``u_predictor.g_lane[2].u_lane.west[8]$_DFFE_PP_/CLK`` and
 ``u_regbank.image_y[4]$_DFFE_PP_/CLK``, and release 3.0's are given in
@@ -822,10 +826,10 @@ its port group, in ns. The clock pins' arcs are given below.
 Arc                                     2.1      3.0      2.1      3.0
                                         slow     slow     fast     fast
 ======================================  =======  =======  =======  =======
-``clk`` minimum period                  8.440    8.444    3.491    3.491
-``reg_clk`` minimum period              11.104   10.842   4.436    4.413
-``clk`` clock-tree path, latest         1.290    2.114    0.632    0.947
-``reg_clk`` clock-tree path, latest     1.242    1.997    0.545    0.869
+``clk`` minimum period                  8.440    8.386    3.491    3.492
+``reg_clk`` minimum period              11.104   10.513   4.436    4.264
+``clk`` clock-tree path, latest         1.290    2.126    0.632    0.951
+``reg_clk`` clock-tree path, latest     1.242    2.010    0.545    0.865
 ======================================  =======  =======  =======  =======
 
 The minimum periods stay under the periods of 8.51 and 17.02 ns. Every
@@ -839,47 +843,48 @@ arcs that changed most are listed below with the budget that each sits in
 Arc                                     2.1      3.0      2.1      3.0      Budget
                                         slow     slow     fast     fast
 ======================================  =======  =======  =======  =======  ============
-``s_prev_tvalid`` setup                 2.073    0.483    0.705    0.044    Streams
-``s_resid_tvalid`` setup                1.287    -0.140   0.373    -0.195   Streams
-``s_axil_araddr`` setup                 3.708    2.455    1.241    0.790    AXI4-Lite
-``s_code_tvalid`` setup                 2.437    1.345    0.837    0.436    Streams
-``m_sample_tready`` setup               2.180    1.175    0.753    0.368    Streams
-``m_resid_tready`` setup                3.055    2.532    1.098    0.913    Streams
-``s_axil_arvalid`` setup                2.523    2.320    0.818    0.766    AXI4-Lite
-``s_axil_araddr`` hold                  -0.224   0.775    -0.014   0.381    AXI4-Lite
-``s_axil_arvalid`` hold                 0.531    1.404    0.256    0.626    AXI4-Lite
-``m_resid_tlast`` clock-to-output       1.794    2.952    0.823    1.225    Streams
-``m_sample_tvalid`` clock-to-output     2.489    3.636    1.062    1.492    Streams
-``m_resid_tdata`` clock-to-output       1.885    3.008    0.853    1.284    Streams
-``s_axil_rdata`` clock-to-output        2.109    3.138    0.873    1.280    AXI4-Lite
-``s_resid_tready`` clock-to-output      3.870    4.033    1.536    1.647    Streams
-``s_prev_tready`` clock-to-output       5.096    4.964    2.036    2.062    Streams
+``s_prev_tvalid`` setup                 2.073    0.291    0.705    -0.026   Streams
+``s_resid_tvalid`` setup                1.287    -0.204   0.373    -0.215   Streams
+``s_axil_araddr`` setup                 3.708    2.328    1.241    0.744    AXI4-Lite
+``s_code_tvalid`` setup                 2.437    1.657    0.837    0.587    Streams
+``m_sample_tready`` setup               2.180    1.305    0.753    0.424    Streams
+``m_resid_tready`` setup                3.055    2.405    1.098    0.858    Streams
+``s_axil_arvalid`` setup                2.523    1.911    0.818    0.608    AXI4-Lite
+``s_code_tvalid`` hold                  0.322    1.342    0.234    0.606    Streams
+``s_axil_araddr`` hold                  -0.224   0.756    -0.014   0.364    AXI4-Lite
+``m_sample_tvalid`` clock-to-output     2.489    3.711    1.062    1.512    Streams
+``m_resid_tlast`` clock-to-output       1.794    3.012    0.823    1.259    Streams
+``m_resid_tdata`` clock-to-output       1.885    2.903    0.853    1.236    Streams
+``s_axil_wready`` clock-to-output       2.205    3.178    0.935    1.291    AXI4-Lite
+``s_axil_rdata`` clock-to-output        2.109    2.999    0.873    1.234    AXI4-Lite
+``s_resid_tready`` clock-to-output      3.870    4.174    1.536    1.672    Streams
+``s_prev_tready`` clock-to-output       5.096    5.273    2.036    2.148    Streams
 ======================================  =======  =======  =======  =======  ============
 
 Taken net of the growth in mean insertion delay, the clock-to-output of
-``s_prev_tready`` and ``s_resid_tready`` fell by 0.885 and 0.589 ns at the
+``s_prev_tready`` and ``s_resid_tready`` fell by 0.653 and 0.525 ns at the
 slow corner, the setup of ``s_prev_tvalid`` and ``s_resid_tvalid`` by
-0.837 and 0.674 ns and that of ``s_axil_araddr`` by 0.498 ns, and the
-setup of ``s_axil_arvalid`` grew by 0.552 ns. Release 2.1 read
-``IRQ_STATUS`` through spare gates (section 12.3), and release 3.0 reads
-it through the logic of synthesis. No other port arc moved by more
-than 0.41 ns beyond the insertion delay at the slow corner, or 0.16 ns at
-the fast corner.
+0.952 and 0.661 ns and that of ``s_axil_araddr`` by 0.613 ns, and the setup
+of the ``clk`` chains' scan inputs grew by 0.551 ns and that of
+``reg_rst_n`` by 0.455 ns. Release 2.1 read ``IRQ_STATUS`` through spare
+gates (section 12.3), and release 3.0 reads it through the logic of
+synthesis. No other port arc moved by more than 0.44 ns beyond the
+insertion delay at the slow corner, or 0.16 ns at the fast corner.
 
 The budgets count from the reference register, so the mean insertion
 delay of section 3 is added to a setup and taken from a clock-to-output
 before they are set against the inside budget. At the slow corner the
-tightest stream input is then ``m_resid_tready``, at 4.407 ns of its 4.8
-ns, and the tightest AXI4-Lite input ``s_axil_araddr[6]``, at 4.385 ns of
-9.0 ns. The latest outputs are ``s_code_tready`` and ``s_prev_tready`` at
-3.130 and 3.089 ns of 4.8 ns, and ``s_axil_rdata`` at 1.208 ns of 9.0 ns.
+tightest stream input is then ``m_resid_tready``, at 4.357 ns of its 4.8
+ns, and the tightest AXI4-Lite input ``s_axil_araddr[6]``, at 4.270 ns of
+9.0 ns. The latest outputs are ``s_prev_tready`` and ``s_code_tready`` at
+3.321 and 3.231 ns of 4.8 ns, and ``s_axil_wready`` at 1.236 ns of 9.0 ns.
 Every hold arc lies below the mean insertion delay of its clock, so the
 budgets' minimum delay of 0 meets it, by at least 0.151 ns
-(``scan_in[5]`` at the fast corner).
+(``scan_in[2]`` at the fast corner).
 
-At the slow corner the pins' capacitance changed on 380 of the 392 pins,
-most on the scan pins (``scan_mode`` from 0.244 to 0.070 pF).
-``s_prev_tready`` now has 0.151 pF against 0.004 pF, and its limit is 0.6
+At the slow corner the pins' capacitance changed on 381 of the 392 pins,
+most on the scan pins (``scan_in[0]`` from 0.064 to 0.309 pF).
+``s_prev_tready`` now has 0.142 pF against 0.004 pF, and its limit is 0.6
 pF instead of 0.3 pF. The four AXI4-Lite response outputs are still held
 at 0, each by a tie cell of its own, and have no arc.
 
@@ -913,7 +918,7 @@ Groups                                              63, 9 by 7      70, 10 by 7
 Pitch of the grid                                   270 um          250 um
 Spare cells                                         630             700
 Area of the spare cells                             7,772.9 um2     8,636.5 um2
-Largest distance from a cell to its nearest group   191.0 um        190.3 um
+Largest distance from a cell to its nearest group   191.0 um        183.2 um
 Spare gates in use                                  14 (ECO 2)      none
 ==================================================  ==============  ==============
 

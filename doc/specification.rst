@@ -650,6 +650,18 @@ These registers keep their multiplexers and sit behind their unit's level
 1 gate and an always-open level 2 gate. ``reg_clk`` has no gate at any
 level.
 
+The tree builder balances its branches on placement estimates, which do
+not see the routes of gated branches round the SRAMs, and the routed
+tree of release 3.0 spread over 0.227 ns at the slow corner. A stage after
+detailed routing evens it out: after the routed tree's repair it sizes
+the drivers of the tree's last levels, and puts a buffer in front of an
+early leaf, until every sink's rising arrival at the slow corner lies in a
+window of 0.140 ns, each round placed, routed and extracted. It touches no
+gate and moves no sink to another branch, so every register keeps its
+gates (runs record "Release 3.0: clock gating work", section 3.2). On the
+final layout the sinks of ``clk`` arrive within 0.144 ns at the slow
+corner.
+
 7 Error handling
 ================
 
@@ -692,25 +704,28 @@ the seven SRAMs. Release 3.0 sizes its outline from complete gated trials
 (runs record "Release 3.0: clock gating work"). Its gates free the enable
 multiplexers of about 4,500 register bits, but the always-open gates, the
 deeper tree and its hold cells take most of that back, so the final cells
-are 1.5% under release 2.0's. Cores narrower than release 2.0's left a
-gcell edge over in the global route at carry SRAM 0's corner or overfilled,
-and release 3.0 keeps release 2.0's core, as given below.
+are 0.9% under release 2.0's. Release 2.0's core held them at 55.45%, under
+the floor of 55.5%, and the core is sized for 1,398,000 um2 of cells. On
+cores of 4,822 to 4,829 sites the global route left one edge at or over
+capacity in the horizontal layers north of carry SRAM 0's west end, until
+the Metal3 reserve came down from 0.20 to 0.15; at 4,824 sites an edge in
+the decoder's tables was over. The SRAMs keep their places relative to the
+core's edges (section 8.2), so the east stacks moved 2.88 um west and the
+north ones 3.78 um down with the core's edges.
 
 ========================================  ======================  ======================
 Figure                                    Release 2.0             Release 3.0
 ========================================  ======================  ======================
-Final standard-cell area                  1,402,829 um2           1,382,478 um2
-Area that sizes the core                  1,404,000 um2           1,404,000 um2
+Final standard-cell area                  1,402,829 um2           1,389,689 um2
+Area that sizes the core                  1,404,000 um2           1,398,000 um2
 SRAM area                                 743,368 um2             743,368 um2
-Core area at 56%                          3,834,585 um2           3,834,585 um2
-Core                                      2,320.80 x 1,651.86 um  unchanged
-Die                                       2,340.80 x 1,671.86 um  unchanged
-Final utilization                         55.98%                  55.45%
+Core area at 56%                          3,834,585 um2           3,823,871 um2
+Rows and sites                            437 of 4,835            436 of 4,829
+Core                                      2,320.80 x 1,651.86 um  2,317.92 x 1,648.08 um
+Die                                       2,340.80 x 1,671.86 um  2,337.92 x 1,668.08 um
+Die area                                  3,913,490 um2           3,899,865 um2
+Final utilization                         55.98%                  55.84%
 ========================================  ======================  ======================
-
-The specification asks for a final utilization of 55.5% to 56.0%; release
-3.0's 55.45% misses it by 0.05 points and stands on the pending list with
-the die, which is not smaller.
 
 At the mission's 33,000 cells of about 19 um2 the core would be about
 2.45 mm2, or about 1,850 by 1,320 um.
