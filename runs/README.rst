@@ -385,3 +385,93 @@ session, and the cell area counts the spare cells where a trial has them
      - 0
      - 0
      - 1,382,478
+   * - o1a
+     - worktree on 566e773, core for 1,392,000 um2
+     - Global route after repair: stopped, one horizontal gcell edge at capacity (25 of 25) north of carry SRAM 0's west end; 4,822 sites, Metal3 reserve 0.20
+     - --
+     - --
+     - --
+     - 1
+     - --
+     - --
+   * - o3a
+     - worktree on 566e773, core for 1,396,000 um2
+     - Global route after repair: stopped, one horizontal edge at capacity (30 of 30) at the same corner; 4,826 sites, Metal3 reserve 0.20
+     - --
+     - --
+     - --
+     - 1
+     - --
+     - --
+   * - o1b
+     - worktree on 566e773, core for 1,398,000 um2
+     - Global route after repair: stopped, one horizontal edge over (25 of 24) at the same corner; 4,829 sites, Metal3 reserve 0.20
+     - --
+     - --
+     - --
+     - 1
+     - --
+     - --
+   * - o3b
+     - worktree on 566e773, core for 1,394,000 um2, Metal3 0.15
+     - Global route after repair: stopped, one vertical edge over (17 of 16) in the decoder's tables; 4,824 sites
+     - --
+     - --
+     - --
+     - 1
+     - --
+     - --
+   * - skew scratch runs
+     - databases of l2
+     - Routed tree repair and trims on copies of l2's global-route and routed databases, outside the stages: spread of clk from 0.296 ns down to 0.154 ns (runs record "Release 3.0: clock gating work", section 3.1)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - o1c
+     - worktree on 566e773, 4,829 sites, Metal3 0.15, first clock ECO stage
+     - Complete: clock ECO 0.227 to 0.154 ns; the first timing ECO's buffering step stood, utilization 56.4%, skew 0.154 ns
+     - +0.139 (flow)
+     - 0.000
+     - +0.093 (flow)
+     - 0
+     - 0
+     - 1,412,911
+   * - o1d
+     - worktree with 884f544's content
+     - Complete, the release's configuration: clock ECO 0.227 to 0.140 ns, final skew 0.144 ns, utilization 55.84%; project checks pass
+     - +0.124 (flow)
+     - 0.000
+     - +0.092 (flow)
+     - 0
+     - 0
+     - 1,389,689
+   * - o3c
+     - as o1d, first timing ECO in full steps at a 0.35 ns margin
+     - Complete: skew 0.141 ns, utilization 55.79%; not taken
+     - +0.055 (flow)
+     - 0.000
+     - +0.092 (flow)
+     - 0
+     - 0
+     - 1,387,972
+   * - record30b
+     - layout of o1d (884f544's content)
+     - Whole sign-off with --record: SIGNOFF PASS hsd (30 checks); wrote the rows of a75b7e2 in runs/signoff.csv; power 28.53 mW
+     - +0.124
+     - 0.000
+     - +0.092
+     - 0
+     - 0
+     - 1,389,689
+   * - release_3_0 (second run)
+     - d1d4e64
+     - Release 3.0 from a fresh clone with the release bars: SIGNOFF PASS hsd: 31 passed, power 28.53 mW; project checks pass, skew 0.144 ns, utilization 55.84%; exit 0; final.def equal to o1d's
+     - +0.124
+     - 0.000
+     - +0.092
+     - 0
+     - 0
+     - 1,389,689

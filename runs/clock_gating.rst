@@ -140,7 +140,7 @@ Tree limit      Builder's skew (ps)    Latency (ns)        Setup after tree
 ==============  =====================  ==================  ===================
 
 Routing and repair added 43 ps to the builder's figure in trial h. The
-complete runs on the release's outline that followed are given below, with
+complete runs that followed, before the clock ECO stage, are given below, with
 the rising skew of ``clk`` at the slow corner on the routed layout, the
 flow's own worst slack at each corner and the final utilization.
 
@@ -171,7 +171,8 @@ corner, whose gcell lies mostly over the SRAM on those cores. Runs j, k
 and m ran from clean clones with the second level's earlier
 grouping, in which each SRAM's clock pins took the group of their nearest
 flops; the others ran with each SRAM behind its own always-open gate.
-Run l2 is the release's configuration (runs record "Run release_3_0").
+Run l2 was the configuration of release 3.0's first release run (runs record
+"Run release_3_0", section 1).
 Its sinks arrive between 1.825 and 2.123 ns at the slow corner, and 98%
 of them within 1.882 to 2.037 ns (0.155 ns): the SRAM clock pins on their
 own gates come first, and one leaf of ``carry_word`` last.
@@ -182,8 +183,8 @@ hold cells, and the routed spread grew further from the builder's figure
 within about 130 ps; the tails are SRAM capture registers and lane
 registers far from their unit gate on the late side, and lane registers
 and spare flops on the early side. No run met the specification's 0.155
-ns, and a repair of the routed tree's skew, by delay cells on the early
-leaves, was not tried.
+ns with the tree limit alone; the routed tree's repair and trim of
+sections 3.1 and 3.2 did.
 
 In trials c to g the scan enable's repair buffers and the predictor tree's
 branches ran from the carry channel to the logic north of the carry stack
@@ -201,6 +202,114 @@ latency, so the final cells shrink by under 1%. The outline of release 3.0
 is sized from trial h's final area (specification, section 8.1). On that
 smaller outline a spare pitch of 270 um left a lane register 216.7 um from
 its nearest group, and the pitch became 250 um.
+
+3.1 Where the routed spread comes from
+--------------------------------------
+
+The arrivals of run l2's sinks were read at three stages of its own
+databases, at the slow corner without derates (the specification's
+measure): 0.160 ns after the tree on placement estimates (only one SRAM
+pin outside a 0.155 ns window), 0.341 ns on the global routes' estimates,
+and 0.296 ns after detailed routing and extraction. Against the placement
+estimates the global routes moved most sinks by -0.09 to +0.04 ns, and
+167 sinks by +0.13 to +0.16 ns: the branches that feed gates in the carry
+channel from buffers north of carry SRAM 0 run round the SRAM's west end,
+which the builder's estimates do not see (one leaf net of two loads was
+1,581 um long for a half perimeter of 660 um). The tree limit cannot
+reach a spread that only the routes make, and the tree had to be evened
+out on the routes themselves.
+
+These scratch runs, outside the flow's stages, tried the means at hand on
+run l2's databases:
+
+==========================================  ==================================
+Means                                       Spread of clk at the slow corner
+==========================================  ==================================
+The tool's repair of the routed tree        0.296 to 0.237 ns after detailed
+(limit 0.12 ns, no timing)                  routing; its own reading 0.205 ns
+The same repair on the global routes,       0.341 to 0.244 and 0.270 ns on
+twice, then detailed routing and the        the routes, 0.294 ns routed, 0.219
+repair of the routed tree                   ns after the routed repair
+A first trim of the leaf drivers' sizes     0.341 ns, then 0.262 to 0.295 ns
+on the global routes, each round routed     over five rounds: each new global
+again from scratch                          route moved the other clock routes
+The trim on the routed database, each       0.219 to 0.173 ns in four rounds;
+round placed and routed as an edit, leaf    late nets then had no size left
+drivers only
+The same, each size judged over the leaf    0.219 to 0.154 ns in four rounds
+nets that share the driver's input, and
+the drivers one level up for late nets
+The same, up to four levels up, counted     on release 3.0's outline 0.227 to
+through gates                               0.140 ns in three rounds
+==========================================  ==================================
+
+3.2 The clock ECO stage
+-----------------------
+
+The flow gained a stage after detailed routing, ``flow/clock_eco.tcl``. It
+runs the tool's repair of the routed tree with a limit of 0.08 ns and then
+the trim of ``flow/clock_trim.tcl``, whose rounds read the extracted
+arrivals, size drivers and add buffers, and have the edits placed, routed
+and extracted before the next round:
+
+- the window of 0.140 ns whose misses cost least, a late ps costing four
+  early ones, since a late net can only be pulled in by a faster driver;
+- each leaf net outside it gets the size of its driver (inverters with
+  inverters, buffers with buffers) whose misses over all the leaf nets
+  behind the driver's input net cost least; an early net that no size
+  brings in gets a buffer in front of its sinks;
+- for a net still late, the drivers one to four levels above it, counted
+  through gates, are sized the same way over the leaf nets behind their
+  own input nets.
+
+No gate is touched and no sink changes its branch, so every register keeps
+its gates. On release 3.0's layout the tool's repair took its round back,
+because it would have lost 34 ps of setup slack that was met, and the
+trim took the spread from 0.227 to 0.147, 0.141 and 0.140 ns in three
+rounds, which sized 240 drivers and added 8 buffers; a fourth round found
+no net outside the window. The timing ECOs after it moved
+the sinks by a few ps: the final layout's rising spread is 0.144 ns at the
+slow corner, and 0.123 ns at the fast one. The trim evens the rising
+edges alone; the falling spread at the slow corner is 0.261 ns (0.299 ns
+in run l2), which the registers do not use and the gates' latches see only
+through their timed enable paths.
+
+On the trimmed tree the first timing ECO's buffering step stood where on
+the untrimmed tree it had been taken back: it resized 8,314 cells and
+added 1,066 buffers, 1.3% of the area, for the last 0.03 to 0.09 ns of
+its 0.40 ns margin on nominal wires, and that layout ended at 56.4%
+utilization with 0.139 ns of setup slack. That ECO now takes small steps
+only (``flow/eco.tcl``); a trial that kept the full repair with a margin
+of 0.35 ns ended at 55.79% with +0.055 ns, against 55.84% and +0.124 ns
+with small steps (the flow's own figures).
+
+3.3 The outline, sized again
+----------------------------
+
+With run l2's cells the core of release 2.0 is 0.1 point under the floor of
+55.5%. Sized for 1,398,000 um2 in place of 1,404,000 um2, the core has
+4,829 sites and 436 rows (2,317.92 x 1,648.08 um, 0.35% less area). Trials
+to the global route, each from the same netlist:
+
+=====  ====================================  ====================================
+Core   Global route reserves                 Repaired global route
+=====  ====================================  ====================================
+4,822  Metal2 0.30, Metal3 0.20              One horizontal edge at capacity, just
+                                             north of carry SRAM 0's west end
+4,826  Metal2 0.30, Metal3 0.20              One horizontal edge at capacity, at
+                                             the same corner
+4,829  Metal2 0.30, Metal3 0.20              One horizontal edge over (capacity
+                                             24, usage 25), at the same corner
+4,829  Metal2 0.30, Metal3 0.15              No overflow
+4,824  Metal2 0.30, Metal3 0.15              One vertical edge over in the
+                                             decoder's tables
+=====  ====================================  ====================================
+
+The edge that stops the smaller cores lies in the pin keep-out north of
+carry SRAM 0's west end, where the wires of the SRAM's pin edge turn west
+past those that leave the carry channel's mouth, and it is horizontal, so
+the Metal3 reserve was lowered from 0.20 to 0.15. The release takes 4,829
+sites with that reserve.
 
 4 Proofs
 ========

@@ -24,42 +24,44 @@ reaches its flops through a planned buffer tree (specification, section
 6.2). The RTL was frozen for release 3.0 at commit `628f898`, where the
 bench, the gate proofs and the equivalence proofs passed.
 
-**Release 3.0 is not signed off.** From a fresh clone of commit `391b13b`, `make signoff
-RELEASE=1` (49.4 minutes, run `release_3_0`) gave `SIGNOFF PASS hsd: 31
-passed` under the release bars, with the power goal met at 27.63 mW
-against release 2.0's 54.52 mW, and the project's checks passed but for
-two: the skew of `clk` (0.298 ns against 0.155 ns) and the final
-utilization (55.45% against 55.5% to 56.0%), so the run exited 2; the die
-is release 2.0's and not smaller. These three stand in
-`signoff/pending` with their best figures and causes, and the record of the
-run is `runs/release_3_0.rst`; the gating work and its trials are in
-`runs/clock_gating.rst`.
+**Release 3.0 is signed off.** From a fresh clone of commit `d1d4e64`,
+`make signoff RELEASE=1` (40.6 minutes, run `release_3_0`) gave
+`SIGNOFF PASS hsd: 31 passed` under the release bars, with the power goal met at 28.53 mW
+against release 2.0's 54.52 mW, and every project check passed, among them
+the skew of `clk` (0.144 ns against 0.155 ns) and the final utilization
+(55.84% against 55.5% to 56.0%) in an outline 0.35% smaller than release
+2.0's. The record of the run is `runs/release_3_0.rst`; the gating work,
+the routed tree's repair and trim, the outline's sizing and the trials are
+in `runs/clock_gating.rst`. A first release run, on commit `391b13b`,
+missed the skew (0.298 ns) and the utilization (55.45%); the flow's clock
+ECO stage and the smaller core came after it (runs record "Run
+release_3_0", section 1).
 
 The table below gives each target of release 3.0 against the figures of
-run `release_3_0` on commit `391b13b`, with release 2.0's beside them
+run `release_3_0` on commit `d1d4e64`, with release 2.0's beside them
 (run `release_2_0`; release 2.1 kept release 2.0's layout).
 
 | Target | Specification | Release 3.0 | Release 2.0 and 2.1 |
 |---|---|---|---|
-| Power, workload, typical corner | at most 32 mW (goal `power_mw`) | 27.63 mW (goal met) | 54.52 mW |
-| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.51 ns, slack >= 0 | +0.097 ns (decoder loop) | +0.108 ns |
-| Hold, fast corner, 50 ps uncertainty | slack >= 0 | +0.067 ns, an address input of line SRAM 1 | +0.089 ns |
-| Register clock crossings, beyond the 100 ps pin skew | >= 0 at both corners | 0.134 ns of hold at the fast corner, 0.531 ns at the slow one (flow's final report) | 0.116 and 0.323 ns |
-| Clock skew on `clk`, all sinks, slow corner | at most 0.155 ns | **0.298 ns, missed** (best of the trials 0.215 ns); 98% of the sinks within 0.155 ns | 0.155 ns |
+| Power, workload, typical corner | at most 32 mW (goal `power_mw`) | 28.53 mW (goal met) | 54.52 mW |
+| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.51 ns, slack >= 0 | +0.124 ns (decoder window) | +0.108 ns |
+| Hold, fast corner, 50 ps uncertainty | slack >= 0 | +0.092 ns, an address input of the accumulator SRAM | +0.089 ns |
+| Register clock crossings, beyond the 100 ps pin skew | >= 0 at both corners | 0.126 ns of hold at the fast corner, 0.520 ns at the slow one (flow's final report) | 0.116 and 0.323 ns |
+| Clock skew on `clk`, all sinks, slow corner | at most 0.155 ns | 0.144 ns rising (0.123 ns at the fast corner), after the flow's clock ECO trim | 0.155 ns |
 | Every `clk` sink behind the same gate levels | two gates, test enables on `scan_en` | 6,256 sinks behind two of 805 gates (3 unit, 560 inferred, 242 always open); floorplan check passes | no gate |
-| Final utilization | 55.5% to 56.0% | **55.45%, missed** | 55.98% |
-| Die | smaller by the area freed; at most 3,914,000 um2 (locked) | **3,913,490 um2, not smaller** | 3,913,490 um2 |
+| Final utilization | 55.5% to 56.0% | 55.84% | 55.98% |
+| Die | smaller by the area freed; at most 3,914,000 um2 (locked) | 3,899,865 um2, 2,337.92 x 1,668.08 um (0.35% smaller) | 3,913,490 um2 |
 | Global route before detailed routing | no overflow | 0 gcell edges | 0 |
-| Core reset | a designed distribution (H10) | buffer tree of 151 cells in 3 levels to 1,044 pins; recovery +4.870 ns (slow corner), removal +0.636 ns (fast corner) | 35 repair buffers in series, recovery +1.38 ns |
+| Core reset | a designed distribution (H10) | buffer tree of 151 cells in 3 levels to 1,044 pins; recovery +5.186 ns (slow corner), removal +0.601 ns (fast corner), flow's timing | 35 repair buffers in series, recovery +1.38 ns |
 | Throughput | <= 6,030 and <= 1,005 cycles | 6,000 and 1,000 | 6,000 and 1,000 |
 | Function | release 2.1's, `ID` 0x4853_4404 | equal from reset to release 2.1's RTL with gates read open and `ID` set aside; `ID` 0x4853_4404 | `ID` 0x4853_4403 |
 | Unit gates | no register loaded behind a closed gate | proved register by register in every state (`make gate-proofs`); planted fault found | -- |
 | Bench, coverage, mutants on the locked bench | 12 runs, 90% lines and branches, 85% and 70% of mutants | 12 of 12 pass with 6,000 and 1,000 cycles; 97.6% and 95.7%; 27 of 30 and 17 of 20; 3 of 3 planted faults caught | 12 of 12; 97.6% and 95.7%; 29 of 30 and 17 of 20 |
-| History file | flops and muxes, no latch; area and read slack reported | no latch or gate inside; 2,919 cells, 49,495 um2; read paths +6.012 ns (lanes) and +5.130 ns (gather) | 2,891 cells, 49,190 um2 |
-| Static IR drop | 3% per rail | 0.036% | 0.035% |
+| History file | flops and muxes, no latch; area and read slack reported | no latch or gate inside; 2,778 cells, 48,414 um2; read paths +5.898 ns (lanes) and +5.108 ns (gather) | 2,891 cells, 49,190 um2 |
+| Static IR drop | 3% per rail | 0.030% (VSS), 0.023% (VDD) | 0.035% |
 | DRC and LVS, IHP decks | no marker | DRC 0 violations (without the extra and density rules); LVS passes | DRC 0 violations; LVS passes |
-| Scan | 8 chains, gates open in shift | chains of 883, 883, 882 x 5 and 276 flops; all 8 shift through the gates (`make scan-sim`); with one gate's test enable tied low, chain 4 fails on the release's netlist | 883, 882 x 6, 276 |
-| Spare cells | a group within about 200 um of every cell | 70 groups, 700 cells, 8,636.5 um2; largest distance 190.3 um | 63 groups, 630 cells |
+| Scan | 8 chains, gates open in shift | chains of 883, 883, 882 x 5 and 276 flops; all 8 shift through the gates (`make scan-sim`) | 883, 882 x 6, 276 |
+| Spare cells | a group within about 200 um of every cell | 70 groups, 700 cells, 8,636.5 um2; largest distance 183.2 um | 63 groups, 630 cells |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built; `make check-views` passes | all built |
 
 ## Earlier releases
@@ -88,42 +90,33 @@ head. They stay in commit `9f58b64`.
 
 ## What is closed and what is open
 
-Closed under run `release_3_0`: every check of the sign-off command, the
-power goal (27.63 mW against 32 mW, from 54.52 mW), timing at every corner
-and mode, the crossings, the history file's structure, area and read
-slack, the gates' test enables and levels, the scan shift through every
-chain, the control outputs after reset with the gates' latches in the
-simulation, and the hand-off views. The findings of the review of release
-3.0's plan (P1 to P4), H10 (the core reset tree), H11 (the gates that the
-documents named now exist) and I1 (the timing table's rule) are closed
-with their runs in `doc/design_review.rst`, section 6.
-
-Open, and listed in `signoff/pending` with their best figures and causes:
-
-* **Skew of `clk`**: 0.298 ns rising at the slow corner against the
-  specification's 0.155 ns (best 0.215 ns in a trial). 98% of the sinks
-  lie within 0.155 ns; the tails are the SRAM clock pins on their own
-  always-open gates and single leaves of `carry_word` and the stores'
-  capture registers. Tree limits of 0.13, 0.10 and 0.07 ns were tried; a
-  repair of the routed tree's skew was not (runs record "Release 3.0:
-  clock gating work"). The paths that the skew could hurt keep their
-  slack: lane stage 3 +0.257 ns, the SRAM reads +0.362 ns, hold +0.067 ns.
-* **Final utilization**: 55.45% against 55.5% to 56.0%, and **the die**,
-  which is release 2.0's and not smaller. The gates free the enable
-  multiplexers, but the always-open gates, the deeper tree and its 980
-  hold cells take most of that back (cells 1.5% under release 2.0's).
-  Narrower cores left a gcell edge over at carry SRAM 0's corner or
-  overfilled (specification, section 8.1).
+Closed under run `release_3_0` on commit `d1d4e64`: every check of the
+sign-off command, the power goal (28.53 mW against 32 mW, from 54.52 mW),
+timing at every corner and mode, the crossings, the skew of `clk`, the
+final utilization in a smaller outline, the history file's structure,
+area and read slack, the gates' test enables and levels, the scan shift
+through every chain, the control outputs after reset with the gates'
+latches in the simulation, and the hand-off views. The findings of the
+review of release 3.0's plan (P1 to P4), H10 (the core reset tree), H11
+(the gates that the documents named now exist) and I1 (the timing table's
+rule) are closed with their runs in `doc/design_review.rst`, section 6.
+No target is open, and `signoff/pending` was removed.
 
 These stay as observations or limits of what was run:
 
-* `make timing-table` exits 1 on release 3.0's layout: the rows read from
-  -30.4 to +5.3 ps against sign-off, and one SRAM input's hold row
-  (`u_carry_store.u_high` `B_ADDR[4]`, +5.3 ps, sign-off +98.5 ps of
-  slack) is over the hopeful bound of 5 ps. Its cause is the flow's
-  extraction, which reads about 15% more capacitance on small nets and
-  has no setting for it. The output budgets are now read as sign-off reads
-  them.
+* The die is 0.35% smaller than release 2.0's, not the 2 to 3.5% that the
+  plan expected: the gates free the enable multiplexers, but the
+  always-open gates, the deeper tree, its 1,102 hold cells and the trim
+  take most of that back (cells 0.9% under release 2.0's), and the core is
+  sized to hold the final cells between 55.5% and 56.0% (specification,
+  section 8.1). Cores of 4,822 to 4,829 sites needed the Metal3 reserve
+  at 0.15 to route, and 4,824 sites did not route.
+* The clock ECO evens the rising edges of `clk`; the falling edges spread
+  over 0.261 ns at the slow corner. No register uses them; the gates'
+  latches see them through their timed enable paths.
+* `make timing-table` passes on release 3.0's layout: the rows read from
+  -39.8 to +4.2 ps against sign-off (runs record "Run release_3_0",
+  section 5).
 * Six mutants survive on the locked bench, within the bars; the two that
   only keep a clock gate open longer, and the four of release 2.x, are
   listed with their reasons in `tb/README.rst`, section 4.1.
