@@ -48,3 +48,18 @@ proc hook_align_tracks {} {
 proc hook_check_wiring {} {
     return [check_wiring]
 }
+
+# Setup repair on the failing paths alone: each step changes a few cells
+# and is timed before the next. With keep_places set, no other cell moves
+proc hook_repair_setup_failing {setup_margin {keep_places 0}} {
+    set repair_args {}
+    if {$keep_places} {
+        lappend repair_args -skip_cell_moves
+    }
+    repair_timing -setup -setup_margin $setup_margin -few_cells {*}$repair_args
+}
+
+# Placement and setup repair give slack beyond their target back as area
+proc hook_spend_slack {} {
+    set_opt_config -spend_slack 1
+}
