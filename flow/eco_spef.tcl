@@ -38,7 +38,7 @@ repair_design
 # Small steps only and no cell moves: a trial step of the full repair that
 # was then taken back still cleared the wires of 1,644 nets, and their
 # incremental route at 56% utilization cost 1.2 ns of detours
-repair_timing -setup -setup_margin $ECO_SPEF_SETUP_MARGIN -few_cells -skip_cell_moves
+hook_repair_setup_failing $ECO_SPEF_SETUP_MARGIN 1
 repair_timing -hold -hold_margin $ECO_SPEF_HOLD_MARGIN
 
 # ----------------------------------------------------------------------------
