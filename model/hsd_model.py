@@ -23,7 +23,7 @@ ESCAPE      = 16
 # Value of the read-only ID register at 0x00 in release 3.0. Release 2.1
 # reads 0x4853_4403, release 2.0 0x4853_4402, and releases 1.0 and 1.1
 # read 0x4853_4401.
-BLOCK_ID    = 0x4853_4404
+BLOCK_ID    = 0x4853_4405
 
 LENGTH      = 0
 UNDERRUN    = 1

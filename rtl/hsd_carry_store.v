@@ -4,6 +4,7 @@
 
 module hsd_carry_store (
     input  wire        clk,
+    input  wire        rst_n,
     input  wire        scan_mode,
     input  wire        read_enable,
     input  wire [8:0]  read_address,
@@ -23,6 +24,7 @@ module hsd_carry_store (
 
     hsd_sram_2p_512x32 u_low (
         .clk           (clk),
+        .rst_n         (rst_n),
         .scan_mode     (scan_mode),
         .read_enable   (read_enable),
         .read_address  (read_address),
@@ -35,6 +37,7 @@ module hsd_carry_store (
 
     hsd_sram_2p_512x32 u_high (
         .clk           (clk),
+        .rst_n         (rst_n),
         .scan_mode     (scan_mode),
         .read_enable   (read_enable),
         .read_address  (read_address),

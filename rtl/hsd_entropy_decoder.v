@@ -594,6 +594,7 @@ module hsd_entropy_decoder (
 
     hsd_sram_2p_256x32 u_accumulators (
         .clk           (clk),
+        .rst_n         (rst_n),
         .scan_mode     (scan_mode),
         .read_enable   (read_enable),
         .read_address  (read_band[7:0]),

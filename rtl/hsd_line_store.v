@@ -128,6 +128,7 @@ module hsd_line_store #(
 
             hsd_sram_1p_512x32 u_sram (
                 .clk          (clk),
+                .rst_n        (rst_n),
                 .scan_mode    (scan_mode),
                 .enable       (read_now | write_pair),
                 .write        (write_pair),

@@ -384,6 +384,7 @@ module hsd_predictor #(
 
     hsd_carry_store u_carry_store (
         .clk           (clk),
+        .rst_n         (rst_n),
         .scan_mode     (scan_mode),
         .read_enable   (prefetch_now & (generate_base != 8'd0)),
         .read_address  (generate_x[8:0]),
@@ -504,6 +505,7 @@ module hsd_predictor #(
 
     hsd_weight_store u_weight_store (
         .clk          (clk),
+        .rst_n        (rst_n),
         .scan_mode    (scan_mode),
         .enable       (|weight_read | |weight_write),
         .write        (|weight_write),

@@ -4,6 +4,7 @@
 
 module hsd_sram_1p_256x64 (
     input  wire        clk,
+    input  wire        rst_n,
     input  wire        scan_mode,
     input  wire        enable,
     input  wire        write,
@@ -39,9 +40,14 @@ module hsd_sram_1p_256x64 (
         .A_BIST_BM   (64'd0)
     );
 
-    // Read capture
-    always @(posedge clk) begin
-        read_pending <= memory_enable & ~write;
+    // Read capture. The flag is a term of the unit clock gates' enables, so
+    // it is reset with the core to leave those gates known after reset
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_pending <= 1'b0;
+        end else begin
+            read_pending <= memory_enable & ~write;
+        end
     end
 
     always @(posedge clk) begin

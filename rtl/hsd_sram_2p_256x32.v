@@ -4,6 +4,7 @@
 
 module hsd_sram_2p_256x32 (
     input  wire        clk,
+    input  wire        rst_n,
     input  wire        scan_mode,
     input  wire        read_enable,
     input  wire [7:0]  read_address,
@@ -60,9 +61,14 @@ module hsd_sram_2p_256x32 (
         .B_BIST_BM   (32'd0)
     );
 
-    // Read capture
-    always @(posedge clk) begin
-        read_pending <= read_memory_enable;
+    // Read capture. The flag is a term of the unit clock gates' enables, so
+    // it is reset with the core to leave those gates known after reset
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_pending <= 1'b0;
+        end else begin
+            read_pending <= read_memory_enable;
+        end
     end
 
     always @(posedge clk) begin

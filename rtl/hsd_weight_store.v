@@ -4,6 +4,7 @@
 
 module hsd_weight_store (
     input  wire         clk,
+    input  wire         rst_n,
     input  wire         scan_mode,
     input  wire         enable,
     input  wire         write,
@@ -24,6 +25,7 @@ module hsd_weight_store (
     // Directional weights low, spectral weights high
     hsd_sram_1p_256x64 u_low (
         .clk          (clk),
+        .rst_n        (rst_n),
         .scan_mode    (scan_mode),
         .enable       (enable),
         .write        (write),
@@ -35,6 +37,7 @@ module hsd_weight_store (
 
     hsd_sram_1p_256x64 u_high (
         .clk          (clk),
+        .rst_n        (rst_n),
         .scan_mode    (scan_mode),
         .enable       (enable),
         .write        (write),

@@ -47,7 +47,7 @@ module tb_control #(
     localparam [7:0] ERROR_WORD    = 8'h34;
 
     // ID read in release 3.0 (interface specification, section 4)
-    localparam [31:0] ID_VALUE     = 32'h4853_4404;
+    localparam [31:0] ID_VALUE     = 32'h4853_4405;
 
     localparam int BUSY        = 0;
     localparam int PASS        = 1;
