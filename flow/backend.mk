@@ -254,6 +254,9 @@ control-sim-selftest: $(BUILD)/final.odb
 	if $(call run_netlist_simulation,$(BUILD)/control_sim_bad,control_reset_tb,$(BUILD)/final.v tests/control_reset/control_reset_tb.sv,-DUNKNOWN_OUTPUT); \
 	    then exit 1; fi
 	grep -h "unknown control output" $(BUILD)/control_sim_bad/sim.log
+	if $(call run_netlist_simulation,$(BUILD)/control_sim_bad_gate,control_reset_tb,$(BUILD)/final.v tests/control_reset/control_reset_tb.sv,-DUNKNOWN_GATE); \
+	    then exit 1; fi
+	grep -h "unknown gate latch" $(BUILD)/control_sim_bad_gate/sim.log
 
 backend-selftest:
 	python3 scripts/check_backend.py --selftest

@@ -1,5 +1,5 @@
 // ============================================================================
-// control_reset_tb.sv   Control outputs known after reset, on a netlist
+// control_reset_tb.sv   Control outputs and gate latches known after reset
 // ============================================================================
 
 module control_reset_tb;
@@ -87,6 +87,14 @@ module control_reset_tb;
 
     int unknown = 0;
 
+    // ------------------------------------------------------------------------
+    // Clock gate latches, through the probe bound into every gate cell
+    // ------------------------------------------------------------------------
+
+    int gate_count    = 0;
+    int unknown_gates = 0;
+    bit checking      = 1'b0;
+
     // Resets of 40 clk cycles, over the minimum of 16; then 64 cycles of
     // checks after the two-flop release
     initial begin
@@ -97,6 +105,7 @@ module control_reset_tb;
         #1 rst_n = 1'b1;
         reg_rst_n = 1'b1;
         repeat (4) @(posedge clk);
+        checking = 1'b1;
         repeat (64) begin
             @(negedge clk);
             foreach (names[index]) begin
@@ -108,12 +117,57 @@ module control_reset_tb;
                 end
             end
         end
+        checking = 1'b0;
         if (unknown) begin
             $error("control: %0d unknown control output samples after reset", unknown);
         end else begin
             $display("control: 13 control outputs known for 64 cycles after reset");
         end
+        if (gate_count == 0) begin
+            $error("control: no clock gate found in the netlist");
+        end else if (unknown_gates) begin
+            $error("control: %0d unknown gate latch samples after reset, of %0d gates",
+                   unknown_gates, gate_count);
+        end else begin
+            $display("control: %0d gate latches known for 64 cycles after reset", gate_count);
+        end
         $finish;
     end
 
 endmodule
+
+// ============================================================================
+// Probe of one clock gate's latch
+// ============================================================================
+
+module gate_latch_probe (
+    input wire latch,
+    input wire clock
+);
+
+    int index;
+    wire value;
+
+    initial index = control_reset_tb.gate_count++;
+
+`ifdef UNKNOWN_GATE
+    assign value = index == 0 ? 1'bx : latch;
+`else
+    assign value = latch;
+`endif
+
+    // The latch holds while its clock is high, so the value at the falling
+    // edge is the one that the high phase passed
+    always @(negedge clock) begin
+        if (control_reset_tb.checking && $isunknown(value)) begin
+            if (control_reset_tb.unknown_gates < 20) begin
+                $display("control: gate latch %m unknown at %0t", $time);
+            end
+            control_reset_tb.unknown_gates++;
+        end
+    end
+
+endmodule
+
+// The kit's gate cell names its latch output int_fwire_int_GATE
+bind sg13g2_slgcp_1 gate_latch_probe u_probe (.latch(int_fwire_int_GATE), .clock(CLK));
