@@ -189,6 +189,7 @@ layout-pictures: $(BUILD)/final.def $(BUILD)/route_global.guide scripts/layout_p
 	    $(addprefix --lef ,$(GDS_LEFS)) --placement runs/placement.png \
 	    --guides $(BUILD)/route_global.guide \
 	    $$(test -f $(BUILD)/reports/congestion_repaired.rpt && echo --overflow $(BUILD)/reports/congestion_repaired.rpt) \
+	    --regions $(BUILD)/reports/place_regions.txt \
 	    --settings flow/settings.tcl --settings flow/route_global.tcl --congestion runs/congestion.png
 
 # ============================================================================

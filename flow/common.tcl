@@ -169,3 +169,144 @@ proc check_constraints {{allowed {}}} {
     }
     puts "check: constraints complete"
 }
+
+# ----------------------------------------------------------------------------
+# Ties of SRAM pins
+# ----------------------------------------------------------------------------
+
+# Pins of one SRAM that a tie of the same master holds, in runs of at most
+# fanout pins and span um along the SRAM's edge, move onto one tie: the one
+# nearest the middle of the run. The others are removed. The shared nets
+# are kept whole from then on. Returns the count of ties removed
+proc share_sram_ties {fanout span} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDefUnits]
+    set removed 0
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    foreach macro $macros {
+        array unset pins
+        foreach iterm [$macro getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
+            set source [$net getFirstOutput]
+            if {$source eq "NULL"} continue
+            set tie [$source getInst]
+            set tie_master [[$tie getMaster] getName]
+            if {![string match sg13g2_tie* $tie_master]} continue
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} continue
+            lappend pins($tie_master) [list $x $y $iterm $tie $source]
+        }
+        foreach tie_master [array names pins] {
+            set run {}
+            foreach pin [lsort -integer -index 0 $pins($tie_master)] {
+                if {[llength $run] == $fanout
+                    || ([llength $run] && [lindex $pin 0] - [lindex $run 0 0] > $span * $dbu)} {
+                    incr removed [merge_tie_run $run]
+                    set run {}
+                }
+                lappend run $pin
+            }
+            incr removed [merge_tie_run $run]
+        }
+    }
+    return $removed
+}
+
+proc merge_tie_run {run} {
+    if {[llength $run] < 2} {
+        return 0
+    }
+    set keep [lindex $run [expr {[llength $run] / 2}]]
+    set keep_net [[lindex $keep 4] getNet]
+    foreach pin $run {
+        if {$pin eq $keep} continue
+        lassign $pin x y iterm tie source
+        set old_net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $keep_net
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $old_net
+    }
+    set_dont_touch [get_nets [$keep_net getName]]
+    return [expr {[llength $run] - 1}]
+}
+
+# ----------------------------------------------------------------------------
+# SRAM roles and places relative to them
+# ----------------------------------------------------------------------------
+
+# Instance of each role of MACRO_PLACEMENT: instances of one master are
+# taken in name order, the first free one that matches the role's pattern.
+# Every SRAM must have a role
+proc macro_roles {} {
+    global MACRO_PLACEMENT
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros([[$inst getMaster] getName]) [$inst getName]
+        }
+    }
+    set roles {}
+    set taken {}
+    foreach {role master pattern place orientation} $MACRO_PLACEMENT {
+        if {![info exists macros($master)]} {
+            error "macro_roles: no instance of $master for $role"
+        }
+        set found ""
+        foreach name [lsort $macros($master)] {
+            # Escaped brackets in flat names count as plain ones
+            set plain [string map {\\ ""} $name]
+            if {[lsearch -exact $taken $name] < 0 && [string match $pattern $plain]} {
+                set found $name
+                break
+            }
+        }
+        if {$found eq ""} {
+            error "macro_roles: no free instance of $master matches $pattern for $role"
+        }
+        lappend taken $found
+        dict set roles $role $found
+    }
+    foreach master [array names macros] {
+        foreach name $macros($master) {
+            if {[lsearch -exact $taken $name] < 0} {
+                error "macro_roles: $name ($master) has no place in MACRO_PLACEMENT"
+            }
+        }
+    }
+    return $roles
+}
+
+# A coordinate written as an edge and an offset in um, such as
+# carry_0.x0+17.92 or core.y1-20: x0 and y0 are the low edges, x1 and y1
+# the high ones, of the core or of the placed SRAM of that role
+proc anchored_coordinate {text roles} {
+    if {![regexp {^([a-z_0-9]+)\.([xy][01])([-+][0-9.]+)?$} $text -> anchor edge offset]} {
+        error "anchored_coordinate: cannot read $text"
+    }
+    set block [ord::get_db_block]
+    if {$anchor eq "core"} {
+        set box [$block getCoreArea]
+    } elseif {[dict exists $roles $anchor]} {
+        set box [[$block findInst [dict get $roles $anchor]] getBBox]
+    } else {
+        error "anchored_coordinate: no core or SRAM role $anchor in $text"
+    }
+    switch $edge {
+        x0 { set value [$box xMin] }
+        x1 { set value [$box xMax] }
+        y0 { set value [$box yMin] }
+        y1 { set value [$box yMax] }
+    }
+    if {$offset eq ""} {
+        set offset 0
+    }
+    expr {$value / double([$block getDefUnits]) + $offset}
+}

@@ -122,6 +122,11 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $SETUP_MARGIN_CTS
 detailed_placement
+
+# Area back from paths with slack to spare
+estimate_parasitics -placement
+repair_timing -recover_power 100
+detailed_placement
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

@@ -95,16 +95,6 @@ hook_align_tracks
 # SRAMs
 # ----------------------------------------------------------------------------
 
-# Instances of each master, in name order
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend macros([[$inst getMaster] getName]) [$inst getName]
-    }
-}
-foreach master [array names macros] {
-    set macros($master) [lsort $macros($master)]
-}
-
 proc snap {value step origin} {
     expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
 }
@@ -115,35 +105,11 @@ proc macro_size {master} {
     list [expr {[$cell getWidth] / double($dbu)}] [expr {[$cell getHeight] / double($dbu)}]
 }
 
-# Pick each role's instance
-set taken {}
+set roles [macro_roles]
 foreach {role master pattern place orientation} $MACRO_PLACEMENT {
-    if {![info exists macros($master)]} {
-        error "floorplan: no instance of $master for $role"
-    }
-    set found ""
-    foreach name $macros($master) {
-        # Escaped brackets in flat names count as plain ones
-        set plain [string map {\\ ""} $name]
-        if {[lsearch -exact $taken $name] < 0 && [string match $pattern $plain]} {
-            set found $name
-            break
-        }
-    }
-    if {$found eq ""} {
-        error "floorplan: no free instance of $master matches $pattern for $role"
-    }
-    lappend taken $found
-    set role_inst($role) $found
+    set role_inst($role) [dict get $roles $role]
     set role_size($role) [macro_size $master]
     set role_orient($role) $orientation
-}
-foreach master [array names macros] {
-    foreach name $macros($master) {
-        if {[lsearch -exact $taken $name] < 0} {
-            error "floorplan: $name ($master) has no place in MACRO_PLACEMENT"
-        }
-    }
 }
 
 # Corners and stacks at the east edge

@@ -13,6 +13,10 @@ unset_case_analysis [get_ports scan_en]
 
 set_dont_use $DONT_USE_CELLS
 
+# Setup repair gives the slack beyond its target back as area, here and in
+# every later stage, since the database keeps the setting
+hook_spend_slack
+
 # Scan data pins stay open until the chains are stitched
 check_constraints */$SCAN_DATA_PIN
 
@@ -78,12 +82,27 @@ while {[llength $frontier]} {
     set frontier $following
 }
 
+# Boxes from the placed SRAMs, each inside the core
+set roles [macro_roles]
+set core  [$block getCoreArea]
+set listing [open $REPORTS_DIR/place_regions.txt w]
 set groups {}
 foreach {region pattern members phase boxes} $PLACE_REGIONS {
     set db_region [odb::dbRegion_create $block $region]
     set area 0.0
     foreach box $boxes {
-        lassign $box x0 y0 x1 y1
+        set coordinates {}
+        foreach text $box {
+            lappend coordinates [anchored_coordinate $text $roles]
+        }
+        lassign $coordinates x0 y0 x1 y1
+        if {$x0 >= $x1 || $y0 >= $y1
+            || round($x0 * $dbu) < [$core xMin] || round($x1 * $dbu) > [$core xMax]
+            || round($y0 * $dbu) < [$core yMin] || round($y1 * $dbu) > [$core yMax]} {
+            error [format "place: region %s box %.2f %.2f %.2f %.2f is empty or leaves the core" \
+                       $region $x0 $y0 $x1 $y1]
+        }
+        puts $listing [format "%s %.2f %.2f %.2f %.2f" $region $x0 $y0 $x1 $y1]
         odb::dbBox_create $db_region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
             [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
         set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
@@ -102,6 +121,7 @@ foreach {region pattern members phase boxes} $PLACE_REGIONS {
     puts [format "place: region %-8s %6d cells, %8.0f um2 of cells in %8.0f um2, %.0f%%" \
               $region $members $cell_area $area [expr {100.0 * $cell_area / $area}]]
 }
+close $listing
 
 # ----------------------------------------------------------------------------
 # Channel mouths
@@ -153,7 +173,8 @@ foreach {outer_pattern inner_pattern} $CHANNEL_STACKS {
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY \
-    -routability_target_rc_metric $PLACE_ROUTE_TARGET -random_seed $PLACE_SEED
+    -routability_target_rc_metric $PLACE_ROUTE_TARGET -random_seed $PLACE_SEED \
+    -keep_resize_below_overflow $PLACE_KEEP_REPAIR_OVERFLOW
 
 # The lanes' regions are lifted and the placement settles from where it
 # stands, so that the logic between the units can mix at their borders.
@@ -167,7 +188,8 @@ foreach {phase group db_region} $groups {
     }
 }
 global_placement -incremental -timing_driven -routability_driven -density $PLACE_DENSITY \
-    -routability_target_rc_metric $PLACE_ROUTE_TARGET -random_seed $PLACE_SEED
+    -routability_target_rc_metric $PLACE_ROUTE_TARGET -random_seed $PLACE_SEED \
+    -keep_resize_below_overflow $PLACE_KEEP_REPAIR_OVERFLOW
 foreach {phase group db_region} $groups {
     if {$phase eq "whole"} {
         odb::dbGroup_destroy $group
@@ -175,8 +197,18 @@ foreach {phase group db_region} $groups {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Design rules, once the placement has settled
+# ----------------------------------------------------------------------------
+
 estimate_parasitics -placement
 repair_design
+
+# The repair gives every constant SRAM pin a tie of its own, 1,430 ties in
+# the first trial without kept placement repairs. Pins of one SRAM share a
+# tie in runs along its edge, within the kit's fanout limit
+set shared [share_sram_ties $TIE_FANOUT $TIE_SPAN]
+puts "place: $shared SRAM pin ties removed, their pins share neighbours' ties"
 
 # ----------------------------------------------------------------------------
 # Reports and checkpoint

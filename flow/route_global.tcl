@@ -74,6 +74,7 @@ estimate_parasitics -global_routing
 report_corners route_global_before
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN_CTS
+repair_timing -recover_power 100
 repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement
 check_placement -verbose

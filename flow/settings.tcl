@@ -185,21 +185,35 @@ set PLACE_DENSITY      0.60
 set PLACE_ROUTE_TARGET 0.75
 
 # Global placement first keeps each lane, and the history file, inside a
-# region of its own, given as boxes in um (x0 y0 x1 y1) on the frozen
-# outline and sized for about 65% of the unit's cells. The lanes fill the
-# centre between the line SRAMs, weight SRAM 1 and carry SRAM 0, and the
-# history file stands where the three lanes meet, at the west end of the
-# room between the east stacks. A lane also takes the unnamed logic whose
-# nearest named load is one of its registers. The history file keeps its
-# hierarchy, so its own cells are named, and the lane logic that only it
+# region of its own, given as boxes (x0 y0 x1 y1) and sized for about 65%
+# of the unit's cells. Each edge of a box is written as an edge of the core
+# or of a placed SRAM and an offset in um, so that the boxes follow the
+# outline. The offsets give release 3.0's boxes on its outline. The lanes
+# fill the centre between the line SRAMs, weight SRAM 1 and carry SRAM 0,
+# and the history file stands where the three lanes meet, at the west end
+# of the room between the east stacks. A lane also takes the unnamed logic
+# whose nearest named load is one of its registers. The history file keeps
+# its hierarchy, so its own cells are named, and the lane logic that only it
 # loads stays free. The lanes' regions are then lifted and the placement
 # settles, which gave back all but 1% of the wirelength that the regions
 # cost while every lane stayed in one piece
 set PLACE_REGIONS {
-    lane_0   {u_predictor.g_lane\[0\].*}  fan_in  first  {{900 1000 1600 1253} {900 1253 1500 1430} {1040 880 1370 1000}}
-    lane_1   {u_predictor.g_lane\[1\].*}  fan_in  first  {{1660 640 2310 1230}}
-    lane_2   {u_predictor.g_lane\[2\].*}  fan_in  first  {{900 420 1600 720} {960 280 1540 420} {1040 720 1370 880}}
-    history  {u_predictor.u_history.*}    named   whole  {{1370 720 1630 1000}}
+    lane_0   {u_predictor.g_lane\[0\].*}  fan_in  first  {
+        {line_1.x1+36.96  weight_1.y0-319.22  weight_1.x0+56.80  weight_1.y0-66.22}
+        {line_1.x1+36.96  weight_1.y0-66.22   weight_1.x0-43.20  accumulator.y0-89.56}
+        {line_1.x1+176.96 weight_1.y0-439.22  carry_0.x0-272.08  weight_1.y0-319.22}
+    }
+    lane_1   {u_predictor.g_lane\[1\].*}  fan_in  first  {
+        {carry_0.x0+17.92 carry_0.y1+91.37    core.x1-17.92      weight_1.y0-89.22}
+    }
+    lane_2   {u_predictor.g_lane\[2\].*}  fan_in  first  {
+        {line_1.x1+36.96  line_1.y1+217.32    carry_0.x0-42.08   carry_0.y1+171.37}
+        {line_1.x1+96.96  line_1.y1+77.32     carry_0.x0-102.08  line_1.y1+217.32}
+        {line_1.x1+176.96 carry_0.y1+171.37   carry_0.x0-272.08  weight_1.y0-439.22}
+    }
+    history  {u_predictor.u_history.*}    named   whole  {
+        {carry_0.x0-272.08 carry_0.y1+171.37  carry_0.x0-12.08   weight_1.y0-319.22}
+    }
 }
 
 # Outer and inner SRAM of each east stack, and the width of the soft
@@ -212,6 +226,18 @@ set CHANNEL_STACKS {
     u_predictor.u_carry_store.u_high.u_macro  u_predictor.u_carry_store.u_low.u_macro
 }
 set MOUTH_DEPTH        80
+
+# Timing-driven global placement repairs at overflows of 0.3 and 0.18 and
+# keeps what it adds below this overflow. At 0.1 neither phase keeps a
+# repair: release 3.0 kept 57,172 um2 from a repair at overflow 0.29, while
+# the cells still spread. The design rules are repaired once after global
+# placement, and setup at detailed placement
+set PLACE_KEEP_REPAIR_OVERFLOW 0.1
+
+# Constant SRAM pins on one tie: at most the kit's fanout limit, over at
+# most this span of the SRAM's edge in um
+set TIE_FANOUT         8
+set TIE_SPAN           20
 
 set SETUP_MARGIN       0.05
 

@@ -171,24 +171,19 @@ def read_def(path):
     return die, components, pins
 
 
-def read_regions(settings):
-    """Placement regions {name: [(x0, y0, x1, y1)]} of the settings, in um."""
-    text = ""
-    for path in settings:
-        with open(path) as source:
-            text += source.read()
-    found = re.search(r"^set PLACE_REGIONS \{\n(.*?)^\}", text, re.S | re.M)
-    if not found:
-        return {}
+def read_regions(path):
+    """Placement regions {name: [(x0, y0, x1, y1)]} as global placement wrote them, in um."""
     regions = {}
-    for line in found.group(1).splitlines():
-        fields = line.split(None, 1)
-        if len(fields) < 2:
-            continue
-        boxes = re.findall(r"\{([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)\}", fields[1])
-        if not boxes:
-            raise PictureError(f"cannot read the region line '{line.strip()}'")
-        regions[fields[0]] = [tuple(float(value) for value in box) for box in boxes]
+    with open(path) as listing:
+        for line in listing:
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) != 5:
+                raise PictureError(f"cannot read the region line '{line.strip()}'")
+            regions.setdefault(fields[0], []).append(tuple(float(value) for value in fields[1:]))
+    if not regions:
+        raise PictureError(f"{path} holds no region")
     return regions
 
 
@@ -457,6 +452,7 @@ def main():
     parser.add_argument("--placement")
     parser.add_argument("--guides")
     parser.add_argument("--overflow")
+    parser.add_argument("--regions", help="region boxes that global placement wrote")
     parser.add_argument("--settings", action="append", default=[],
                         help="flow scripts that set TRACKS and ROUTE_ADJUSTMENTS")
     parser.add_argument("--congestion")
@@ -479,7 +475,7 @@ def main():
                 _die, start_components, _pins = read_def(args.start)
                 new_cells = ({item[0] for item in components if not item[1].startswith(SKIPPED_MASTERS)}
                              - {item[0] for item in start_components})
-            regions = read_regions(args.settings) if args.settings else {}
+            regions = read_regions(args.regions) if args.regions else {}
             paint_placement(die, components, pins, sizes, units, args.scale, args.placement, new_cells, regions)
             if new_cells is not None:
                 print(f"pictures: {len(new_cells)} cells that the start layout lacks are marked")
