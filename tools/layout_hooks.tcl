@@ -63,3 +63,9 @@ proc hook_repair_setup_failing {setup_margin {keep_places 0}} {
 proc hook_spend_slack {} {
     set_opt_config -spend_slack 1
 }
+
+# Area that setup repair may spend for 1% of the period far from its
+# target, in percent of the area
+proc hook_area_per_period {percent} {
+    set_opt_config -area_per_period $percent
+}
