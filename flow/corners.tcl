@@ -4,7 +4,12 @@
 
 set LIB_FAST           $PLATFORM_DIR/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set HOLD_MARGIN        0.1
-set SETUP_MARGIN_CTS   0.05
+
+# Setup margin of the repair behind the clock tree, on placement estimates,
+# which read the 200 worst endpoints of release 3.0's final layout 0.15 ns
+# worse on average than the slow corner's extraction (flow/margin_gaps.tcl).
+# At 0.05 the trial's tree stage spent 13,000 um2 more
+set SETUP_MARGIN_CTS   -0.10
 
 # Hold margin of the repair at the fast corner alone, which reads the port
 # paths as sign-off does

@@ -14,8 +14,13 @@ unset_case_analysis [get_ports scan_en]
 set_dont_use $DONT_USE_CELLS
 
 # Setup repair gives the slack beyond its target back as area, here and in
-# every later stage, since the database keeps the setting
+# every later stage, since the database keeps the settings. With no repair
+# kept in global placement, detailed placement starts 4 to 4.5 ns short of
+# the clock, where the repair prices 1% of the period at 1.2% of the area
+# by default; at 0.5% its placement ended 11,000 um2 smaller on the same
+# trial outline, with the same slack
 hook_spend_slack
+hook_area_per_period $AREA_PER_PERIOD
 
 # Scan data pins stay open until the chains are stitched
 check_constraints */$SCAN_DATA_PIN

@@ -25,10 +25,16 @@ set_dont_use $DONT_USE_CELLS
 # layers just north of carry SRAM 0's west end, where the wires of its pin
 # edge turn west past the wires that leave the carry channel's mouth; a
 # Metal3 reserve of 0.15 gives each such gcell about one track more, and
-# detailed routing on this kit has room for it (29% of the tracks used)
+# detailed routing on this kit has room for it (29% of the tracks used).
+# Release 4.0's trials on cores of 4,774 to 4,795 sites, placed without the
+# buffers that global placement used to keep, left 1 to 4 edges one track
+# over at the west mouth of the weight channel and at carry SRAM 0's
+# north-west corner with Metal2 at 0.30 or 0.25 and Metal3 at 0.15; at 0.20
+# and 0.10 the cores of 4,786 and 4,795 sites routed without overflow, and
+# detailed routing used 28% of the tracks
 set ROUTE_ADJUSTMENTS {
-    Metal2  0.30
-    Metal3  0.15
+    Metal2  0.20
+    Metal3  0.10
     Metal4  0.10
     Metal5  0.10
 }
@@ -73,11 +79,25 @@ global_route -congestion_report_file $REPORTS_DIR/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners route_global_before
 repair_design
-repair_timing -setup -setup_margin $SETUP_MARGIN_CTS
-repair_timing -recover_power 100
+# The global-route estimate reads setup 0.20 ns better than the slow
+# corner's extraction (specification, section 9.1), so setup is repaired to
+# that margin, on the failing paths alone. The full repair to that margin
+# added 15,000 to 23,000 um2 in trials; with none here the timing ECO left
+# the slow corner 0.08 to 0.10 ns short and added 730 to 1,050 hold cells
+set SETUP_MARGIN_ROUTE 0.20
+hook_repair_setup_failing $SETUP_MARGIN_ROUTE
 repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement
 check_placement -verbose
+
+# The router keeps the first route's congestion markers and writes them into
+# a later route's report when that route stores none (GRT-1279), which
+# stopped four trials whose repaired route had no overflow. They are
+# dropped before the second route
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+}
 file delete $REPORTS_DIR/congestion_repaired.rpt
 global_route -congestion_report_file $REPORTS_DIR/congestion_repaired.rpt -verbose
 

@@ -32,19 +32,16 @@ set DIE_ASPECT_RATIO   1.4
 set CORE_MARGIN        10
 set PLACE_SITE         CoreSite
 
-# Outline of release 3.0: the standard-cell area of the final database
-# after scan, clock tree and repair, which with the macros fills 56% of the
-# core. The gated layouts ended with 1,366,891 um2 of cells at a placement
-# density of 0.62 (trial h) and 1,391,659 and 1,393,100 um2 at 0.60 (runs
-# k and r3), whose wider spread the repair pays for; release 2.0's core of
-# 4,835 sites and 437 rows, sized for 1,404,000 um2, held release 3.0's
-# first layout at 55.45%. Sized for 1,398,000 um2 the core has 4,829 sites
-# and 436 rows, 0.35% less area. On cores of 4,813 to 4,831 sites the
-# global route left one gcell edge at or over capacity in the horizontal
-# layers at carry SRAM 0's north-west corner until the Metal3 reserve came
-# down to 0.15 (flow/route_global.tcl); at 4,824 sites and that reserve one
-# vertical edge in the decoder's tables was one track over
-set PLACED_CELL_AREA   1398000
+# Outline: the standard-cell area of the final database after scan, clock
+# tree and repair, which with the macros fills 56% of the core. Release
+# 3.0's core of 4,829 sites and 436 rows was sized for 1,398,000 um2 and
+# ended at 1,389,689 um2 (55.84%). Release 4.0's final trials ended with
+# 1,377,774 to 1,399,808 um2 of cells, from one small change to the next,
+# and the cores of 4,774 to 4,795 sites that the 2% smaller die needs would
+# hold them at 56.2 to 57%. Sized for 1,388,000 um2 the core has 4,817
+# sites and 435 rows, 0.47% less area than release 3.0's, and the release
+# candidate ended at 55.97% (runs record "Release 4.0: area work")
+set PLACED_CELL_AREA   1388000
 
 # Growth from detailed placement to the final database, which the
 # floorplan check adds to a placed layout: 4.4% in the gated trial, for the
@@ -181,8 +178,11 @@ set PLACE_DENSITY      0.60
 # At the default of 1.0 the entropy decoder's low-entropy tables, which all
 # read the head of the bit window, overflowed the global route by 16 to 53
 # gcell edges after the clock tree; at 0.8 by none to 2, and at 0.75 by
-# none
-set PLACE_ROUTE_TARGET 0.75
+# none. Without the buffers that global placement used to keep, the design
+# rule buffers join the placement after it has spread, and at 0.75 the
+# repaired global route left 2 to 23 edges one track over beside the
+# decoder's tables, at (320, 480) to (590, 700) um; at 0.70 none
+set PLACE_ROUTE_TARGET 0.70
 
 # Global placement first keeps each lane, and the history file, inside a
 # region of its own, given as boxes (x0 y0 x1 y1) and sized for about 65%
@@ -220,12 +220,13 @@ set PLACE_REGIONS {
 # blockage along the inner one's west side. Without it the wires of the
 # weight channel overflowed the global route at weight SRAM 1's corner. At
 # 60 um the gated design, whose channel wires all leave by the west end,
-# left one edge over at carry SRAM 0's corner
+# left one edge over at carry SRAM 0's corner. Release 4.0's trials on
+# smaller cores all used 110 um
 set CHANNEL_STACKS {
     u_predictor.u_weight_store.u_low.u_macro  u_predictor.u_weight_store.u_high.u_macro
     u_predictor.u_carry_store.u_high.u_macro  u_predictor.u_carry_store.u_low.u_macro
 }
-set MOUTH_DEPTH        80
+set MOUTH_DEPTH        110
 
 # Timing-driven global placement repairs at overflows of 0.3 and 0.18 and
 # keeps what it adds below this overflow. At 0.1 neither phase keeps a
@@ -239,7 +240,14 @@ set PLACE_KEEP_REPAIR_OVERFLOW 0.1
 set TIE_FANOUT         8
 set TIE_SPAN           20
 
-set SETUP_MARGIN       0.05
+# Setup margin of detailed placement. On release 3.0's final layout the
+# placement estimate reads the 200 worst endpoints 0.15 ns worse on
+# average than the slow corner's extraction (flow/margin_gaps.tcl), and the
+# repair adds 1 to 1.5% of the period of its own for the wires to come, so
+# the repair may stop short of 0; the clock tree stage repairs to its own
+# margin. At -0.10 the trial's placement ended 19,000 um2 smaller
+set SETUP_MARGIN       -0.10
+set AREA_PER_PERIOD    0.5
 
 # Worst setup slack that placement may leave, about 5% of the clk period
 set SETUP_SLACK_TARGET -0.43

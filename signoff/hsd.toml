@@ -11,14 +11,20 @@ def   = "build/hsd/final.def"
 gds   = "build/hsd/final.gds"
 
 # ----------------------------------------------------------------------------
-# Goals of release 3.0
+# Goals of release 4.0
 # ----------------------------------------------------------------------------
 
-# Power at the workload, typical corner: release 2.0 burned 54.52 mW; the
-# clock gates are to bring it to 32 mW at most
+# Die 2% under release 3.0's 3,899,865 um2, at 1.4:1 and 55.5 to 56.0% final
+# utilization (specification, section 8.1)
+[[goal]]
+figure = "die_area_um2"
+max    = 3822000
+
+# Power at the workload, typical corner: release 3.0 burned 28.53 mW, and
+# the smaller die must not buy its area back with power
 [[goal]]
 figure = "power_mw"
-max    = 32
+max    = 29
 
 # ----------------------------------------------------------------------------
 # Planted faults
