@@ -59,15 +59,20 @@ def read(path):
 # ----------------------------------------------------------------------------
 
 def lef_pins(text):
-    """{pin: (direction, use, {figure: value summed over layers})} of the
-    first macro of a LEF file."""
+    """{pin: (direction, use, {figure: value})} of the first macro of a LEF
+    file. Partial areas are summed over their layers. A gate or diffusion
+    area given on several layers counts what the pin reaches once each
+    layer joins, so the largest of them is the pin's own."""
     pins = {}
     for name, body in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\s*$", text, re.M | re.S):
         direction = re.search(r"DIRECTION (\w+)", body)
         use = re.search(r"USE (\w+)", body)
         figures = {}
         for figure, value in re.findall(r"^\s*(ANTENNA\w+) ([\d.]+)", body, re.M):
-            figures[figure] = figures.get(figure, 0.0) + float(value)
+            if figure in ("ANTENNAGATEAREA", "ANTENNADIFFAREA"):
+                figures[figure] = max(figures.get(figure, 0.0), float(value))
+            else:
+                figures[figure] = figures.get(figure, 0.0) + float(value)
         pins[name] = (direction.group(1) if direction else "", use.group(1) if use else "SIGNAL", figures)
     return pins
 
@@ -301,6 +306,19 @@ def selftest():
     wrong_lef = f"{work}/wrong.lef"
     with open(wrong_lef, "w") as out:
         out.write(abstract("0.1", "0.7"))
+
+    # Gate area given layer by layer, as the abstract writer does when a
+    # lower layer reaches part of the gates: the largest figure counts
+    def layered(first, last):
+        return abstract(last, "0.7").replace(
+            f"    ANTENNAGATEAREA {last} LAYER Metal3 ;\n",
+            f"    ANTENNAGATEAREA {first} LAYER Metal2 ;\n    ANTENNAGATEAREA {last} LAYER Metal3 ;\n", 1)
+    layered_lef = f"{work}/layered.lef"
+    with open(layered_lef, "w") as out:
+        out.write(layered("0.2", "0.5"))
+    layered_wrong_lef = f"{work}/layered_wrong.lef"
+    with open(layered_wrong_lef, "w") as out:
+        out.write(layered("0.2", "0.3"))
     clocks = ("create_clock -name clk -period 8.5100 [get_ports {clk}]\n"
               "create_clock -name reg_clk -period 17.0200 [get_ports {reg_clk}]\n")
     def delay(kind, value, side, port):
@@ -323,11 +341,14 @@ def selftest():
         ("a stream budget of 4.0 ns", lambda: check_constraints(loose, "func", ports)),
         ("an abstract without antenna figures", lambda: check_abstract(bare_lef, netlist, [cell])),
         ("an abstract with a wrong gate area", lambda: check_abstract(wrong_lef, netlist, [cell])),
+        ("an abstract whose largest layered gate area is wrong",
+         lambda: check_abstract(layered_wrong_lef, netlist, [cell])),
         ("a views folder without files", lambda: check_files(work, "top")),
     ]
     good = True
     for name, case in (("constraints", lambda: check_constraints(good_sdc, "func", ports)),
-                       ("abstract", lambda: check_abstract(good_lef, netlist, [cell]))):
+                       ("abstract", lambda: check_abstract(good_lef, netlist, [cell])),
+                       ("layered abstract", lambda: check_abstract(layered_lef, netlist, [cell]))):
         try:
             passed = case()
         except CheckError as error:
