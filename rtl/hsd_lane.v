@@ -229,8 +229,14 @@ module hsd_lane #(
     // pair rows, since each drives about 60 mux selects
     reg  [3:0] second_half;
 
-    always @(posedge clk) begin
-        second_half <= {4{phase[1]}};
+    // The copies are a term of the predictor's clock gate enable, so they are
+    // reset with the core to leave that gate known after reset
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            second_half <= 4'd0;
+        end else begin
+            second_half <= {4{phase[1]}};
+        end
     end
 
     hsd_weighted_sum u_weighted_sum (
