@@ -26,7 +26,9 @@ and N6 to N12 were found while it was laid out (section 4). Findings F1 to
 F6, H9, H10 and G1 to G6 belong to release 2.1, a metal-only ECO on release
 2.0's layout (section 5). Findings P1 to P4 come from the review of the
 plan of release 3.0, which gates the clocks, and H11 and I1 from a reading
-of release 2.1's landed records (section 6). No requirement was eased.
+of release 2.1's landed records (section 6). Findings A1 to A9 come from
+the review of the plan of release 4.0, which recovers area, and J1 from a
+reading of release 3.0's records (section 7). No requirement was eased.
 
 1 Findings
 ==========
@@ -881,3 +883,109 @@ reading of release 2.1's records, and H10 from release 2.0's.
      - ``make timing-table-selftest``; the table on release 3.0's layout
        in the release record
 
+
+7 Review of release 4.0
+=======================
+
+Release 4.0 takes release 3.0's function to a smaller outline by moving
+the repairs of placement to where the placement has settled
+(specification, section 8.1). Its plan was reviewed once against the
+requirements, the released documents and the logs of release 3.0's
+reproduced layout, before any trial. A1 to A3 were serious and were fixed
+in the plan. J1 comes from a reading of release 3.0's four-state
+simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - A1
+     - A die 3% under release 3.0's needs 60,368 to 78,874 um2 of cells
+       out at 55.5 to 56.0%, while global placement's repairs left only
+       7,408 of their buffers (53,184 um2) in the final netlist, and a net
+       46,912 um2.
+     - Serious
+     - The goal is a die 2% smaller, at most 3,822,000 um2. A placed trial
+       through the clock tree comes first, with the area counted by class
+       and by the stage that inserted each cell (``scripts/area_table.py``).
+     - The trials' area tables in runs record "Release 4.0: area work";
+       the release record's die and utilization
+   * - A2
+     - Dropping one global placement phase's repair moves its buffers to
+       the next, less settled repair (overflow 0.36), and the design rule
+       buffers (about 620 nets over fanout 8) come back under other names.
+     - Serious
+     - Neither phase keeps a repair above overflow 0.1; the design rules
+       are repaired once after global placement and setup at detailed
+       placement. Trials are judged by the sum of every class and of the
+       sizing.
+     - The trials' area tables by class and stage; setup slack at the end
+       of placement in the release record
+   * - A3
+     - Tying every stage's margin to the table of finding I1 would take the
+       timing ECO's margin from 0.40 to 0.05 ns and leave slow-corner
+       paths near -0.36 ns on routed wires.
+     - Serious
+     - Each repairing stage's margin comes from its own wire reading
+       against the corner's extraction on the same endpoints, measured on
+       the final layout by ``flow/margin_gaps.tcl``; no margin is below
+       its gap. The I1 table stays a check of the final layout.
+     - The release record's table of margins and gaps
+   * - A4
+     - The 70 plain flops of the area table were taken for synchronizer
+       stages; they are the spare groups' flops.
+     - Minor
+     - The table names them.
+     - The area tables
+   * - A5
+     - The label first given to the ``read_pending`` finding was already
+       in use.
+     - Minor
+     - It is J1.
+     - None needed
+   * - A6
+     - Two growth figures were percentages of one region's cells, not of
+       the design.
+     - Minor
+     - Figures are given in um2.
+     - None needed
+   * - A7
+     - The lanes' and the history file's region boxes were absolute, and on
+       a smaller core lane 1's box passes the core's edge and lane 0's
+       reaches into weight SRAM 1's keep-out.
+     - Minor
+     - Each box edge is an edge of the core or of a placed SRAM with an
+       offset (specification, section 8.3); a box that leaves the core
+       stops global placement.
+     - Global placement's region list on release 4.0's outline
+   * - A8
+     - Removing buffers frees cell area, not tracks, and cores of 4,813 to
+       4,831 sites already left global-route edges at capacity.
+     - Minor
+     - The outline is fixed only from a trial whose global route has no
+       overflow.
+     - The trials' global routes in runs record "Release 4.0: area work"
+   * - A9
+     - Hold cells serve the SRAMs' own input hold as well as the tree's
+       skew.
+     - Minor
+     - The hold margin into the SRAMs is kept from its measured gap.
+     - The release record's table of margins and gaps
+   * - J1
+     - The SRAM wrappers' ``read_pending`` flags, terms of the decoder's
+       and the predictor's gate enables, had no reset, so both gate
+       latches stayed unknown after reset in the four-state simulation
+       until the first start.
+     - Minor
+     - Release 4.0 resets the flags with the core reset. The four-state
+       simulation now checks every gate latch after reset as well as the
+       control outputs; on the first layout with the flags reset it still
+       found the predictor's latch unknown, through each lane's
+       ``second_half`` copies, which also take the core reset now.
+     - ``make control-sim`` on release 4.0's netlist (it fails on release
+       3.0's: 126 unknown samples of the two gates)

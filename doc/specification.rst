@@ -650,6 +650,12 @@ These registers keep their multiplexers and sit behind their unit's level
 1 gate and an always-open level 2 gate. ``reg_clk`` has no gate at any
 level.
 
+Every register whose output is a term of a level 1 enable takes the core
+reset, the SRAM wrappers' read flags and the lanes' half-select copies
+among them, so every gate's latch holds a known value from the first edge
+after reset; behind a closed gate an unreset term would keep its own gate
+unknown in a four-state simulation.
+
 The tree builder balances its branches on placement estimates, which do
 not see the routes of gated branches round the SRAMs, and the routed
 tree of release 3.0 spread over 0.227 ns at the slow corner. A stage after
@@ -700,32 +706,37 @@ um inside it. The core area is
 
 where the final standard-cell area is that of the routed database after
 scan, clock trees, hold cells and repair, and 743,368 um2 is the area of
-the seven SRAMs. Release 3.0 sizes its outline from complete gated trials
-(runs record "Release 3.0: clock gating work"). Its gates free the enable
-multiplexers of about 4,500 register bits, but the always-open gates, the
-deeper tree and its hold cells take most of that back, so the final cells
-are 0.9% under release 2.0's. Release 2.0's core held them at 55.45%, under
-the floor of 55.5%, and the core is sized for 1,398,000 um2 of cells. On
-cores of 4,822 to 4,829 sites the global route left one edge at or over
-capacity in the horizontal layers north of carry SRAM 0's west end, until
-the Metal3 reserve came down from 0.20 to 0.15; at 4,824 sites an edge in
-the decoder's tables was over. The SRAMs keep their places relative to the
-core's edges (section 8.2), so the east stacks moved 2.88 um west and the
-north ones 3.78 um down with the core's edges.
+the seven SRAMs. Each release sizes its outline from complete trials.
+Release 3.0's gates freed the enable multiplexers of about 4,500 register
+bits, but the always-open gates, the deeper tree and its hold cells took
+most of that back, and its core was sized for 1,398,000 um2 of cells.
 
-========================================  ======================  ======================
-Figure                                    Release 2.0             Release 3.0
-========================================  ======================  ======================
-Final standard-cell area                  1,402,829 um2           1,389,689 um2
-Area that sizes the core                  1,404,000 um2           1,398,000 um2
-SRAM area                                 743,368 um2             743,368 um2
-Core area at 56%                          3,834,585 um2           3,823,871 um2
-Rows and sites                            437 of 4,835            436 of 4,829
-Core                                      2,320.80 x 1,651.86 um  2,317.92 x 1,648.08 um
-Die                                       2,340.80 x 1,671.86 um  2,337.92 x 1,668.08 um
-Die area                                  3,913,490 um2           3,899,865 um2
-Final utilization                         55.98%                  55.84%
-========================================  ======================  ======================
+Release 4.0 aimed at a die 2% smaller, at most 3,822,000 um2, which is a
+core of 4,774 sites by 432 rows holding at most 1,352,130 um2 of cells at
+56%. The repairs of placement were moved to where the placement has
+settled and their margins set from their measured gaps (section 9.1),
+the SRAM pins share ties, and the final cells of the trials still came to
+1,377,774 to 1,399,808 um2, since the buffers that a stage no longer keeps
+come back in another class (runs record "Release 4.0: area work"). Cores
+of 4,774 to 4,795 sites also left gcell edges over at the weight channel's
+mouth and at carry SRAM 0's corner. The core is sized for 1,388,000 um2 of
+cells, and the die goal stays open. The SRAMs keep their places relative
+to the core's edges (section 8.2), so the east stacks moved 5.76 um west
+and the north ones 3.78 um down with the core's edges.
+
+========================================  ======================  ======================  ======================
+Figure                                    Release 2.0             Release 3.0             Release 4.0
+========================================  ======================  ======================  ======================
+Final standard-cell area                  1,402,829 um2           1,389,689 um2           FINAL_CELLS
+Area that sizes the core                  1,404,000 um2           1,398,000 um2           1,388,000 um2
+SRAM area                                 743,368 um2             743,368 um2             743,368 um2
+Core area at 56%                          3,834,585 um2           3,823,871 um2           3,806,014 um2
+Rows and sites                            437 of 4,835            436 of 4,829            435 of 4,817
+Core                                      2,320.80 x 1,651.86 um  2,317.92 x 1,648.08 um  2,312.16 x 1,644.30 um
+Die                                       2,340.80 x 1,671.86 um  2,337.92 x 1,668.08 um  2,332.16 x 1,664.30 um
+Die area                                  3,913,490 um2           3,899,865 um2           3,881,414 um2
+Final utilization                         55.98%                  55.84%                  FINAL_UTIL
+========================================  ======================  ======================  ======================
 
 At the mission's 33,000 cells of about 19 um2 the core would be about
 2.45 mm2, or about 1,850 by 1,320 um.
@@ -769,7 +780,10 @@ their middle. The register bank sits in the north-west corner under the
 AXI4-Lite pins.
 
 Global placement starts with each lane and the history file inside a
-placement region of its own, given below. A lane holds its named
+placement region of its own, given below. Each edge of a region's boxes is
+an edge of the core or of a placed SRAM with an offset, so that the boxes
+follow the outline, and global placement stops on a box that leaves the
+core. A lane holds its named
 registers and the unnamed logic whose nearest named load is one of them.
 The history file holds its own cells, which synthesis names under its
 instance. The fill is the unit's cell area at placement over the
@@ -804,10 +818,10 @@ The history file keeps its region, so that it stays in one patch where the
 lanes meet. The entropy decoder has no region. Its sixteen low-entropy
 tables all read the head of the bit window, so their wires are the
 densest of the block although their cells are not. Placed for a routing
-demand of at most 75% of the capacity instead of 100%, the placement
+demand of at most 70% of the capacity instead of 100%, the placement
 spreads that logic. The outer SRAM of each east stack sends its wires out
 of the west end of its channel and along the west side of the inner SRAM,
-so a soft placement blockage 60 um wide keeps cells off that side, from
+so a soft placement blockage 110 um wide keeps cells off that side, from
 the channel's far edge to the inner SRAM's pin keep-out. With both, the
 global route after the clock tree ends without overflow.
 
@@ -952,6 +966,49 @@ sign-off does. That session and the routed ECOs repair to a margin of
 0.03 ns, which covers the most that the session reads more hopefully
 than sign-off on the same layout, 6.8 ps (runs record "Run release_2_0",
 section 4), with room for the routing of its own cells.
+
+9.1 Repair margins
+------------------
+
+Each stage that repairs timing reads the wires in its own way, and its
+margin covers what that reading sees better than sign-off. The gap of a
+reading is measured on a final layout by ``flow/margin_gaps.tcl``: the
+layout is timed at one corner alone, once with each reading and once on
+the corner's own extraction, and the gap is the reading's slack less the
+extraction's, over the 200 endpoints that the extraction reads worst. A
+gap above 0 reads the paths better than sign-off. The gaps below were
+measured on release 3.0's final layout (mean, and the largest in
+brackets), and set the margins of release 4.0.
+
+=====================  =======================  ========================  ========================  =============
+Stage                  Reading                  Setup gap, slow (ns)      Hold gap, fast (ns)       Margin (ns)
+=====================  =======================  ========================  ========================  =============
+Detailed placement     Placement estimate       -0.146 (+0.276)           --                        setup -0.10
+Clock tree             Placement estimate       -0.146 (+0.276)           +0.029 (+0.156);          setup -0.10,
+                                                                          SRAM inputs +0.059        hold 0.10
+                                                                          (+0.231)
+Global route           Global-route estimate    +0.202 (+0.502)           +0.010 (+0.071);          setup 0.20 on
+                                                                          SRAM inputs +0.023        failing paths,
+                                                                          (+0.092)                  hold 0.10
+Timing ECO             Nominal extraction       +0.289 (+0.394)           +0.008 (+0.040);          setup 0.40,
+                                                                          SRAM inputs +0.022        hold 0.03
+                                                                          (+0.044)
+ECO on corner wires,   Corner's own             timing table of the       timing table of the       setup 0.05,
+fast-corner hold       extraction               release record            release record            hold 0.03
+=====================  =======================  ========================  ========================  =============
+
+The placement estimate reads setup worse than the extraction, so the
+repairs on it may stop short of 0: the repair adds 1 to 1.5% of the period
+of its own for the wires to come, and at a margin of -0.10 ns the trials
+kept 19,000 um2 less at detailed placement and 13,000 um2 less behind the
+tree than at +0.05 ns. The global-route estimate reads setup 0.20 ns too
+well, so its repair keeps that margin, on the failing paths alone: the
+full repair to it added 15,000 to 23,000 um2 in trials, and with no setup
+repair there the timing ECO added up to 1,050 hold cells and left the slow
+corner up to 0.10 ns short. The timing ECO's margin covers the
+largest gap of its reading. Hold into the SRAMs keeps 0.1 ns on the
+placement and global-route estimates, which covers the mean gap at the
+SRAM inputs; every hold repair runs again on extracted wires.
 
 10 Size
 =======

@@ -215,10 +215,19 @@ proc clock_trim_round {clock width buffer_cell round} {
             set sum_x 0.0
             set sum_y 0.0
             set loads {}
+            # At the pins themselves: an SRAM's clock pin lies on its edge,
+            # far from the middle of the macro, and a buffer put there was
+            # legalized away from both ends of its net, which in one trial
+            # left a gate driving 0.18 pF and a sink 1.2 ns late
             foreach pin $pins {
-                set box [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
-                set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-                set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+                lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+                if {!$found} {
+                    set box [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+                    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+                    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+                }
+                set sum_x [expr {$sum_x + $pin_x}]
+                set sum_y [expr {$sum_y + $pin_y}]
                 lappend loads [get_full_name $pin]
             }
             set x [expr {$sum_x / [llength $pins] / $dbu}]
