@@ -27,10 +27,12 @@ set_extraction_rules_file $RCX_RULES
 # brought that to about 0.22 ns; the trim of flow/clock_trim.tcl then sizes
 # the tree's last levels into a window a little narrower than the
 # specification's, which leaves room for the timing ECOs that follow and
-# route round the tree
+# route round the tree. Release 3.0's ECOs widened a 0.140 ns window by 4
+# ps; on release 4.0's deeper tree they widened it by 18 ps to 0.158 ns,
+# and a window of 0.125 ns ended at 0.137 ns
 set CLOCK_REPAIR_SKEW    0.08
 set CLOCK_REPAIR_ROUNDS  3
-set CLOCK_TRIM_WINDOW    0.140
+set CLOCK_TRIM_WINDOW    0.125
 set CLOCK_TRIM_ROUNDS    6
 set CLOCK_TRIM_BUFFER    sg13g2_buf_2
 
