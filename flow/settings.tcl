@@ -40,7 +40,7 @@ set PLACE_SITE         CoreSite
 # and the cores of 4,774 to 4,795 sites that the 2% smaller die needs would
 # hold them at 56.2 to 57%. Sized for 1,388,000 um2 the core has 4,817
 # sites and 435 rows, 0.47% less area than release 3.0's; the release's
-# final cells fill it to 56.03% (runs record "Release 4.0: area work")
+# final cells fill it to 55.97% (runs record "Release 4.0: area work")
 set PLACED_CELL_AREA   1388000
 
 # Growth from detailed placement to the final database, which the

@@ -98,7 +98,7 @@ j1     i3, setup repair of the failing paths alone at the global  4,829  --     
        route, margin 0.20 ns
 j2     j1                                                         4,815  --          1,389,154   0
 j3     i3, full setup repair at the global route, margin 0.20 ns  4,829  --          --          1
-k1     j1 (the release's flow)                                    4,817  --          1,386,911   0
+k1     j1                                                         4,817  --          1,386,911   0
 k2     j1                                                         4,822  --          1,402,887   0
 k3     j1                                                         4,826  --          1,383,128   0
 =====  =========================================================  =====  ==========  ==========  ========
@@ -147,24 +147,41 @@ The outline is therefore sized from the final trials for the release
 ========================
 
 The release takes trial k1's outline, 4,817 sites by 435 rows, sized for
-1,388,000 um2 of cells. Its final database holds 1,386,911 um2, 56.03% of
-the core with the SRAMs, 1,224 um2 of cells over the 56.0% bound; the
-global route had no overflow, and the flow's final report met setup
-(+0.087 ns) and hold (+0.085 ns). The candidates were first judged
-against the area that sizes the core (56% of 3,806,014 um2), which the
-rows and sites round down to 3,801,885 um2, so k1 was taken for 55.97%.
-The die is 3,881,414 um2, 0.47% under release 3.0's and 1.6% over the
-goal. k3 (4,826 sites) fits the window at 55.70%, with a die of 3,897,436
-um2; k2 (4,822 sites) does not (56.3%).
+1,388,000 um2 of cells, with the flow of trial j1. The candidates were
+first judged against the area that sizes the core (56% of 3,806,014 um2),
+which the rows and sites round down to 3,801,885 um2: k1 was taken for
+55.97% and is 56.03%, 1,224 um2 of cells over the bound. k3 (4,826 sites)
+fits at 55.70%, with a die of 3,897,436 um2, and k2 (4,822 sites) does not
+(56.3%).
 
-Trial k1's clock ECO left the rising arrivals of ``clk`` over 0.175 ns,
-over the 0.155 ns target: two leaf nets of carry SRAM 0's capture
-registers stay 35 ps behind the trim's window, behind an inverter of the
-largest size whose net is long. Two trims of the same routed database with
-the late side weighted 12 and 40 times, in place of 4, widened the spread
-to 0.29 and 0.32 ns, since the drivers sized down to delay the early nets
-gave slow edges. k2's and k3's trims ended at 1.206 and 0.201 ns. The skew
-stays open with k1's figure.
+k1's clock ECO also left ``clk`` over its skew target (0.175 ns), and its
+trim could not pull in two leaf nets of carry SRAM 0's capture registers.
+Two trims of the same routed database with the late side weighted 12 and
+40 times, in place of 4, widened the spread to 0.29 and 0.32 ns. k2's trim
+ended at 1.206 ns: a buffer put in front of one SRAM clock pin stood at
+the macro's middle, and the legalizer moved it away from both ends of its
+net. The trim now puts such a buffer at the sinks' pins.
+
+The release RTL then changed (the lanes' half-select copies take the core
+reset), and the layout was made again on k1's outline (trial m1). Its
+trim reached 0.140 ns and the final report 0.158 ns: the timing ECO and
+the hold repairs after the trim widened the window by 18 ps. Trimmed to
+0.125 ns on the same routed database (m2), the final spread is 0.137 ns,
+the final cells are 1,384,485 um2 (55.97%), the global route had no
+overflow, and the flow's final report meets setup (+0.069 ns) and hold
+(+0.087 ns). m2 is the release's layout. The skew below is the rising spread of ``clk``
+at the slow corner in the final report (k2 and k3: the clock ECO's last
+reading, since no final report ran).
+
+=====  =========================================================  =====  ===========  ========  ========
+Trial  Change                                                     Sites  Final um2    Util      Skew
+=====  =========================================================  =====  ===========  ========  ========
+k1     j1's flow                                                  4,817  1,386,911    56.03%    0.176
+k2     j1's flow                                                  4,822  1,402,887    56.3%     1.206
+k3     j1's flow                                                  4,826  1,383,128    55.70%    0.201
+m1     k1, lanes' half select reset, trim buffers at the pins     4,817  1,383,242    55.94%    0.158
+m2     m1, trim window 0.125 ns                                   4,817  1,384,485    55.97%    0.137
+=====  =========================================================  =====  ===========  ========  ========
 
 5 Not run
 =========
