@@ -13,17 +13,19 @@ give what the chip needs beyond the interface specification: the views,
 the pins, the clocks and their insertion delay, the port budgets, the
 resets, scan and spare cells, the supply and the block's state of sign-off.
 
-These notes describe release 3.0, a new layout from synthesis with ECO 2
-in the source. ``IRQ_STATUS`` at 0x38 is therefore part of the register
-bank, and ``ID`` reads 0x4853_4404 (interface specification, section 4).
-Release 3.0 gates ``clk`` in two levels (specification, section 6.4) and
-drives the core reset through a buffer tree (specification, section 6.2).
-Its outline, obstructions and supply straps are those of release 2.1.
-Every figure in sections 1 to 10 comes from the final layout of release
-3.0 and names the run record that gives it. Section 11 lists what changed
-at the block's edge from release 1.1 to 2.0, section 12 what release 2.1
-changed, and section 13 what release 3.0 changes against release 2.1. The
-README gives the commit of each signed-off release.
+These notes describe release 4.0, a new layout from synthesis of release
+3.0's function in a core 0.47% smaller. ``ID`` reads 0x4853_4405
+(interface specification, section 4), and the SRAM wrappers' read flags
+now take the core reset, so every clock gate's latch is known after reset.
+``IRQ_STATUS`` at 0x38 is part of the register bank. ``clk`` is gated in
+two levels (specification, section 6.4), and the core reset reaches its
+flops through a buffer tree (specification, section 6.2). Sections 1 to
+10 describe release 3.0 and name the run record that gives each figure;
+section 14 gives what release 4.0 changes at the block's edge, with the
+figures of release 4.0's final layout. Section 11 lists what changed at
+the block's edge from release 1.1 to 2.0, section 12 what release 2.1
+changed, and section 13 what release 3.0 changed against release 2.1. The
+README gives the commit of each release and whether it is signed off.
 
 1 Views
 =======
@@ -928,3 +930,151 @@ Spare gates in use                                  14 (ECO 2)      none
 Release 2.1 drew 54.524 mW at the workload, typical corner (runs record
 "Run release_2_1"). Release 3.0's power at the same workload and corner,
 and its IR drop, are given in runs record "Run release_3_0".
+
+14 Changes from release 3.0 to release 4.0
+==========================================
+
+Release 4.0 is laid out again from synthesis. Its edge was compared with
+release 3.0's view by view: the LEF abstracts pin by pin (layer, shape and
+place) and strap by strap, and the Liberty models as lists of timing
+groups and then by value, at a slew of 0.0966 ns and the sign-off load of
+20 fF, each figure the larger of rise and fall over the bits of a port
+group. Release 3.0's figures come from its release run's views (runs
+record "Run release_3_0"), release 4.0's from the views of the recording
+run on commit ``bc190b2``, whose final DEF the release run reproduces
+(runs record "Run release_4_0"). The netlists, the GDS, the SPEF files and
+the antenna statements were not compared.
+
+14.1 The block
+--------------
+
+The block as a whole changed as given below.
+
+===============================  ======================  ========================
+Item                             Release 3.0             Release 4.0
+===============================  ======================  ========================
+``ID``                           0x4853_4404             0x4853_4405
+Gate latches after reset         two unknown until the   all known
+                                 first start
+Die                              2,337.92 x 1,668.08 um  2,332.16 x 1,664.30 um
+Abstract size                    2,338.00 x 1,669.42 um  2,332.24 x 1,665.64 um
+Obstructions                     Metal1 to Metal5 and    unchanged
+                                 TopMetal1, whole die
+Supply straps                    61 ``VDD``, 61 ``VSS``  61 ``VDD``, 61 ``VSS``,
+                                 on TopMetal1            3.8 um shorter, same x
+Signal pins                      392 (239 in, 153 out)   same names, directions,
+                                                         edges, layers and shapes
+Tie cells on SRAM inputs         1,428, one a pin        349, up to 8 pins each
+===============================  ======================  ========================
+
+The die is 5.76 um narrower and 3.78 um lower, 18,451 um2 or 0.47%
+smaller (specification, section 8.1). The SRAMs keep their places against
+the core's edges. The power at the workload is given in the release
+record.
+
+14.2 Pins
+---------
+
+Every signal pin kept its edge, layer and shape; all 392 moved, most by a
+few um with the smaller die. The groups are listed below by the lower-left
+corner of their shapes.
+
+========================================  =====  ========================  ========================
+Pins                                      Edge   Release 3.0 (um)          Release 4.0 (um)
+========================================  =====  ========================  ========================
+``s_code_``                               West   y 1,272.6 to 1,328.0      y 1,274.3 to 1,329.7
+``m_resid_``                              West   y 1,061.7 to 1,090.3      y 1,006.3 to 1,034.9
+``s_resid_``                              West   y 594.7 to 650.1          y 593.0 to 648.5
+``s_prev_``                               West   y 468.7 to 497.3          y 467.9 to 496.4
+``m_sample_``                             West   y 412.4 to 467.9          y 411.6 to 467.0
+``s_axil_araddr``                         North  x 17.7 to 447.8           x 17.7 to 444.9
+``s_axil_awaddr``                         North  x 15.8 to 396.0           x 15.8 to 394.1
+``s_axil_rdata``                          North  x 396.9 to 444.0          x 396.0 to 441.1
+``s_axil_wdata``                          North  x 366.2 to 414.2          x 363.3 to 411.3
+``s_axil_bresp``, ``s_axil_rresp``        North  x 350.9 to 355.7          x 314.4 to 320.1
+``s_axil_wstrb``                          North  x 361.4 to 364.3          x 358.5 to 361.4
+``clk``                                   North  x 450.7                   x 447.8
+``reg_clk``                               North  x 380.6                   x 372.9
+``irq``                                   North  x 412.3                   x 414.2
+``rst_n``                                 North  x 448.8                   x 445.9
+``reg_rst_n``                             North  x 449.7                   x 446.9
+``scan_in``                               East   y 573.7 to 1,291.9        y 573.7 to 1,290.2
+``scan_en``                               East   y 1,165.1                 y 1,160.9
+``scan_mode``                             East   y 972.7                   y 1,023.9
+``scan_out``                              East   y 832.4 to 844.2          y 823.2 to 835.8
+========================================  =====  ========================  ========================
+
+Note that ``scan_in[4]`` and ``scan_in[5]`` moved about 711 um north, from
+beside ``scan_in[3:0]`` (y 577.1 and 577.9) to beside ``scan_in[7:6]`` (y
+1,287.7 and 1,288.5), as the pin placer chose. The ``m_resid_`` stream
+moved 55 um south and ``scan_mode`` 51 um north. No other pin moved by more
+than 51 um (``s_axil_rdata[10]``).
+
+14.3 Clocks
+-----------
+
+The tree of release 4.0 is deeper, so both insertion delays grew. The
+figures are given below in ns: the mean arrivals as the hand-off SDC is
+written, the earliest and latest from the final report stage.
+
+======================================  ==============  ==============
+Figure (ns)                             Release 3.0     Release 4.0
+======================================  ==============  ==============
+``clk`` mean arrival, slow / fast       1.952 / 0.855   2.714 / 1.141
+``reg_clk`` mean arrival, slow / fast   1.942 / 0.815   2.500 / 1.056
+``clk`` earliest to latest, slow        1.959 to 2.103  2.688 to 2.846
+``clk`` earliest to latest, fast        0.822 to 0.945  1.107 to 1.272
+``reg_clk`` earliest to latest, slow    1.967 to 1.985  2.523 to 2.537
+``reg_clk`` earliest to latest, fast    0.819 to 0.832  1.059 to 1.070
+======================================  ==============  ==============
+
+The mean insertion delay grew by 0.762 ns on ``clk`` and 0.558 ns on
+``reg_clk`` at the slow corner, and by 0.286 and 0.241 ns at the fast
+corner, so ``reg_clk`` now arrives 0.214 ns before ``clk`` at the slow
+corner. The rising arrivals of ``clk`` spread over 0.158 ns at the slow
+corner, over the specification's 0.155 ns (README, open items). The
+chip's own skew between the two clock pins counts on top, as in section 3.
+
+14.4 Timing models
+------------------
+
+Both models of both releases hold the same 762 timing groups in 68 port
+and arc groups at each corner. The clock pins' arcs are given below.
+
+======================================  =======  =======  =======  =======
+Arc                                     3.0      4.0      3.0      4.0
+                                        slow     slow     fast     fast
+======================================  =======  =======  =======  =======
+``clk`` minimum period                  8.386    8.405    3.492    3.488
+``reg_clk`` minimum period              10.513   9.798    4.264    4.019
+``clk`` clock-tree path, latest         2.126    2.861    0.951    1.297
+``reg_clk`` clock-tree path, latest     2.010    2.563    0.865    1.104
+======================================  =======  =======  =======  =======
+
+The minimum periods stay under 8.51 and 17.02 ns. Every port arc counts
+from the clock pin, so most of each change is the longer tree:
+clock-to-output and hold grow by about the growth of the mean insertion
+delay, and setup shrinks by about as much. The arcs that changed most at
+the slow corner are listed below with the budget that each sits in
+(section 4).
+
+======================================  =======  =======  =======  =======  ============
+Arc                                     3.0      4.0      3.0      4.0      Budget
+                                        slow     slow     fast     fast
+======================================  =======  =======  =======  =======  ============
+``m_sample_tlast`` clock-to-output      2.590    3.948    1.130    1.618    Streams
+``s_prev_tready`` clock-to-output       5.273    6.588    2.148    2.617    Streams
+``s_axil_arvalid`` setup                1.911    0.639    0.608    0.161    AXI4-Lite
+``rst_n`` setup                         -0.710   -1.891   -0.312   -0.788   Reset
+``m_sample_tready`` setup               1.305    0.250    0.424    -0.003   Streams
+``m_sample_tready`` hold                1.091    2.047    0.533    0.880    Streams
+``m_resid_tready`` hold                 1.122    2.060    0.529    0.866    Streams
+``s_code_tready`` clock-to-output       5.183    6.068    2.064    2.386    Streams
+``s_code_tlast`` setup                  -0.754   -1.619   -0.385   -0.694   Streams
+``reg_rst_n`` setup                     -0.978   -1.834   -0.438   -0.799   Reset
+======================================  =======  =======  =======  =======  ============
+
+The budgets count from the reference register, so the mean insertion
+delay is added to a setup and taken from a clock-to-output before they
+are set against the inside budget; the sign-off run times the ports
+against the same budgets (runs record "Run release_4_0").

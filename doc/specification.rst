@@ -661,12 +661,15 @@ not see the routes of gated branches round the SRAMs, and the routed
 tree of release 3.0 spread over 0.227 ns at the slow corner. A stage after
 detailed routing evens it out: after the routed tree's repair it sizes
 the drivers of the tree's last levels, and puts a buffer in front of an
-early leaf, until every sink's rising arrival at the slow corner lies in a
-window of 0.140 ns, each round placed, routed and extracted. It touches no
-gate and moves no sink to another branch, so every register keeps its
-gates (runs record "Release 3.0: clock gating work", section 3.2). On the
-final layout the sinks of ``clk`` arrive within 0.144 ns at the slow
-corner.
+early leaf, placed at the leaf's sink pins, until every sink's rising
+arrival at the slow corner lies in the trim's window, each round
+placed, routed and extracted. It touches no gate and moves no sink to
+another branch, so every register keeps its gates (runs record "Release
+3.0: clock gating work", section 3.2). The window is 0.125 ns: the timing
+ECO and the hold repairs after the trim move arrivals too, by 4 ps on
+release 3.0's tree and by 18 ps on release 4.0's deeper one, whose 0.140
+ns window ended at 0.158 ns. On release 4.0's final layout the sinks of
+``clk`` arrive within 0.137 ns at the slow corner.
 
 7 Error handling
 ================
@@ -727,7 +730,7 @@ and the north ones 3.78 um down with the core's edges.
 ========================================  ======================  ======================  ======================
 Figure                                    Release 2.0             Release 3.0             Release 4.0
 ========================================  ======================  ======================  ======================
-Final standard-cell area                  1,402,829 um2           1,389,689 um2           FINAL_CELLS
+Final standard-cell area                  1,402,829 um2           1,389,689 um2           1,384,485 um2
 Area that sizes the core                  1,404,000 um2           1,398,000 um2           1,388,000 um2
 SRAM area                                 743,368 um2             743,368 um2             743,368 um2
 Core area at 56%                          3,834,585 um2           3,823,871 um2           3,806,014 um2
@@ -735,7 +738,7 @@ Rows and sites                            437 of 4,835            436 of 4,829  
 Core                                      2,320.80 x 1,651.86 um  2,317.92 x 1,648.08 um  2,312.16 x 1,644.30 um
 Die                                       2,340.80 x 1,671.86 um  2,337.92 x 1,668.08 um  2,332.16 x 1,664.30 um
 Die area                                  3,913,490 um2           3,899,865 um2           3,881,414 um2
-Final utilization                         55.98%                  55.84%                  FINAL_UTIL
+Final utilization                         55.98%                  55.84%                  55.97%
 ========================================  ======================  ======================  ======================
 
 At the mission's 33,000 cells of about 19 um2 the core would be about
@@ -792,14 +795,18 @@ region's area.
 ========  ==============================  ===========  =====  ===========================
 Region    Place                           Area (um2)   Fill   Kept
 ========  ==============================  ===========  =====  ===========================
-Lane 0    North centre, under the         322,900      69%    First placement only
+Lane 0    North centre, under the         319,732      66%    First placement only
           accumulator and west of
           weight memory 1
-Lane 1    East, between the two stacks    383,500      59%    First placement only
-Lane 2    South centre, east of the line  344,000      63%    First placement only
+Lane 1    East, between the two stacks    381,090      54%    First placement only
+Lane 2    South centre, east of the line  339,318      62%    First placement only
           memories
-History   Where the three lanes meet      72,800       61%    Whole of placement
+History   Where the three lanes meet      71,817       62%    Whole of placement
 ========  ==============================  ===========  =====  ===========================
+
+The areas and fills are those of release 4.0's outline (run
+``release_4_0``); on release 3.0's the same offsets gave 322,900, 383,500,
+344,000 and 72,800 um2.
 
 The lane regions are sized for about 65% of their cells, near the
 placement's target density of 62%, so that each lane forms one compact
