@@ -1020,20 +1020,20 @@ written, the earliest and latest from the final report stage.
 ======================================  ==============  ==============
 Figure (ns)                             Release 3.0     Release 4.0
 ======================================  ==============  ==============
-``clk`` mean arrival, slow / fast       1.952 / 0.855   2.714 / 1.141
+``clk`` mean arrival, slow / fast       1.952 / 0.855   2.716 / 1.142
 ``reg_clk`` mean arrival, slow / fast   1.942 / 0.815   2.500 / 1.056
-``clk`` earliest to latest, slow        1.959 to 2.103  2.688 to 2.846
-``clk`` earliest to latest, fast        0.822 to 0.945  1.107 to 1.272
+``clk`` earliest to latest, slow        1.959 to 2.103  2.692 to 2.830
+``clk`` earliest to latest, fast        0.822 to 0.945  1.107 to 1.269
 ``reg_clk`` earliest to latest, slow    1.967 to 1.985  2.523 to 2.537
 ``reg_clk`` earliest to latest, fast    0.819 to 0.832  1.059 to 1.070
 ======================================  ==============  ==============
 
-The mean insertion delay grew by 0.762 ns on ``clk`` and 0.558 ns on
-``reg_clk`` at the slow corner, and by 0.286 and 0.241 ns at the fast
-corner, so ``reg_clk`` now arrives 0.214 ns before ``clk`` at the slow
-corner. The rising arrivals of ``clk`` spread over 0.158 ns at the slow
-corner, over the specification's 0.155 ns (README, open items). The
-chip's own skew between the two clock pins counts on top, as in section 3.
+The mean insertion delay grew by 0.764 ns on ``clk`` and 0.558 ns on
+``reg_clk`` at the slow corner, and by 0.287 and 0.241 ns at the fast
+corner, so ``reg_clk`` now arrives 0.216 ns before ``clk`` at the slow
+corner. The rising arrivals of ``clk`` spread over 0.137 ns at the slow
+corner. The chip's own skew between the two clock pins counts on top, as
+in section 3.
 
 14.4 Timing models
 ------------------
@@ -1045,32 +1045,33 @@ and arc groups at each corner. The clock pins' arcs are given below.
 Arc                                     3.0      4.0      3.0      4.0
                                         slow     slow     fast     fast
 ======================================  =======  =======  =======  =======
-``clk`` minimum period                  8.386    8.405    3.492    3.488
+``clk`` minimum period                  8.386    8.441    3.492    3.488
 ``reg_clk`` minimum period              10.513   9.798    4.264    4.019
-``clk`` clock-tree path, latest         2.126    2.861    0.951    1.297
+``clk`` clock-tree path, latest         2.126    2.845    0.951    1.294
 ``reg_clk`` clock-tree path, latest     2.010    2.563    0.865    1.104
 ======================================  =======  =======  =======  =======
 
 The minimum periods stay under 8.51 and 17.02 ns. Every port arc counts
 from the clock pin, so most of each change is the longer tree:
 clock-to-output and hold grow by about the growth of the mean insertion
-delay, and setup shrinks by about as much. The arcs that changed most at
-the slow corner are listed below with the budget that each sits in
-(section 4).
+delay, and setup shrinks by about as much. Among the arcs that changed
+most at the slow corner are those below, with every one that moved by 1
+ns or more, and the budget that each sits in (section 4).
 
 ======================================  =======  =======  =======  =======  ============
 Arc                                     3.0      4.0      3.0      4.0      Budget
                                         slow     slow     fast     fast
 ======================================  =======  =======  =======  =======  ============
-``m_sample_tlast`` clock-to-output      2.590    3.948    1.130    1.618    Streams
-``s_prev_tready`` clock-to-output       5.273    6.588    2.148    2.617    Streams
+``m_sample_tlast`` clock-to-output      2.590    3.951    1.130    1.620    Streams
+``s_prev_tready`` clock-to-output       5.273    6.587    2.148    2.617    Streams
 ``s_axil_arvalid`` setup                1.911    0.639    0.608    0.161    AXI4-Lite
 ``rst_n`` setup                         -0.710   -1.891   -0.312   -0.788   Reset
-``m_sample_tready`` setup               1.305    0.250    0.424    -0.003   Streams
-``m_sample_tready`` hold                1.091    2.047    0.533    0.880    Streams
-``m_resid_tready`` hold                 1.122    2.060    0.529    0.866    Streams
+``scan_out`` clock-to-output on ``clk``  2.949    4.019    1.303    1.647    Shift
+``m_sample_tready`` setup               1.305    0.251    0.424    0.006   Streams
+``m_sample_tready`` hold                1.091    2.046    0.533    0.879    Streams
+``m_resid_tready`` hold                 1.122    2.061    0.529    0.866    Streams
 ``s_code_tready`` clock-to-output       5.183    6.068    2.064    2.386    Streams
-``s_code_tlast`` setup                  -0.754   -1.619   -0.385   -0.694   Streams
+``s_code_tlast`` setup                  -0.754   -1.620   -0.385   -0.694   Streams
 ``reg_rst_n`` setup                     -0.978   -1.834   -0.438   -0.799   Reset
 ======================================  =======  =======  =======  =======  ============
 
