@@ -475,3 +475,39 @@ session, and the cell area counts the spare cells where a trial has them
      - 0
      - 0
      - 1,389,689
+   * - area trials a1 to k3
+     - 1f74882 to e56d468
+     - Release 4.0's area trials through the clock tree or to the final database, release 3.0's outline and cores of 4,774 to 4,829 sites (runs record "Release 4.0: area work"): final cells 1,377,774 to 1,402,887 um2 against 1,352,130 at most for the 2% die; cores of 4,774 to 4,795 sites overflowed the global route by 1 to 44 edges until the reserves came down
+     - --
+     - --
+     - --
+     - 0 to 44
+     - --
+     - 1,350,599 to 1,411,705 (clock tree stage)
+   * - m1
+     - 647d4d6 + bc190b2's trim
+     - Release 4.0 RTL with the lanes' half-select reset, trim buffers at the sinks' pins, 4,817 sites: final report skew 0.158 ns (trim 0.140 ns), utilization 55.94%
+     - +0.105 (flow)
+     - 0.000
+     - +0.087 (flow)
+     - 0
+     - 0
+     - 1,383,242
+   * - m2 (recording run)
+     - aadcab9
+     - m1 with a trim window of 0.125 ns; --record run: SIGNOFF FAIL hsd: 28 passed; failed: drc; open: goals; skew 0.137 ns, utilization 55.97%; final.def MD5 8ee2c0404ef16414d59d984abe58bf6c
+     - +0.075
+     - 0.000
+     - +0.082
+     - 0
+     - 0
+     - 1,384,485
+   * - release_4_0
+     - aadcab9
+     - Release 4.0 from a fresh clone with the release bars: SIGNOFF FAIL hsd: 28 passed; failed: drc, goals, record; project checks pass (scan through 8 chains, control outputs and 806 gate latches known, utilization 55.97%, skew 0.137 ns, crossings, history file, views); final.def equal to m2's (MD5 8ee2c040...)
+     - +0.075
+     - 0.000
+     - +0.082
+     - 0
+     - 0
+     - 1,384,485

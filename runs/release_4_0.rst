@@ -14,17 +14,18 @@ smaller die, with ``ID`` 0x4853_4405 and the terms of the unit gates'
 enables reset with the core (specification, sections 6.4, 8.1 and 9.1;
 runs record "Release 4.0: area work").
 
-A fresh clone of commit ``RELCOMMIT``, with an empty build folder and the
+A fresh clone of commit ``aadcab9``, with an empty build folder and the
 locked limits beside the project, ran ``make signoff RELEASE=1``. It built
 the layout from synthesis to GDS and its views, ran the sign-off command
-with ``--release`` and then the project's checks. It started at RELSTART
-and ended at RELEND UTC, RELMIN minutes, and exited RELEXIT. The layout's
-``final.def`` has the MD5 sum RELMD5, RELMATCH the ``--record`` run on
-commit ``RECCOMMIT`` in a worktree with the same content, which wrote
+with ``--release`` and then the project's checks. It started at 02:16:08
+and ended at 03:12:46 UTC, 56.6 minutes, and exited 2. The layout's
+``final.def`` has the MD5 sum 8ee2c0404ef16414d59d984abe58bf6c, equal to that of the ``--record`` run on
+commit ``aadcab9`` in a worktree with the same content, which wrote
 release 4.0's rows of ``runs/signoff.csv`` before this run. The figures
 below that the release run did not print (the cell classes, the margin
 gaps and the view comparison) were taken on that equal layout. The
-commits after ``RELCOMMIT`` change only documents and run records.
+commits after ``aadcab9`` change documents, run records, the pending
+list, the run table and one comment in ``flow/settings.tcl``.
 
 2 Results
 =========
@@ -33,16 +34,79 @@ The sign-off command's summary line and its checks are below.
 
 .. code-block:: text
 
-SIGNOFFLINES
+   SIGNOFF FAIL hsd (not signed off): 28 passed; failed: drc, goals, record; not applicable: frozen, rebuilt, levels
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed
+   PASS  design       14 of 14 items passed
+   PASS  size         2 of 2 items passed
+   PASS  placement    3 of 3 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  crossings    4 of 4 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  macros       19 of 19 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  corners      12 of 12 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  power        4 of 4 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  rtl          7 of 7 items passed
+   FAIL  drc          3 of 4 items passed
+   PASS  lvs          13 of 13 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   FAIL  goals        4 of 5 items passed
+   PASS  faults       3 of 3 items passed
+   FAIL  record       17 of 18 items passed
 
-The project's checks printed the lines below.
+The project's checks printed the lines below (as the recording run on the
+same layout printed them, and as this run did; lines for ``reg_clk`` and
+the shift mode, which carry no limit, are left out). The run's exit
+status of 2 comes from the sign-off command's failure.
 
 .. code-block:: text
 
-CHECKLINES
+   scan: 806 clock gates, 560 of them with the enable low in some shift cycle, 24 with it low in all
+   scan: chain 0 of 883 flops passes, pattern out after 883
+   scan: chain 1 of 883 flops passes, pattern out after 883
+   scan: chain 2 of 883 flops passes, pattern out after 883
+   scan: chain 3 of 882 flops passes, pattern out after 882
+   scan: chain 4 of 882 flops passes, pattern out after 882
+   scan: chain 5 of 882 flops passes, pattern out after 882
+   scan: chain 6 of 882 flops passes, pattern out after 882
+   scan: chain 7 of 276 flops passes, pattern out after 276
+   scan: 8 chains shift 979 bits each
+   control: 13 control outputs known for 64 cycles after reset
+   control: 806 gate latches known for 64 cycles after reset
+   backend: placed utilization 54.1% against 0% to 56%, passes
+   backend: final utilization 56.0% against 55.5% to 56%, passes
+   backend: history file 2787 cells, 48426 um2 (storage_flops 456 (28958 um2), write_muxes 1004 (8270 um2), read_
+   backend: skew func slow clk rise 0.137 ns, fall 0.178 ns, rise against 0.155 ns, passes
+   backend: 5 of 5 checks pass
+   views: files hsd_top.gds, hsd_top.lef, hsd_top.v, hsd_top.slow.lib, hsd_top.fast.lib, hsd_top.slow.spef, hsd_t
+   views: 4 of 4 checks pass
 
-The release bars fail on the die goal, which is open (section 3), and
-the project's checks on the skew of ``clk``. Every other check passes.
+The record check failed on one figure: ``runs/signoff.csv`` of commit
+``aadcab9`` still held trial k1's rows, since the recording run on
+``aadcab9`` and this run went side by side, and the lanes' half-select
+reset adds 24 excepted endpoints (2,384 against 2,360). The recording
+run's rows were committed after this run. The release bars also fail on
+the die goal, which is open, and on the DRC's
+two markers of rule M2.b at (704.8, 1516.1) um, at the accumulator SRAM's
+south edge, which the router's own check did not report. The markers were
+found in the recording run; the layout was not repaired in this release,
+and both stand in ``signoff/pending``.
 
 3 Release 4.0 against release 3.0
 =================================
@@ -57,13 +121,13 @@ Die                                          3,899,865 um2           3,881,414 u
 Core, rows and sites                         436 of 4,829            435 of 4,817
 Final utilization                            55.84%                  55.97%
 Standard-cell area                           1,389,689 um2           1,384,485 um2
-Setup, slow corner (sign-off)                +0.124 ns               SETUP ns
-Hold, fast corner (sign-off)                 +0.092 ns               HOLD ns
+Setup, slow corner (sign-off)                +0.124 ns               +0.075 ns
+Hold, fast corner (sign-off)                 +0.092 ns               +0.082 ns
 Crossings' hold, fast / slow (flow)          0.126 / 0.520 ns        0.139 / 0.600 ns
 Skew of ``clk`` rising, slow / fast (flow)   0.144 / 0.123 ns        0.137 / 0.162 ns
-Power at the workload (sign-off)             28.53 mW                PWR mW
-Static IR drop (sign-off)                    0.030%                  IRDROP
-Wirelength (sign-off)                        6,381,150 um            WIRE um
+Power at the workload (sign-off)             28.53 mW                28.72 mW
+Static IR drop (sign-off)                    0.030%                  0.041%
+Wirelength (sign-off)                        6,381,148 um            6,346,947 um
 Global-route overflow                        0                       0
 History file                                 2,778 cells, 48,414     2,787 cells, 48,426
                                              um2                     um2
@@ -77,7 +141,12 @@ The power splits as given below, in mW.
 ===========================================  ==========  ==========
 Class                                        3.0         4.0
 ===========================================  ==========  ==========
-POWERROWS
+Clock tree                                   9.047       9.236
+Sequential                                   9.111       9.107
+Combinational                                8.237       8.248
+SRAMs                                        2.133       2.132
+Leakage (in the classes above)               0.020       0.020
+Total                                        28.528      28.724
 ===========================================  ==========  ==========
 
 The standard cells split by class as ``scripts/area_table.py`` reads them
@@ -150,7 +219,7 @@ release 4.0 (section 5).
 5 What was not run, and what stays open
 ========================================
 
-The die goal, the skew of ``clk`` and the proof of the RTL against release
+The die goal, the DRC markers and the proof of the RTL against release
 3.0's stay open (README). The kit's strict antenna deck and the DRC's
 extra and density rules were not run. The timing table of the flow
 against sign-off (``make timing-table``) was not run on release 4.0.
