@@ -62,15 +62,12 @@ module hsd_bit_window (
             buffer_valid <= 1'b0;
             buffer_bad   <= 1'b0;
             tlast_seen   <= 1'b0;
-            words_read   <= 32'd0;
         end else if (start) begin
             buffer_valid <= 1'b0;
             buffer_bad   <= 1'b0;
             tlast_seen   <= 1'b0;
-            words_read   <= 32'd0;
         end else begin
             if (take) begin
-                words_read <= words_read + 32'd1;
                 tlast_seen <= s_code_tlast;
             end
             if (take && !drain) begin
@@ -85,6 +82,15 @@ module hsd_bit_window (
     always @(posedge clk) begin
         if (take) begin
             buffer <= s_code_tdata;
+        end
+    end
+
+    // A pass result, so cleared by the start alone
+    always @(posedge clk) begin
+        if (start) begin
+            words_read <= 32'd0;
+        end else if (take) begin
+            words_read <= words_read + 32'd1;
         end
     end
 

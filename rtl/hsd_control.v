@@ -83,7 +83,24 @@ module hsd_control (
     wire event_mask = ~reset_level_n | source_clear | ~register_reset_seen_n;
     wire start_event = (start_seen ^ start_stored) & ~event_mask;
     wire start_take = start_event & ~busy;
-    wire pass_end = busy & (pass ? reconstruct_done : decode_done);
+
+    // ------------------------------------------------------------------------
+    // Pass end
+    // ------------------------------------------------------------------------
+
+    reg pass_ending;
+    reg pass_ended;
+
+    // The units' done flops take the core reset, whose assertion can clear
+    // them at any time. The end is therefore sampled twice before the pass
+    // state below takes it, and the results it takes are held by the units
+    // without an asynchronous reset.
+    always @(posedge clk) begin
+        pass_ending <= busy & (pass ? reconstruct_done : decode_done);
+        pass_ended <= pass_ending;
+    end
+
+    wire pass_end = busy & pass_ended;
 
     // ------------------------------------------------------------------------
     // Pass state

@@ -852,29 +852,28 @@ module hsd_entropy_decoder (
         end
     end
 
-    reg         error_pending;
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state       <= IDLE;
-            error_cause <= LENGTH;
-            done        <= 1'b0;
-            error       <= 1'b0;
+            state <= IDLE;
+            done  <= 1'b0;
         end else begin
-            state       <= state_d;
-            error_cause <= cause_d;
-            done        <= state == CLOSE;
-            error       <= state == CLOSE && error_pending;
+            state <= state_d;
+            done  <= state == CLOSE;
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            error_pending <= 1'b0;
-        end else if (start) begin
-            error_pending <= 1'b0;
+    // The control unit takes the pass results a few cycles after done and
+    // passes them to reg_clk. They take no asynchronous reset, so that the
+    // core reset never changes them between clock edges.
+    always @(posedge clk) begin
+        error_cause <= cause_d;
+    end
+
+    always @(posedge clk) begin
+        if (start) begin
+            error <= 1'b0;
         end else if (fail) begin
-            error_pending <= 1'b1;
+            error <= 1'b1;
         end
     end
 
@@ -886,9 +885,9 @@ module hsd_entropy_decoder (
 
     // Every register that can change without a start holds a term here, in
     // states that no pass reaches too, so that the closed clock gate never
-    // differs from the free clock. Only the product counter, done and error
-    // still move after CLOSE in a real pass.
-    assign clock_request = busy | done | error | product_step != 4'd11
+    // differs from the free clock. Only the product counter and done still
+    // move after CLOSE in a real pass.
+    assign clock_request = busy | done | product_step != 4'd11
                          | fits | staged | read_wait | read_landing | retiring
                          | buffered | !packer_empty | accumulator_read_pending;
 
@@ -919,16 +918,20 @@ module hsd_entropy_decoder (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             position_taken <= 1'b0;
-            error_word     <= 32'd0;
-            error_step     <= 2'd0;
         end else if (start) begin
             position_taken <= 1'b0;
-            error_word     <= 32'd0;
-            error_step     <= 2'd0;
-        end else if (state == DRAIN && !position_taken) begin
+        end else if (state == DRAIN) begin
             position_taken <= 1'b1;
-            error_word     <= words_read;
-            error_step     <= error_cause == LENGTH ? 2'b00 : window_step;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (start) begin
+            error_word <= 32'd0;
+            error_step <= 2'd0;
+        end else if (state == DRAIN && !position_taken) begin
+            error_word <= words_read;
+            error_step <= error_cause == LENGTH ? 2'b00 : window_step;
         end
     end
 

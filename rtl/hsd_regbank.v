@@ -143,13 +143,14 @@ module hsd_regbank #(
         end
     end
 
-    always @(posedge reg_clk or negedge reset_n) begin
-        if (!reset_n) begin
+    // The held flags start the register writes that the core reads, so they
+    // are cleared by the sampled level and not by the asynchronous reset. A
+    // write whose two handshakes were both taken before the reset may still
+    // land in the first cycles of the reset, before the level clears it.
+    always @(posedge reg_clk) begin
+        if (!reset_level_n) begin
             address_held <= 1'b0;
             data_held <= 1'b0;
-            write_response <= 1'b0;
-            read_response <= 1'b0;
-            read_data <= 32'd0;
         end else begin
             if (address_take) begin
                 address_held <= 1'b1;
@@ -162,7 +163,15 @@ module hsd_regbank #(
             end else if (write_commit) begin
                 data_held <= 1'b0;
             end
+        end
+    end
 
+    always @(posedge reg_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            write_response <= 1'b0;
+            read_response <= 1'b0;
+            read_data <= 32'd0;
+        end else begin
             if (write_commit) begin
                 write_response <= 1'b1;
             end else if (s_axil_bready) begin
@@ -342,9 +351,19 @@ module hsd_regbank #(
 
     wire [2:0] irq_enable_next = write_enable ? write_data[2:0] : irq_enable;
 
+    // Pass running refuses a START, so it takes the sampled level as well
+    always @(posedge reg_clk) begin
+        if (!reset_level_n) begin
+            pass_running <= 1'b0;
+        end else if (start_accept) begin
+            pass_running <= 1'b1;
+        end else if (done_event || !core_reset_seen_n) begin
+            pass_running <= 1'b0;
+        end
+    end
+
     always @(posedge reg_clk or negedge reset_n) begin
         if (!reset_n) begin
-            pass_running <= 1'b0;
             status_pass <= 1'b0;
             status_done <= 1'b0;
             status_error <= 1'b0;
@@ -356,12 +375,6 @@ module hsd_regbank #(
             error_step <= 2'd0;
             irq <= 1'b0;
         end else begin
-            if (start_accept) begin
-                pass_running <= 1'b1;
-            end else if (done_event || !core_reset_seen_n) begin
-                pass_running <= 1'b0;
-            end
-
             // Follow the core when it runs a pass started before a register reset
             if (start_accept) begin
                 status_pass <= write_data[1];
