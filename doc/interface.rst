@@ -14,7 +14,7 @@ returns the mapped residuals in reverse sample order. In pass 2
 the previous line's sample representatives, and returns the reconstructed
 samples and their representatives. One pass runs at a time. This document
 gives everything that can be seen at the ports and registers of release
-3.0; section 4 gives the ``ID`` value of each release and the registers
+4.0; section 4 gives the ``ID`` value of each release and the registers
 that each release has. The algorithm and the image parameters are those of
 the specification, sections 1 and 2.
 
@@ -95,10 +95,11 @@ A reset of one domain alone acts as follows.
   running pass.
 * ``reg_rst_n`` alone does not change a pass in progress, because the core
   copies its configuration when the pass starts. A pass that ends while
-  ``reg_rst_n`` is asserted, or within 4 ``reg_clk`` cycles after it is
-  released, ends without DONE or ERROR. A later end of the running pass is
-  reported normally, and until then ``STATUS.BUSY`` reads 1 and
-  ``STATUS.PASS`` shows the running pass.
+  ``reg_rst_n`` is asserted ends without DONE or ERROR. One that ends
+  within 4 ``reg_clk`` cycles after the release is reported or not, and a
+  later end is reported normally. Until the pass ends, ``STATUS.BUSY``
+  reads 1. After the release, ``STATUS.PASS`` reads 0 until a running pass
+  is seen, and then shows that pass, also once it has ended unreported.
 * No reset of either domain creates an event. A pass is never started, and
   DONE, ERROR or REFUSED is never raised, by a reset alone.
 * ``ERROR_WORD`` follows ``WORDS_READ``: ``rst_n`` alone keeps it and
@@ -119,6 +120,9 @@ band-interleaved by line, so sample ``(x, y, z)`` has position
 samples. LANES is read from ``CONFIG.LANES``. A band group ``g`` holds the
 bands ``g * LANES`` to ``g * LANES + LANES - 1`` that exist, and a line
 has G = ceil(Nz / LANES) groups.
+
+An input stream holds ``tready`` low while no pass that reads it runs, so a
+beat offered before the START waits for it.
 
 3.1 Compressed segment in (``s_code_``)
 ---------------------------------------
@@ -199,25 +203,25 @@ The registers are 32 bits wide at word-aligned byte addresses. Address bits
 is written.
 Unmapped addresses read 0 and ignore writes. The map is given below.
 
-=======  =================  ======  ============  ==========================
-Offset   Name               Access  Reset value   Function
-=======  =================  ======  ============  ==========================
-0x00     ``ID``             RO      0x4853_4405   Block identifier
-0x04     ``CONFIG``         RO      LANES         Build parameters
-0x08     ``CONTROL``        WO      0             Pass start commands
-0x0C     ``STATUS``         RO/W1C  0             Pass state and events
-0x10     ``IRQ_ENABLE``     RW      0             Interrupt enables
-0x14     ``IMAGE_X``        RW      0x0000_0001   Nx
-0x18     ``IMAGE_Y``        RW      0x0000_0001   Ny
-0x1C     ``IMAGE_Z``        RW      0x0000_0001   Nz
-0x20     ``QUANT``          RW      0             Error limit, representative
-0x24     ``WEIGHT``         RW      0x0000_0695   Weight update
-0x28     ``ENTROPY``        RW      0x0000_6110   Hybrid coder
-0x2C     ``SEGMENT_WORDS``  RW      0             Segment length in words
-0x30     ``WORDS_READ``     RO      0             Words taken in pass 1
-0x34     ``ERROR_WORD``     RO      0             Error position of pass 1
-0x38     ``IRQ_STATUS``     RO      0             Enabled events
-=======  =================  ======  ============  ==========================
+=======  =================  ===========  ============  ========================
+Offset   Name               Access       Reset value   Function
+=======  =================  ===========  ============  ========================
+0x00     ``ID``             RO           0x4853_4405   Block identifier
+0x04     ``CONFIG``         RO           LANES         Build parameters
+0x08     ``CONTROL``        WO, reads 0  0             Pass start commands
+0x0C     ``STATUS``         RO/W1C       0             Pass state and events
+0x10     ``IRQ_ENABLE``     RW           0             Interrupt enables
+0x14     ``IMAGE_X``        RW           0x0000_0001   Nx
+0x18     ``IMAGE_Y``        RW           0x0000_0001   Ny
+0x1C     ``IMAGE_Z``        RW           0x0000_0001   Nz
+0x20     ``QUANT``          RW           0             Error limit, representative
+0x24     ``WEIGHT``         RW           0x0000_0695   Weight update
+0x28     ``ENTROPY``        RW           0x0000_6110   Hybrid coder
+0x2C     ``SEGMENT_WORDS``  RW           0             Segment length in words
+0x30     ``WORDS_READ``     RO           0             Words taken in pass 1
+0x34     ``ERROR_WORD``     RO           0             Error position of pass 1
+0x38     ``IRQ_STATUS``     RO           0             Enabled events
+=======  =================  ===========  ============  ========================
 
 The ``ID`` value of each release, and whether it has ``ERROR_WORD`` and
 ``IRQ_STATUS``, are given below. An address that a release lacks is
@@ -253,7 +257,9 @@ STATUS.CORE_RESET    2        The core is in reset (RO)
 STATUS.DONE          8        A pass ended (W1C)
 STATUS.ERROR         9        Pass 1 ended on an error (W1C)
 STATUS.REFUSED       10       A start was refused (W1C)
-STATUS.CAUSE         13:12    Cause of the last error (RO), table below
+STATUS.CAUSE         13:12    Cause of the last pass 1 that ended on an
+                              error (RO), table below. A pass without
+                              error leaves it unchanged
 IRQ_ENABLE.DONE      0        Interrupt on STATUS.DONE
 IRQ_ENABLE.ERROR     1        Interrupt on STATUS.ERROR
 IRQ_ENABLE.REFUSED   2        Interrupt on STATUS.REFUSED
@@ -287,11 +293,13 @@ The error causes are listed below.
 Cause  Name        Condition
 =====  ==========  ========================================================
 0      LENGTH      ``tlast`` came on another beat than beat W-1, or beat
-                   W-1 came without ``tlast``
+                   W-1 came without ``tlast`` and a step needs its bits
 1      UNDERRUN    The decode needed bits before ``b[0]``
 2      OVERRUN     Bits were left before the first residual's codeword
-                   once every residual was decoded, or the last word
-                   (beat 0) holds no tail marker
+                   once every residual was decoded, also when the bits
+                   left lie only in a beat W-1 that came without
+                   ``tlast`` (position W), or the last word (beat 0)
+                   holds no tail marker
 3      CODEWORD    A decoded residual exceeded 65,535, an accumulator
                    stepped back below zero, or a low-entropy code still
                    held input symbols when the first sample was decoded
@@ -301,10 +309,10 @@ Cause  Name        Condition
 -----------------------------------
 
 ``ERROR_WORD`` is loaded at the end of every pass 1, together with
-``WORDS_READ`` and ``STATUS.CAUSE``: 0 when the pass ended without an
-error, the error position otherwise. A refused start and pass 2 leave it
-unchanged. It is a function of the segment and the configuration alone,
-whatever the timing of ``s_code_tvalid`` and ``m_resid_tready``.
+``WORDS_READ``, with 0 when the pass ended without an error and the error
+position otherwise. A refused start and pass 2 leave it unchanged. It is a
+function of the segment and the configuration alone, whatever the timing
+of ``s_code_tvalid`` and ``m_resid_tready``.
 
 Positions count the segment words in the order they are taken, 1 for the
 first word taken, which is the segment's last word (word W-1 of section
@@ -391,41 +399,46 @@ A reset of one domain alone acts on ``ERROR_WORD`` as on ``WORDS_READ``
 (section 2): ``rst_n`` alone keeps it, and a pass 1 abandoned by ``rst_n``
 does not load it, so it keeps the value of the last pass 1 that ended.
 ``reg_rst_n`` alone returns it to 0. A pass 1 that runs through
-``reg_rst_n`` loads it when it ends, unless it ends while ``reg_rst_n`` is
-asserted or within 4 ``reg_clk`` cycles after the release, in which case
-it stays 0. A pass 2 that runs through ``reg_rst_n`` leaves it at 0.
+``reg_rst_n`` loads it when its end is reported with DONE, and otherwise
+leaves it at 0. A pass 2 that runs through ``reg_rst_n`` leaves it at 0.
 
 5 Pass sequencing
 =================
 
 The host programs the image registers and then writes ``CONTROL``. The
-core copies the configuration in the cycle in which it takes the start, so
-later register writes do not change the running pass. ``STATUS.BUSY`` rises
-within 8 ``reg_clk`` cycles of the write response.
+core copies the configuration in the cycle in which it takes the start. A
+register write taken after the START's write response never changes the
+pass that it starts. ``STATUS.BUSY`` rises within 8 ``reg_clk`` cycles of
+the write response.
 
 A start is refused, and ``STATUS.REFUSED`` is set, when any of these holds:
 a pass is running, the core is in reset, both start bits are written
 together, or a field of ``IMAGE_X``, ``IMAGE_Y``, ``IMAGE_Z``, ``QUANT``,
 ``WEIGHT``, ``ENTROPY`` or ``SEGMENT_WORDS`` is out of its range. Every
-field is checked whichever pass is started. A refused start changes
+field is checked whichever pass is started. A pass is running, for this
+check, while ``STATUS.BUSY`` reads 1, which lasts until the edge at which
+its DONE is set, a few cycles after its last beat. A refused start changes
 nothing else.
 
 Pass 1 ends when the last residual beat has been taken, or after an error.
-On an error the block sends no further residual beat. It takes and drops
-the rest of the segment until it has taken the beat with ``tlast`` or W
-beats in all, and then ends the pass with ``STATUS.ERROR`` and
-``STATUS.CAUSE`` set. Pass 2 ends when the last sample beat has been taken.
-At the end of every pass ``STATUS.BUSY`` falls and ``STATUS.DONE`` is set.
-Pass 2 does not check ``tlast`` on its inputs.
+On an error the block sends no further residual beat. When OVERRUN or
+CODEWORD is found after the last residual, every beat that holds two
+residuals is still sent, the last without ``tlast``. With N odd, the last
+residual, alone in its beat, is not sent. The block takes and drops the
+rest of the segment until it has taken the beat with ``tlast`` or W beats
+in all, and then ends the pass with ``STATUS.ERROR`` and ``STATUS.CAUSE``
+set. Pass 2 ends when the last sample beat has been taken. At the end of
+every pass, ``STATUS.BUSY`` falls and ``STATUS.DONE`` is set at the same
+``reg_clk`` edge. Pass 2 does not check ``tlast`` on its inputs.
 
 6 Interrupt
 ===========
 
 ``irq`` is a registered level on ``reg_clk``. It is high while any of
 ``STATUS.DONE``, ``STATUS.ERROR`` and ``STATUS.REFUSED`` is set together with
-its enable in ``IRQ_ENABLE``. Writing 1 to a flag in ``STATUS`` clears it,
-and ``irq`` falls in the next ``reg_clk`` cycle when no other enabled flag
-is set.
+its enable in ``IRQ_ENABLE``. Writing 1 to a flag in ``STATUS`` clears it.
+``irq`` changes at the ``reg_clk`` edge at which a flag or enable changes,
+so it falls at the edge at which a W1C clears the last enabled flag.
 
 From release 2.1 on, the interrupt handler reads the cause from ``IRQ_STATUS``,
 whose three bits are the products that ``irq`` ORs, so ``irq`` is high
@@ -445,10 +458,16 @@ Case                                        Outcome
 Read and write of one register taken in     The read returns the value
 the same cycle                              before the write
 AW before W, or W before AW                 Either order is accepted. The
-                                            write takes effect when both
-                                            have arrived, and ``bvalid``
-                                            follows. The next AW and W are
-                                            taken after the B handshake
+                                            register changes at the
+                                            ``reg_clk`` edge after the
+                                            later of the AW and W
+                                            handshakes, the edge after
+                                            which ``bvalid`` is high. A
+                                            read taken at that edge or
+                                            earlier returns the value
+                                            before the write. The next AW
+                                            and W are taken after the B
+                                            handshake
 A new AR before the R handshake             Not taken: ``arready`` is low
                                             while a read response waits
 W1C of a flag in the cycle in which the     The flag stays set

@@ -149,8 +149,8 @@ equals ``s'``. The local sums and differences use ``s''``.
 ------------------------
 
 The encoder's counter ``Gamma(t)`` depends only on ``t`` and is equal in
-every band. It starts at ``2^gamma_0`` and counts up by one a sample. At
-the sample after it reaches ``2^gamma* - 1`` it returns to ``2^(gamma* -
+every band. ``Gamma(0) = 2^gamma_0``, and it counts up by one a sample.
+At the sample after it reaches ``2^gamma* - 1`` it returns to ``2^(gamma* -
 1)``, and that sample is a rescale step. Each band has an accumulator
 ``Sigma_z(t)`` of ``2 + D + gamma*`` bits, at most 29, which adds ``4
 delta`` at each sample with ``t >= 1``. At a rescale step the encoder first
@@ -459,9 +459,8 @@ a band's accumulator is written back one cycle after the band ends. A
 write-back that is due for reading in the same cycle (Nz of 2 with
 one-pixel lines) is bypassed to the queue, so no SRAM word is read and
 written in one cycle. The image tail is parsed before the first residual,
-and residuals leave two to a 32-bit beat. When OVERRUN or CODEWORD is found
-after the last residual, the last whole beat is still sent, without
-``tlast``.
+and residuals leave two to a 32-bit beat. The residual beats that are still
+sent after an error are given in the interface specification, section 5.
 
 5 Memories
 ==========
@@ -692,7 +691,9 @@ a residual above 65,535, an accumulator that steps back below zero, or a
 low-entropy code that still holds input symbols when the first sample has
 been decoded. These raise CODEWORD. Some corruptions (for example in the
 low bits of a final accumulator) change residuals without any of these
-signs, and are not detected. The register
+signs, and are not detected. An accumulator that steps back above its
+``2 + D + gamma*`` bits is not checked. The residuals after it are free,
+and the pass ends as for any other segment. The register
 fields and the pass sequencing are given in the interface specification,
 sections 4 and 5. Pass 2 does not check ``tlast`` on its inputs.
 
