@@ -199,6 +199,8 @@ def code_block(code):
     escape = [(1 << e[2]) if s == ESCAPE_CODE else 0 for e, (s, _, _) in zip(entries, taken)]
     or_field(lines, "code_escape", "code_hit", WINDOW_BITS + 1, escape)
     reach = max(e[2] for e, (s, _, _) in zip(entries, taken) if s == ESCAPE_CODE)
+    # The decoder's window check bounds a codeword without escape by reach + 1
+    assert max(e[2] for e in entries) <= reach + 1, "code %d outgrows its escape reach" % code
     lines.append("        assign %-22s = %d'd%d;" % ("escape_reach", LENGTH_BITS, reach))
     lines.append("")
 

@@ -401,11 +401,53 @@ module hsd_entropy_decoder (
     assign headroom       = {1'b0, good_bits} - {2'd0, long_length} - 9'd1;
     assign short_headroom = {1'b0, good_bits} - {3'd0, umax} - 9'd1;
     assign quiet          = !raw && !high && |(code & low_pending);
-    assign room           = raw   ? good_bits >= 8'd16
-                          : quiet ? good_bits != 8'd0 || !rescale
-                          : high  ? !headroom[8]
-                          : |escape_long ? !headroom[8] && headroom >= {4'd0, low_reach_selected}
-                          : !short_headroom[8] && short_headroom >= {4'd0, low_reach_selected};
+
+    // Tighter bounds from the window's own bits, which the refill can leave
+    // below Umax + 17 at Umax 32. A one among the first 4, 8 or 16 bits
+    // limits a high-entropy codeword to k + 4, k + 8 or k + 16 bits, and a
+    // one among the 8 or 16 bits behind every escape offset limits an
+    // escape to 8 or 16 bits. Both hold only below Umax. A low-entropy
+    // codeword without escape is at most one bit longer than the table's
+    // escape reach.
+    wire        umax_wide;
+    wire [8:0]  headroom_1;
+    wire [8:0]  headroom_4;
+    wire [8:0]  headroom_8;
+    wire [8:0]  headroom_16;
+    wire [21:1] escape_short_8;
+    wire [21:1] escape_short_16;
+    wire        high_room;
+    wire        low_room;
+
+    assign umax_wide   = umax >= 6'd16;
+    assign headroom_1  = {1'b0, good_bits} - 9'd2;
+    assign headroom_4  = {1'b0, good_bits} - 9'd5;
+    assign headroom_8  = {1'b0, good_bits} - 9'd9;
+    assign headroom_16 = {1'b0, good_bits} - 9'd17;
+
+    generate
+        for (g = 1; g < 22; g = g + 1) begin : escape_bounds
+            assign escape_short_8[g]  = |window[g +: 8];
+            assign escape_short_16[g] = |window[g +: 16];
+        end
+    endgenerate
+
+    assign high_room = !headroom[8]
+                     || (|window[3:0] && !headroom_4[8] && headroom_4 >= {5'd0, k})
+                     || (|window[7:0] && !headroom_8[8] && headroom_8 >= {5'd0, k})
+                     || (umax_wide && |window[15:0] && !headroom_16[8] && headroom_16 >= {5'd0, k});
+
+    assign low_room = !escape ? !headroom_1[8] && headroom_1 >= {4'd0, low_reach_selected}
+                    : (|escape_long ? !headroom[8] && headroom >= {4'd0, low_reach_selected}
+                       : !short_headroom[8] && short_headroom >= {4'd0, low_reach_selected})
+                    || (&escape_short_8 && !headroom_8[8] && headroom_8 >= {4'd0, low_reach_selected})
+                    || (umax_wide && &escape_short_16 && !headroom_16[8]
+                        && headroom_16 >= {4'd0, low_reach_selected});
+
+    assign room = raw   ? good_bits >= 8'd16
+                : quiet ? good_bits != 8'd0 || !rescale
+                : high  ? high_room
+                : low_room;
 
     assign decode_shift  = step_length + {6'd0, rescale};
     assign codeword_fits = {1'b0, step_length} <= good_bits;
