@@ -86,7 +86,10 @@ Reset           Minimum length  Effect
 A reset of one domain alone acts as follows.
 
 * ``rst_n`` alone abandons a pass in progress. No residual or sample beat
-  is sent after the reset, and the pass raises no DONE or ERROR event.
+  is sent after the reset, and the pass raises no DONE or ERROR event. A
+  pass that has sent its last beat but has not yet set DONE when ``rst_n``
+  is asserted is reported whole, with its ERROR, CAUSE, ``WORDS_READ`` and
+  ``ERROR_WORD``, or not at all.
   While the core is in reset, ``STATUS.CORE_RESET`` reads 1 and a START
   written to ``CONTROL`` is refused with ``STATUS.REFUSED``. The register
   values are kept. ``STATUS.CORE_RESET`` follows ``rst_n`` within 3
@@ -94,7 +97,9 @@ A reset of one domain alone acts as follows.
   1. A START taken before ``STATUS.CORE_RESET`` rises is abandoned like a
   running pass.
 * ``reg_rst_n`` alone does not change a pass in progress, because the core
-  copies its configuration when the pass starts. A pass that ends while
+  copies its configuration when the pass starts. A START whose AW and W
+  handshakes were both taken before ``reg_rst_n`` is asserted may still
+  start its pass, without a write response. A pass that ends while
   ``reg_rst_n`` is asserted ends without DONE or ERROR. One that ends
   within 4 ``reg_clk`` cycles after the release is reported or not, and a
   later end is reported normally. Until the pass ends, ``STATUS.BUSY``

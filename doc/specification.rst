@@ -200,9 +200,10 @@ value is decoded speculatively in the same cycle as its codeword (section
 
 The input supplies 64 bits a cycle. A residual takes at most 70 bits (a
 21-bit codeword, an escape value of ``U_max + D = 48`` bits and the rescale
-bit), so the rate of one residual a cycle holds for every segment that
-carries fewer than 64 bits a residual on average. A residual longer than
-the valid part of the window waits for the refill.
+bit), so the rate of one residual a cycle holds at every U_max for every
+segment that carries fewer than 64 bits a residual on average. A residual
+longer than the valid part of the window waits for the refill (section
+4.4).
 
 3.2 Pass 2
 ----------
@@ -440,12 +441,41 @@ codeword's length. It is decoded speculatively at the length of each
 table's head codeword, in the same cycle. No table leaves an escape symbol
 pending after its codeword's last symbol has been taken, so an escape is
 never decoded at the window head. These decoders are counted in the loop's
-timing, and the window's maximum shift of 70 bits includes them. A step
-is taken when the window holds the selected code's longest possible step.
-Near the end of the segment, where it may not, an exact check costs one
-extra cycle for each residual.
+timing, and the window's maximum shift of 70 bits includes them.
 
-The window is 128 bits wide and is refilled from a 64-bit input buffer.
+The window is 128 bits wide and is refilled from a 64-bit input buffer
+whenever it holds 64 bits or fewer, so after a cycle without refill it
+holds 65 bits less the last step. A step is taken in its own cycle when
+the window holds a bound of the step that is known before the step's
+length. The bounds are listed below, each with the rescale bit added. The
+first is the selected code's longest step. The others are read from the
+window's own bits and hold because U_max is at least 8, or at least 16
+where marked, and they keep the rate at U_max 32, where the longest step
+of 49 bits can exceed the window. A step that no bound covers waits one
+cycle for the exact check. That happens after a long escape and near the
+end of the segment.
+
+==================================================  ==========================
+Condition                                           Bound of the step
+==================================================  ==========================
+High-entropy code                                   U_max + 17
+High-entropy code, a one among the first 4 bits     k + 5
+High-entropy code, a one among the first 8 bits     k + 9
+High-entropy code, a one among the first 16 bits    k + 17 (U_max >= 16)
+Low-entropy codeword without escape                 escape reach + 2
+Low-entropy escape, U_max zeros at an offset        escape reach + U_max + 17
+Low-entropy escape, else                            escape reach + U_max + 1
+Low-entropy escape, a one in every 8 bits behind    escape reach + 9
+the escape offsets
+Low-entropy escape, a one in every 16 bits behind   escape reach + 17
+the escape offsets                                  (U_max >= 16)
+Pending symbol                                      1
+Raw first sample                                    16
+==================================================  ==========================
+
+The escape reach of a table is the longest codeword that ends in an
+escape. No codeword of a table is more than one bit longer, which the
+table generator asserts.
 Each band's accumulator of up to 29 bits is kept in the two-port 256x32
 SRAM. Accumulator and counter together would need up to 40 bits, but the
 counter is equal in every band, so it is kept once in a register. It is
@@ -542,11 +572,21 @@ other's reset as a level, and either reset clears both ends of every toggle
 pair, so that no stale event is seen after one domain alone was reset.
 
 An asynchronous assertion must not reach a crossing untimed, because it
-could start a pass or tear a configuration copy. The assertion of each reset
-is therefore also sampled in its own clock. That timed level blocks every
-crossing in front of its first capture flop, one cycle before the flops
-that launch the crossings are cleared, and those flops are cleared only by
-the timed levels. No event results from a reset. What a reset of one domain
+could start a pass, tear a configuration copy or report part of a pass.
+The assertion of each reset is therefore also sampled in its own clock.
+That timed level blocks every crossing in front of its first capture flop,
+one cycle before the flops that launch the crossings are cleared, and
+those flops are cleared only by the timed levels. No register that an
+asynchronous reset clears feeds a launching flop. The results that the
+control unit takes at a pass end (the decoder's error flag, cause, error
+word and step, and the word count) are cleared by the start alone. The
+units' done pulses, which the core reset clears, are sampled by two flops
+before the pass state takes the end, so a pass that ends as ``rst_n`` is
+asserted is reported whole or not at all. The register bank's held write
+flags and its pass flag, which feed the start toggle and the
+configuration, are cleared by the register reset's timed level. The
+project's reset crossing check reads these paths from the RTL. No event
+results from a reset. What a reset of one domain
 alone does at the ports and registers is given in the interface
 specification, section 2. In short, ``rst_n`` alone abandons a pass without
 DONE or ERROR and refuses starts while it lasts, and ``reg_rst_n`` alone
