@@ -211,7 +211,7 @@ Unmapped addresses read 0 and ignore writes. The map is given below.
 =======  =================  ===========  ============  ========================
 Offset   Name               Access       Reset value   Function
 =======  =================  ===========  ============  ========================
-0x00     ``ID``             RO           0x4853_4405   Block identifier
+0x00     ``ID``             RO           0x4853_4406   Block identifier
 0x04     ``CONFIG``         RO           LANES         Build parameters
 0x08     ``CONTROL``        WO, reads 0  0             Pass start commands
 0x0C     ``STATUS``         RO/W1C       0             Pass state and events
@@ -241,9 +241,10 @@ Release  ``ID``        ``ERROR_WORD``  ``IRQ_STATUS``
 2.1      0x4853_4403   Present         Present
 3.0      0x4853_4404   Present         Present
 4.0      0x4853_4405   Present         Present
+4.1      0x4853_4406   Present         Present
 =======  ============  ==============  ==============
 
-A host tells releases 2.0, 2.1, 3.0 and 4.0 from each other and from releases
+A host tells releases 2.0 to 4.1 from each other and from releases
 1.0 and 1.1 by ``ID``, but cannot tell release 1.0 from release 1.1 by it. On
 release 1.0 a host reads 0 at 0x34, the value of a pass without error.
 

@@ -20,10 +20,9 @@ WEIGHT_MIN  = -(1 << (OMEGA + 2))
 WEIGHT_MAX  = (1 << (OMEGA + 2)) - 1
 ESCAPE      = 16
 
-# Value of the read-only ID register at 0x00 in release 3.0. Release 2.1
-# reads 0x4853_4403, release 2.0 0x4853_4402, and releases 1.0 and 1.1
-# read 0x4853_4401.
-BLOCK_ID    = 0x4853_4405
+# Value of the read-only ID register at 0x00 (interface specification,
+# section 4, gives each release's value)
+BLOCK_ID    = 0x4853_4406
 
 LENGTH      = 0
 UNDERRUN    = 1

@@ -79,7 +79,7 @@ module hsd_regbank #(
     localparam [5:0] WORD_ERROR_WORD    = 6'h0D;
     localparam [5:0] WORD_IRQ_STATUS    = 6'h0E;
 
-    localparam [31:0] BLOCK_ID    = 32'h4853_4405;
+    localparam [31:0] BLOCK_ID    = 32'h4853_4406;
     localparam [2:0]  LANES_FIELD = LANES;
 
     // ------------------------------------------------------------------------
