@@ -30,7 +30,8 @@ export TMPDIR          := /tmp
 include tools/tools.mk
 
 .PHONY: all synth floorplan scan pdn place gate-levels reset-tree spares stitch detail paths ir pictures early equivalence \
-        check-floorplan check-floorplan-selftest check-flow-selftest test ci clean FORCE
+        check-floorplan check-floorplan-selftest check-flow-selftest check-reset-crossing \
+        test ci clean FORCE
 
 all: detail
 
@@ -165,6 +166,13 @@ check-flow-selftest: $(BUILD)/pdn.odb
 	printf '[WARNING STA-0366] port %s not found.\n' nothing > $(BUILD)/bad_log.txt
 	! tools/check_log.sh $(BUILD)/bad_log.txt
 	@echo "flow checks: 4 bad inputs refused"
+
+# Reset crossings
+RESET_WORK            ?= build/reset_crossing
+reset_crossing = python3 scripts/check_reset_crossing.py --work $(1) --lanes $(LANES) --libs "$(SRAM_LIBS)" $(2)
+
+check-reset-crossing:
+	$(call reset_crossing,$(RESET_WORK)/head,$(RTL_FILES))
 
 test:
 	scripts/run_tests.sh

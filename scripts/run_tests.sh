@@ -58,6 +58,12 @@ step cases         300 bash -c 'python3 tests/make_cases.py > build/tests/cases.
 step control_unit  600 env BUILD="$PWD/build/unit/control" sh tests/unit/control/run.sh
 
 # ----------------------------------------------------------------------------
+# Asynchronous clears in front of the crossings
+# ----------------------------------------------------------------------------
+
+step reset_crossing 120 make check-reset-crossing
+
+# ----------------------------------------------------------------------------
 # Clock gate proofs and the scan shift of a small netlist
 # ----------------------------------------------------------------------------
 
