@@ -30,7 +30,7 @@ export TMPDIR          := /tmp
 include tools/tools.mk
 
 .PHONY: all synth floorplan scan pdn place gate-levels reset-tree spares stitch detail paths ir pictures early equivalence \
-        check-floorplan check-floorplan-selftest check-flow-selftest check-reset-crossing \
+        check-floorplan check-floorplan-selftest check-flow-selftest check-reset-crossing check-reset-crossing-selftest \
         test ci clean FORCE
 
 all: detail
@@ -169,10 +169,31 @@ check-flow-selftest: $(BUILD)/pdn.odb
 
 # Reset crossings
 RESET_WORK            ?= build/reset_crossing
+RESET_FAULT           := tests/faults/reset_crossing_clear.patch
+RESET_FAULT_REGISTERS := u_decoder.done u_decoder.error u_decoder.error_cause u_decoder.error_word \
+                         u_decoder.error_step u_decoder.u_window.words_read u_regbank.address_held \
+                         u_regbank.data_held u_regbank.pass_running
 reset_crossing = python3 scripts/check_reset_crossing.py --work $(1) --lanes $(LANES) --libs "$(SRAM_LIBS)" $(2)
 
 check-reset-crossing:
 	$(call reset_crossing,$(RESET_WORK)/head,$(RTL_FILES))
+
+# The planted fault gives every register of RESET_FAULT_REGISTERS an
+# asynchronous clear by its reset, and the check must name each one
+check-reset-crossing-selftest:
+	python3 scripts/check_reset_crossing.py --selftest --work $(RESET_WORK)/selftest
+	rm -rf $(RESET_WORK)/fault_src
+	mkdir -p $(RESET_WORK)/fault_src
+	cp --parents $(RTL_FILES) $(RESET_WORK)/fault_src/
+	patch -d $(RESET_WORK)/fault_src -p1 --batch --forward --no-backup-if-mismatch --reject-file=- -s < $(RESET_FAULT)
+	if $(call reset_crossing,$(RESET_WORK)/fault,$(addprefix $(RESET_WORK)/fault_src/,$(RTL_FILES))) \
+	    > $(RESET_WORK)/fault.log 2>&1; then cat $(RESET_WORK)/fault.log; exit 1; fi
+	grep -h "FAIL" $(RESET_WORK)/fault.log
+	for register in $(RESET_FAULT_REGISTERS); do \
+	    grep -q "^reset_crossing:     $$register (r[a-z_]*) -> " $(RESET_WORK)/fault.log || \
+	        { echo "reset crossing: $$register not listed"; exit 1; }; \
+	done
+	@echo "reset crossing: the planted fault's $(words $(RESET_FAULT_REGISTERS)) registers were listed"
 
 test:
 	scripts/run_tests.sh

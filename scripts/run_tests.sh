@@ -62,6 +62,7 @@ step control_unit  600 env BUILD="$PWD/build/unit/control" sh tests/unit/control
 # ----------------------------------------------------------------------------
 
 step reset_crossing 120 make check-reset-crossing
+step reset_fault    120 make check-reset-crossing-selftest
 
 # ----------------------------------------------------------------------------
 # Clock gate proofs and the scan shift of a small netlist
