@@ -6,8 +6,10 @@
 // with the cause in bits 30:29, and words_read is cfg_segment_words + 1.
 // After an error error_word is cfg_segment_words + 3 and error_step is -1,
 // so that ERROR_WORD reads cfg_segment_words + 2; both are 0 without an
-// error and are cleared at the start, as the decoder's are. The clock
-// request stays high, so the stub's clock is never gated.
+// error. As in the decoder, done is a pulse cleared by rst_n, while the
+// results (error being a level) are set at the end, held to the next start
+// and cleared by it alone. The clock request stays high, so the stub's
+// clock is never gated.
 module hsd_entropy_decoder (
     input  wire        clk,
     input  wire        rst_n,
@@ -59,43 +61,49 @@ module hsd_entropy_decoder (
         config_changes = 0;
     end
 
+    wire finish = busy && !start && remaining == 16'd0;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy <= 1'b0;
             done <= 1'b0;
-            error <= 1'b0;
-            error_cause <= 2'd0;
-            words_read <= 32'd0;
-            error_word <= 32'd0;
-            error_step <= 2'd0;
             remaining <= 16'd0;
         end else begin
             done <= 1'b0;
-            error <= 1'b0;
             if (start) begin
                 starts <= starts + 1;
                 config_at_start <= config_now;
                 busy <= 1'b1;
-                error_word <= 32'd0;
-                error_step <= 2'd0;
                 remaining <= cfg_segment_words[15:0];
             end else if (busy) begin
                 if (config_now != config_at_start) begin
                     config_changes <= config_changes + 1;
                 end
-                if (remaining == 16'd0) begin
+                if (finish) begin
                     busy <= 1'b0;
                     done <= 1'b1;
                     dones <= dones + 1;
-                    error <= cfg_segment_words[31];
-                    error_cause <= cfg_segment_words[30:29];
-                    words_read <= cfg_segment_words + 32'd1;
-                    error_word <= cfg_segment_words[31] ? cfg_segment_words + 32'd3 : 32'd0;
-                    error_step <= cfg_segment_words[31] ? 2'b11 : 2'b00;
                 end else begin
                     remaining <= remaining - 16'd1;
                 end
             end
+        end
+    end
+
+    // Pass results
+    always @(posedge clk) begin
+        if (start) begin
+            error <= 1'b0;
+            error_cause <= 2'd0;
+            words_read <= 32'd0;
+            error_word <= 32'd0;
+            error_step <= 2'd0;
+        end else if (finish) begin
+            error <= cfg_segment_words[31];
+            error_cause <= cfg_segment_words[30:29];
+            words_read <= cfg_segment_words + 32'd1;
+            error_word <= cfg_segment_words[31] ? cfg_segment_words + 32'd3 : 32'd0;
+            error_step <= cfg_segment_words[31] ? 2'b11 : 2'b00;
         end
     end
 
