@@ -3,11 +3,15 @@
 # run.sh   Builds and runs the control testbench
 # ============================================================================
 
-# Usage: run.sh [test ...]   (default: every test, then the broken build)
+# Usage: run.sh [test ...]   (default: every test, then the broken builds)
 #
-# The broken build applies asynchronous_clear.patch, which clears the start
-# and done toggles and the configuration straight from the asynchronous
-# resets. Its review tests must fail.
+# Each broken build applies one patch, and the tests named for it must
+# fail. asynchronous_clear.patch clears the start and done toggles and the
+# configuration straight from the asynchronous resets, for the review tests
+# and reset_sweep. done_toggle_in_reset.patch lets the done toggle change
+# while the core sees the register reset, and results_without_done.patch
+# loads WORDS_READ and ERROR_WORD whenever the core is idle, both for
+# register_reset_end.
 
 set -e
 
@@ -20,7 +24,7 @@ build() {
     lanes=$2
     shift 2
     mkdir -p "$folder"
-    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 0 -GLANES="$lanes" \
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 -GLANES="$lanes" \
         --x-initial unique --x-assign unique \
         --top-module tb_control -Mdir "$folder/obj" -o tb_control \
         "$HERE/tb_control.sv" \
@@ -78,27 +82,37 @@ else
     echo "MISSED reset_sweep with rst_n of 4 cycles"
 fi
 
-# Broken copy, which the review tests must catch
-rm -rf "$BUILD/broken/rtl"
-mkdir -p "$BUILD/broken/rtl"
-cp "$ROOT/rtl/hsd_regbank.v" "$ROOT/rtl/hsd_control.v" "$BUILD/broken/rtl/"
-patch -s -d "$BUILD/broken" -p1 < "$HERE/asynchronous_clear.patch"
-build "$BUILD/broken" 3 "$BUILD/broken/rtl/hsd_regbank.v" "$BUILD/broken/rtl/hsd_control.v"
-
+# Broken copies, each of which its tests must catch
 caught=0
-for name in review_register_reset_idle review_core_reset_idle review_register_reset_start \
-    reset_sweep; do
-    "$BUILD/broken/obj/tb_control" +only="$name" > "$BUILD/broken_$name.log" 2>&1 || true
-    if grep -q "^FAIL $name" "$BUILD/broken_$name.log"; then
-        grep "^FAIL" "$BUILD/broken_$name.log" | sed 's/^FAIL/CAUGHT/'
-        caught=$((caught + 1))
-    else
-        echo "MISSED $name on the broken copy"
-    fi
-done
+expected=0
+broken() {
+    patch_name=$1
+    shift
+    folder=$BUILD/broken_${patch_name%.patch}
+    rm -rf "$folder/rtl"
+    mkdir -p "$folder/rtl"
+    cp "$ROOT/rtl/hsd_regbank.v" "$ROOT/rtl/hsd_control.v" "$folder/rtl/"
+    patch -s -d "$folder" -p1 < "$HERE/$patch_name"
+    build "$folder" 3 "$folder/rtl/hsd_regbank.v" "$folder/rtl/hsd_control.v"
+    for name in "$@"; do
+        expected=$((expected + 1))
+        "$folder/obj/tb_control" +only="$name" > "$folder/$name.log" 2>&1 || true
+        if grep -q "^FAIL $name" "$folder/$name.log"; then
+            grep "^FAIL" "$folder/$name.log" | sed "s/^FAIL/CAUGHT/; s/\$/ with $patch_name/"
+            caught=$((caught + 1))
+        else
+            echo "MISSED $name with $patch_name"
+        fi
+    done
+}
+
+broken asynchronous_clear.patch review_register_reset_idle review_core_reset_idle \
+    review_register_reset_start reset_sweep
+broken done_toggle_in_reset.patch register_reset_end
+broken results_without_done.patch register_reset_end
 
 passed_count=$(cat "$BUILD/design.log" "$BUILD/lanes4.log" | grep -c "^PASS" || true)
 failed_count=$(cat "$BUILD/design.log" "$BUILD/lanes4.log" | grep -c "^FAIL" || true)
-missed=$((6 - caught - margin))
+missed=$((expected + 2 - caught - margin))
 echo "control: $((passed_count + caught + margin)) passed, $((failed_count + missed)) failed"
 [ $failed -eq 0 ] && [ $missed -eq 0 ]

@@ -1335,6 +1335,161 @@ module tb_control #(
     endtask
 
     // ------------------------------------------------------------------------
+    // Pass ends around a register reset
+    // ------------------------------------------------------------------------
+
+    localparam int END_ASSERT = 40;
+
+    realtime pass_end_time;
+    realtime reg_edge_time;
+
+    always @(posedge dut.decode_done) begin
+        pass_end_time = $realtime;
+    end
+
+    always @(posedge reg_clk) begin
+        reg_edge_time = $realtime;
+    end
+
+    // Category of an end: before the assertion, in the reset, within 4
+    // reg_clk cycles after the release, later
+    localparam int ENDS_BEFORE = 0;
+    localparam int ENDS_IN     = 1;
+    localparam int ENDS_AFTER  = 2;
+    localparam int ENDS_LATE   = 3;
+
+    // The decoder's done rises length clk cycles after the edge that follows
+    // its start, and reg_rst_n falls 2 ns after edge END_ASSERT + phase
+    task automatic register_reset_end_one(input bit with_error, input int phase, input int length,
+                                          output int category, output bit reported,
+                                          output real after_release, output real release_offset);
+        logic [31:0] segment;
+        logic [31:0] status;
+        logic [31:0] words;
+        logic [31:0] position;
+        realtime     asserted;
+        realtime     released;
+        int          starts;
+        int          dones;
+        bit          whole;
+        bit          none;
+        string       kind;
+        string       where;
+
+        segment = (with_error ? 32'hC000_0000 : 32'd0) | length;
+        reset_both();
+        program_config(config_a(segment));
+        starts = dut.u_decoder.starts;
+        dones = dut.u_decoder.dones;
+        done_rises = 0;
+        fork
+            write_register(CONTROL, 32'd1);
+            begin
+                do @(posedge clk); while (dut.u_decoder.starts == starts);
+                #((END_ASSERT + phase) * CLK_PERIOD + 2.0);
+                asserted = $realtime;
+                reg_rst_n = 1'b0;
+                #(REG_RESET);
+                released = $realtime;
+                release_offset = released - reg_edge_time;
+                reg_rst_n = 1'b1;
+            end
+        join
+        while (dut.u_decoder.dones == dones) begin
+            @(posedge clk);
+        end
+        repeat (20) @(posedge reg_clk);
+        read_status(status);
+        read_register(WORDS_READ, words);
+        read_register(ERROR_WORD, position);
+
+        if (pass_end_time < asserted) begin
+            category = ENDS_BEFORE;
+        end else if (pass_end_time < released) begin
+            category = ENDS_IN;
+        end else if (pass_end_time <= released + 4 * REG_PERIOD) begin
+            category = ENDS_AFTER;
+        end else begin
+            category = ENDS_LATE;
+        end
+        reported = status[DONE];
+        after_release = (pass_end_time - released) / CLK_PERIOD;
+
+        whole = status[DONE] && status[ERROR] == with_error
+                && status[13:12] == (with_error ? 2'd2 : 2'd0)
+                && words == segment + 32'd1
+                && position == (with_error ? segment + 32'd2 : 32'd0);
+        none = !status[DONE] && !status[ERROR] && status[13:12] == 2'd0
+               && words == 32'd0 && position == 32'd0;
+        kind = with_error ? "error" : "good";
+        where = $sformatf("%s pass ending %0.2f clk cycles after the assertion", kind,
+                          (pass_end_time - asserted) / CLK_PERIOD);
+        where = {where, $sformatf(", STATUS 0x%08h, WORDS_READ 0x%08h, ERROR_WORD 0x%08h",
+                                  status, words, position)};
+        check(!status[BUSY], {where, ": BUSY after the end"});
+        case (category)
+            ENDS_BEFORE: begin
+                check(none && done_rises <= 1, {where, ": cleared by the reset"});
+            end
+            ENDS_IN: begin
+                check(none && done_rises == 0, {where, ": no DONE or ERROR, nothing loaded"});
+            end
+            ENDS_AFTER: begin
+                check((whole || none) && done_rises == int'(status[DONE]),
+                      {where, ": all results loaded or none"});
+            end
+            default: begin
+                check(whole && done_rises == 1, {where, ": reported"});
+            end
+        endcase
+    endtask
+
+    // Pass 1 ends at every clk edge from 16 cycles before the assertion to
+    // 16 after the 4 reg_clk cycles that follow the release, with the
+    // assertion in either half of a reg_clk cycle
+    task automatic test_register_reset_end();
+        int    counts [4];
+        int    category;
+        bit    reported;
+        real   after_release;
+        real   release_offset;
+        int    reported_after;
+        real   first_reported;
+        string kind;
+        string line;
+        begin_test("register_reset_end");
+        for (int with_error = 1; with_error >= 0; with_error--) begin
+            for (int phase = 0; phase < 2; phase++) begin
+                counts = '{0, 0, 0, 0};
+                reported_after = 0;
+                first_reported = 0.0;
+                for (int step = -16; step <= 40; step++) begin
+                    register_reset_end_one(with_error[0], phase, END_ASSERT + phase + step, category,
+                                           reported, after_release, release_offset);
+                    counts[category]++;
+                    if (category == ENDS_AFTER && reported) begin
+                        if (reported_after == 0) begin
+                            first_reported = after_release;
+                        end
+                        reported_after++;
+                    end
+                end
+                kind = with_error ? "error" : "good";
+                line = $sformatf("  %s: %s passes, release %0.2f ns after a reg_clk edge: ", test_name,
+                                 kind, release_offset);
+                line = {line, $sformatf("%0d ends before, %0d in the reset, ", counts[ENDS_BEFORE],
+                                        counts[ENDS_IN])};
+                line = {line, $sformatf("%0d within 4 reg_clk cycles after (%0d reported, ",
+                                        counts[ENDS_AFTER], reported_after)};
+                line = {line, $sformatf("the first %0.2f clk cycles after the release), %0d later",
+                                        first_reported, counts[ENDS_LATE])};
+                $display("%s", line);
+            end
+        end
+        end_test();
+    endtask
+
+    // ------------------------------------------------------------------------
     // Reset sweep
     // ------------------------------------------------------------------------
 
@@ -1448,6 +1603,7 @@ module tb_control #(
         if (selected("register_reset_mid_pass")) test_register_reset_mid_pass();
         if (selected("core_reset_mid_pass")) test_core_reset_mid_pass();
         if (selected("first_cycle_access")) test_first_cycle_access();
+        if (selected("register_reset_end")) test_register_reset_end();
         if (selected("reset_sweep")) test_reset_sweep("reset_sweep", CORE_RESET, REG_RESET);
 
         $display("control: %0d passed, %0d failed", tests_passed, tests_failed);
