@@ -402,13 +402,13 @@ module hsd_entropy_decoder (
     assign short_headroom = {1'b0, good_bits} - {3'd0, umax} - 9'd1;
     assign quiet          = !raw && !high && |(code & low_pending);
 
-    // Tighter bounds from the window's own bits, which the refill can leave
-    // below Umax + 17 at Umax 32. A one among the first 4, 8 or 16 bits
-    // limits a high-entropy codeword to k + 4, k + 8 or k + 16 bits, and a
-    // one among the 8 or 16 bits behind every escape offset limits an
-    // escape to 8 or 16 bits. Both hold only below Umax. A low-entropy
-    // codeword without escape is at most one bit longer than the table's
-    // escape reach.
+    // Tighter bounds from the escape decoders' zero counts, for the window
+    // that the refill can leave below Umax + 17 at Umax 32. Fewer than 4, 8
+    // or 16 zeros at the head limit a high-entropy codeword to k + 4, k + 8
+    // or k + 16 bits, and fewer than 8 or 16 zeros at every escape offset
+    // limit an escape to 8 or 16 bits. Both hold only below Umax. A
+    // low-entropy codeword without escape is at most one bit longer than
+    // the table's escape reach.
     wire        umax_wide;
     wire [8:0]  headroom_1;
     wire [8:0]  headroom_4;
@@ -427,15 +427,16 @@ module hsd_entropy_decoder (
 
     generate
         for (g = 1; g < 22; g = g + 1) begin : escape_bounds
-            assign escape_short_8[g]  = |window[g +: 8];
-            assign escape_short_16[g] = |window[g +: 16];
+            assign escape_short_8[g]  = escape_zeros[6 * g + 3 +: 3] == 3'd0;
+            assign escape_short_16[g] = escape_zeros[6 * g + 4 +: 2] == 2'd0;
         end
     endgenerate
 
     assign high_room = !headroom[8]
-                     || (|window[3:0] && !headroom_4[8] && headroom_4 >= {5'd0, k})
-                     || (|window[7:0] && !headroom_8[8] && headroom_8 >= {5'd0, k})
-                     || (umax_wide && |window[15:0] && !headroom_16[8] && headroom_16 >= {5'd0, k});
+                     || (escape_zeros[5:2] == 4'd0 && !headroom_4[8] && headroom_4 >= {5'd0, k})
+                     || (escape_zeros[5:3] == 3'd0 && !headroom_8[8] && headroom_8 >= {5'd0, k})
+                     || (umax_wide && escape_zeros[5:4] == 2'd0 && !headroom_16[8]
+                         && headroom_16 >= {5'd0, k});
 
     assign low_room = !escape ? !headroom_1[8] && headroom_1 >= {4'd0, low_reach_selected}
                     : (|escape_long ? !headroom[8] && headroom >= {4'd0, low_reach_selected}
