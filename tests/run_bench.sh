@@ -29,7 +29,7 @@ mkdir -p "$BUILD/log"
 cd "$ROOT"
 verilator --binary --timing -Wno-fatal -j "$JOBS" \
     +define+FUNCTIONAL --top-module hsd_tb -Mdir "$BUILD/obj" -o hsd_tb \
-    tb/hsd_tb.sv rtl/*.v \
+    tb/hsd_tb.sv rtl/*.v tests/models/sg13g2_slgcp_1.v \
     "$SRAM/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
     "$SRAM/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
     "$SRAM/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
