@@ -46,8 +46,8 @@ module tb_control #(
     localparam [7:0] WORDS_READ    = 8'h30;
     localparam [7:0] ERROR_WORD    = 8'h34;
 
-    // ID read in release 3.0 (interface specification, section 4)
-    localparam [31:0] ID_VALUE     = 32'h4853_4405;
+    // ID read in release 4.1 (interface specification, section 4)
+    localparam [31:0] ID_VALUE     = 32'h4853_4406;
 
     localparam int BUSY        = 0;
     localparam int PASS        = 1;
