@@ -584,9 +584,8 @@ units' done pulses, which the core reset clears, are sampled by two flops
 before the pass state takes the end, so a pass that ends as ``rst_n`` is
 asserted is reported whole or not at all. The register bank's held write
 flags and its pass flag, which feed the start toggle and the
-configuration, are cleared by the register reset's timed level. The
-project's reset crossing check reads these paths from the RTL. No event
-results from a reset. What a reset of one domain
+configuration, are cleared by the register reset's timed level (section
+11 gives the check). No event results from a reset. What a reset of one domain
 alone does at the ports and registers is given in the interface
 specification, section 2. In short, ``rst_n`` alone abandons a pass without
 DONE or ERROR and refuses starts while it lasts, and ``reg_rst_n`` alone
@@ -1161,3 +1160,14 @@ as the enable of the flops behind it. An SRAM behind a gate passes when its
 memory enables are low whenever the gate is closed. ``make gate-proofs``
 runs the proof in CI, and ``make gate-proofs-selftest`` plants a fault that
 drops one term of the decoder's clock request, which the proof must find.
+
+The resets' reach into the crossings of section 6.2 is checked on the RTL.
+``make check-reset-crossing`` takes as launching every flop whose output
+reaches a flop of the other clock through logic alone, and fails where a
+register that either asynchronous reset clears reaches the data or enable
+of a launching flop. ``make check-reset-crossing-selftest`` plants release
+4.0's asynchronous clears of the pass results, the held write flags and the
+pass flag, which the check must list by name. The control unit bench
+sweeps pass 1 ends across a register reset of minimum length and holds
+DONE, ERROR, CAUSE, ``WORDS_READ`` and ``ERROR_WORD`` to one outcome
+(interface specification, section 2).
