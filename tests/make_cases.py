@@ -17,8 +17,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from hsd_model import (BLOCK_ID, CAUSE_NAMES, CODEWORD, ESCAPE, LENGTH, OVERRUN, TABLES,
-                       UNDERRUN, Config, bil_order, code_index, counters, decode, entropy_encode,
-                       high_entropy, predict_encode, reconstruct, rescales,
+                       UNDERRUN, Config, bil_order, code_index, code_parameter, counters, decode,
+                       entropy_encode, high_entropy, predict_encode, reconstruct, rescales,
                        reverse_residuals, write_trace)
 from lowentropy_tables import SYMBOL_LIMITS, THRESHOLDS
 import streams
@@ -326,14 +326,55 @@ def gamma4(name):
     return cfg, smooth(cfg, generator(name), noise=40.0), None
 
 
+# High-entropy bands of the escapes case
+UNIFORM_BANDS = (3, 4)
+BURST_BANDS   = (5, 6, 7, 8)
+
+
+def burst_residual(rng, first):
+    if first or rng.integers(100) < 5:
+        return int(rng.integers(1000, 65536))
+    return int(rng.integers(0, 3))
+
+
 def escapes(name):
-    cfg = Config(64, 2, 3, gamma0=8, gammastar=9)
+    """Flat bands 0 to 2 with spikes, then high-entropy bands set by their residuals.
+
+    Bands 3 and 4 take residuals uniform over 0 to 65,535, and bands 5 to 8
+    residuals of 0 to 2 with 5 % of 1,000 to 65,535. The first residual
+    after t = 0 of bands 5 to 8 is a large one, so that they start in the
+    high-entropy codes.
+    """
+    cfg = Config(64, 2, 9, umax=32, gamma0=8, gammastar=9)
     rng = generator(name)
     image = flat(cfg, rng)
+
+    # Spikes of up to 69, so that 10 escape values reach U_max of 32
     for x in range(6, cfg.nx, 7):
-        image[1 + x % 2, 1, x] += int(rng.integers(1, 40)) * int(rng.choice((-1, 1)))
+        image[1 + x % 2, 1, x] += int(rng.integers(1, 70)) * int(rng.choice((-1, 1)))
     image[0, 1, cfg.nx - 3] += 2
-    return cfg, image, 0
+
+    # High-entropy bands
+    delta, _ = predict_encode(cfg, image.tolist())
+    for z in UNIFORM_BANDS + BURST_BANDS:
+        for y in range(cfg.ny):
+            for x in range(cfg.nx):
+                if z in UNIFORM_BANDS:
+                    delta[z][y][x] = int(rng.integers(0, 65536))
+                else:
+                    delta[z][y][x] = burst_residual(rng, y == 0 and x == 1)
+    values, _ = reconstruct(cfg, delta)
+    values = np.array(values, dtype=np.int64)
+    expect((values[:3] == image[:3]).all(), "escapes: bands 0 to 2 changed")
+
+    # No low-entropy code in bands 3 to 8
+    state = CoderState(cfg, 0)
+    for z, y, x in bil_order(cfg):
+        t = y * cfg.nx + x
+        expect(z < 3 or t == 0 or state.code(z, t, delta[z][y][x]) < 0,
+               "escapes: band %d takes a low-entropy code at t = %d" % (z, t))
+        state.push(z, t, delta[z][y][x])
+    return cfg, values, 0
 
 
 def umax(name):
@@ -505,6 +546,24 @@ def first_sample_figures(cfg, image):
     return "band 1 first sample: shat %d theta %d delta %d s' %d" % figures
 
 
+def high_entropy_parameters(cfg, delta, initial, bands):
+    """High-entropy codewords of each code parameter k in the given bands,
+    and how many of them reach U_max."""
+    state = CoderState(cfg, initial)
+    parameters = {}
+    limited = 0
+    for z, y, x in bil_order(cfg):
+        t = y * cfg.nx + x
+        value = delta[z][y][x]
+        if z in bands and t > 0 and state.code(z, t, value) < 0:
+            k = code_parameter(state.updated(z, t, value), state.gamma[t])
+            parameters[k] = parameters.get(k, 0) + 1
+            limited += (value >> k) >= cfg.umax
+        state.push(z, t, value)
+    return "k %s, U_max reached in %d" % (
+        " ".join("%d:%d" % item for item in sorted(parameters.items())), limited)
+
+
 def build_case(name, trace):
     cfg, image, initial = CASE_TABLE[name](name)
     delta, predictor, encoded = encode_case(cfg, image, initial)
@@ -536,6 +595,11 @@ def build_case(name, trace):
                 " and %d escape codewords" % (
                     " ".join("%d:%d" % (i, n) for i, n in enumerate(stats["codes"]) if n),
                     stats["long_zero_runs"], stats["umax_high"], stats["umax_escape"])
+    if name == "escapes":
+        note += "\n    bands 3, 4: %s\n    bands 5 to 8: %s\n    %.1f bits a residual" % (
+                    high_entropy_parameters(cfg, delta, initial, UNIFORM_BANDS),
+                    high_entropy_parameters(cfg, delta, initial, BURST_BANDS),
+                    encoded.bits / cfg.samples)
     return note, (cfg, image, initial, delta, predictor, encoded)
 
 
