@@ -20,8 +20,8 @@ module hsd_bit_window (
     input  wire         shift_one,
     input  wire [6:0]   shift,
 
-    // Window, oldest segment bit last
-    output reg  [127:0] window,
+    // Window head, oldest segment bit last
+    output wire [127:0] window,
     output reg  [7:0]   fill,
     output wire [7:0]   good_bits,
     output wire         bad_ahead,
@@ -37,20 +37,21 @@ module hsd_bit_window (
     reg          buffer_bad;
     reg          window_bad;
     reg          tlast_seen;
+    reg  [191:0] bits;
 
     wire         ended;
     wire         refill;
     wire         take;
     wire         beat_bad;
-    wire [127:0] inserted;
-    wire [127:0] stepped;
+    wire [191:0] inserted;
+    wire [191:0] stepped;
 
     // ========================================================================
     // Input word buffer
     // ========================================================================
 
     assign ended         = (words_read == cfg_segment_words) || tlast_seen;
-    assign refill        = buffer_valid && (fill <= 8'd64) && !drain;
+    assign refill        = buffer_valid && (fill <= 8'd128) && !drain;
     assign s_code_tready = active && !ended && (drain || !buffer_valid || refill);
     assign take          = s_code_tvalid && s_code_tready;
 
@@ -99,10 +100,12 @@ module hsd_bit_window (
     // ========================================================================
 
     // The buffer word lands above the valid bits before the shift, so the
-    // refill position never waits for the shift amount. The single bit
-    // shift is known early and goes first.
-    assign inserted = refill ? {64'd0, buffer} << fill : 128'd0;
-    assign stepped  = shift_one ? (window | inserted) >> 1 : window | inserted;
+    // refill position never waits for the shift amount. The window holds
+    // three words, so that a word is taken whenever 64 bits are free and a
+    // run of long steps never drains the window. The single bit shift is
+    // known early and goes first.
+    assign inserted = refill ? {128'd0, buffer} << fill : 192'd0;
+    assign stepped  = shift_one ? (bits | inserted) >> 1 : bits | inserted;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -121,11 +124,13 @@ module hsd_bit_window (
 
     always @(posedge clk) begin
         if (start) begin
-            window <= 128'd0;
+            bits <= 192'd0;
         end else begin
-            window <= stepped >> shift;
+            bits <= stepped >> shift;
         end
     end
+
+    assign window = bits[127:0];
 
     // ========================================================================
     // Status

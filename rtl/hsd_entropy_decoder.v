@@ -948,10 +948,18 @@ module hsd_entropy_decoder (
     reg         position_taken;
     reg  [1:0]  window_step;
 
+    // Unread bits in the window's third word take one word off the count,
+    // so that the step keeps its range
+    wire        third_word;
+    wire [7:0]  fill_low;
+
+    assign third_word = fill > 8'd128 && error_cause != LENGTH;
+    assign fill_low   = third_word ? fill - 8'd64 : fill;
+
     always @(*) begin
-        if (fill > 8'd64) begin
+        if (fill_low > 8'd64) begin
             window_step = buffered ? 2'b10 : 2'b11;
-        end else if (fill != 8'd0) begin
+        end else if (fill_low != 8'd0) begin
             window_step = buffered ? 2'b11 : 2'b00;
         end else begin
             window_step = buffered ? 2'b00 : 2'b01;
@@ -973,7 +981,7 @@ module hsd_entropy_decoder (
             error_word <= 32'd0;
             error_step <= 2'd0;
         end else if (state == DRAIN && !position_taken) begin
-            error_word <= words_read;
+            error_word <= words_read - {31'd0, third_word};
             error_step <= error_cause == LENGTH ? 2'b00 : window_step;
         end
     end
