@@ -37,10 +37,15 @@ set CTS_CLUSTER_SPAN   60
 # route on the release outline's first sizing
 set CTS_MAX_SKEW       0.13
 
+# Buffers only. Left to choose, the builder took inverters for release
+# 4.1's first layout (3,182 of 3,501 cells). Routed, that tree spread
+# 0.372 ns, and the trim, which sizes each leaf driver within its kind,
+# left 0.170 ns rising and 0.212 ns falling. Release 4.0's tree of buffers
+# trimmed to 0.125 ns
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $CTS_CLUSTER_SIZE \
     -sink_clustering_max_diameter $CTS_CLUSTER_SPAN \
-    -max_skew $CTS_MAX_SKEW -apply_ndr none
+    -max_skew $CTS_MAX_SKEW -apply_ndr none -no_inverters
 
 # ----------------------------------------------------------------------------
 # Clocks with no tree
