@@ -14,7 +14,7 @@ returns the mapped residuals in reverse sample order. In pass 2
 the previous line's sample representatives, and returns the reconstructed
 samples and their representatives. One pass runs at a time. This document
 gives everything that can be seen at the ports and registers of release
-4.0; section 4 gives the ``ID`` value of each release and the registers
+4.1; section 4 gives the ``ID`` value of each release and the registers
 that each release has. The algorithm and the image parameters are those of
 the specification, sections 1 and 2.
 

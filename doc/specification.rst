@@ -201,9 +201,9 @@ value is decoded speculatively in the same cycle as its codeword (section
 The input supplies 64 bits a cycle. A residual takes at most 70 bits (a
 21-bit codeword, an escape value of ``U_max + D = 48`` bits and the rescale
 bit), so the rate of one residual a cycle holds at every U_max for every
-segment that carries fewer than 64 bits a residual on average. A residual
-longer than the valid part of the window waits for the refill (section
-4.4).
+segment that carries fewer than 64 bits a residual on average. The window
+of section 4.4 keeps that rate through runs of steps of up to 64 bits, and
+a longer run waits for the input.
 
 3.2 Pass 2
 ----------
@@ -443,17 +443,17 @@ pending after its codeword's last symbol has been taken, so an escape is
 never decoded at the window head. These decoders are counted in the loop's
 timing, and the window's maximum shift of 70 bits includes them.
 
-The window is 128 bits wide and is refilled from a 64-bit input buffer
-whenever it holds 64 bits or fewer, so after a cycle without refill it
-holds 65 bits less the last step. A step is taken in its own cycle when
-the window holds a bound of the step that is known before the step's
-length. The bounds are listed below, each with the rescale bit added. The
-first is the selected code's longest step. The others are read from the
-window's own bits and hold because U_max is at least 8, or at least 16
-where marked, and they keep the rate at U_max 32, where the longest step
-of 49 bits can exceed the window. A step that no bound covers waits one
-cycle for the exact check. That happens after a long escape and near the
-end of the segment.
+The window is 192 bits wide and is refilled from a 64-bit input buffer
+whenever it holds 128 bits or fewer, so after a cycle without refill it
+holds 129 bits less the last step, and steps of up to 64 bits run at one
+a cycle. The decoders read its lowest 70 bits. A step is taken in its own
+cycle when the window holds a bound of the step that is known before the
+step's length. The bounds are listed below, each with the rescale bit
+added. The first is the selected code's longest step. The others are read
+from the escape decoders' zero counts at the window head and at every
+escape offset from 1 to 21, and hold because U_max is at least 8, or at
+least 16 where marked. A step that no bound covers waits one cycle for the
+exact check, which happens only near the end of the segment.
 
 ==================================================  ==========================
 Condition                                           Bound of the step
@@ -464,11 +464,12 @@ High-entropy code, a one among the first 8 bits     k + 9
 High-entropy code, a one among the first 16 bits    k + 17 (U_max >= 16)
 Low-entropy codeword without escape                 escape reach + 2
 Low-entropy escape, U_max zeros at an offset        escape reach + U_max + 17
+from 0 to 21
 Low-entropy escape, else                            escape reach + U_max + 1
-Low-entropy escape, a one in every 8 bits behind    escape reach + 9
-the escape offsets
-Low-entropy escape, a one in every 16 bits behind   escape reach + 17
-the escape offsets                                  (U_max >= 16)
+Low-entropy escape, a one among the 8 bits behind   escape reach + 9
+every offset from 1 to 21
+Low-entropy escape, a one among the 16 bits behind  escape reach + 17
+every offset from 1 to 21                           (U_max >= 16)
 Pending symbol                                      1
 Raw first sample                                    16
 ==================================================  ==========================
@@ -579,7 +580,8 @@ one cycle before the flops that launch the crossings are cleared, and
 those flops are cleared only by the timed levels. No register that an
 asynchronous reset clears feeds a launching flop. The results that the
 control unit takes at a pass end (the decoder's error flag, cause, error
-word and step, and the word count) are cleared by the start alone. The
+word and step, and the word count) take no reset. The cause is loaded at
+each fault and the others are cleared by the start. The
 units' done pulses, which the core reset clears, are sampled by two flops
 before the pass state takes the end, so a pass that ends as ``rst_n`` is
 asserted is reported whole or not at all. The register bank's held write
@@ -599,10 +601,11 @@ and add nothing to it.
 Step                                                      rst_n  reg_rst_n
 ========================================================  =====  =========
 Assertion sampled through two flops, crossings blocked    2      4
-Sources of the crossings cleared one cycle later          1      2
+Sources of the crossings cleared, through a registered    2      2
+clear
 Level registered at the other domain's next edge          2      1
 Other domain's ends of the toggles cleared                2      1
-Total                                                     7      8
+Total                                                     8      8
 ========================================================  =====  =========
 
 The totals are doubled to cover an event handshake or a configuration copy
@@ -1116,7 +1119,8 @@ workload                Image of 512 x 3 x 12 through both passes with an
 near_lossless           m of 2 and 31 with damping and offset, first samples
                         (``first_sample``, ``nl_m2``, ``nl_m31``)
 entropy                 gamma* of 11 and 4 (``gamma11``, ``gamma4``), escapes
-                        and the unary limit (``escapes``, ``umax``)
+                        and the unary limit (``escapes``, ``umax``), and the
+                        decode rate at U_max 32 (``escapes``)
 short_lines             Nx of 1 to 6 with Nz above LANES, and the group hold
 few_bands               Nz of 1, 2 and 3 with Ny of 3 or more, and the
                         previous-line order of section 3.4
@@ -1144,6 +1148,7 @@ Figure line                               Meaning                               
 ``FIGURE decode_cycles_per_kresidual N``  1000 x cycles from the first to the     1,005
                                           last residual beat / residuals
 ``FIGURE escape_cycles_per_kresidual N``  As above, on the ``escapes`` segment    1,005
+                                          at U_max 32
 ========================================  ======================================  =====
 
 At the rates of section 3 the workload gives about 6,001 and 1,000, because
