@@ -28,7 +28,9 @@ F6, H9, H10 and G1 to G6 belong to release 2.1, a metal-only ECO on release
 plan of release 3.0, which gates the clocks, and H11 and I1 from a reading
 of release 2.1's landed records (section 6). Findings A1 to A9 come from
 the review of the plan of release 4.0, which recovers area, and J1 from a
-reading of release 3.0's records (section 7). No requirement was eased.
+reading of release 3.0's records (section 7). Findings K1 to K10 belong to
+release 4.1, which mends two faults of release 4.0's RTL (section 8). No
+requirement was eased.
 
 1 Findings
 ==========
@@ -989,3 +991,99 @@ simulation.
        ``second_half`` copies, which also take the core reset now.
      - ``make control-sim`` on release 4.0's netlist (it fails on release
        3.0's: 126 unknown samples of the two gates)
+
+8 Review of release 4.1
+=======================
+
+K1 and K2 are faults of release 4.0's RTL, found at the ports and in the
+source, and K3 to K5 are checks that were weaker than the documents. The
+plan of release 4.1, with the mends of K1 and K2, was then reviewed
+against the requirements and the specification, with simulations of the
+decoder's unit bench and of the block. K6 and K7 to K10 come from that
+review; K6 showed that K1's first mend was not enough.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - K1
+     - At U_max 32 a step waited for U_max + 17 = 49 bits in the window,
+       which a 128-bit window refilled at 64 bits or fewer can leave at 47
+       or 48. Uniform residuals took 1,012 and sparse large residuals
+       1,015 cycles a thousand residuals, against 1,005.
+     - Serious
+     - A step also fires on bounds read from the escape decoders' zero
+       counts (specification, section 4.4).
+     - The ``entropy`` run's ``escapes`` case, now at U_max 32; the
+       segments of the unit bench in the release record
+   * - K2
+     - The core reset cleared the decoder's done, error, cause, error
+       word and step and the word count between clock edges, and these
+       fed the crossing's launching flops within a cycle, so a pass ending
+       just before ``rst_n`` could be reported in part. The register
+       bank's held write flags fed the start toggle the same way.
+     - Serious
+     - The results take no reset, the units' done is sampled twice before
+       the pass end is taken, and the held flags and the pass flag are
+       cleared by the register reset's level (specification, section 6.2).
+     - ``make check-reset-crossing`` and its selftest; the control unit
+       bench
+   * - K3
+     - The bench measured the decode rate only at U_max 16.
+     - Minor
+     - The ``escapes`` case is made at U_max 32, with high-entropy bands
+       of both kinds of K1.
+     - The ``entropy`` run (1,036 on release 4.0's RTL)
+   * - K4
+     - The reset run allows DONE around ``reg_rst_n``, so the rule that an
+       end during the reset raises nothing was never checked.
+     - Minor
+     - The control unit bench sweeps pass 1 ends across a register reset
+       and holds the report to one outcome.
+     - ``register_reset_end``, caught on two planted faults
+   * - K5
+     - The README's table had no row for the cell count, which misses the
+       requirement.
+     - Minor
+     - The row is back, as a miss, with the specification's section 10.
+     - The release record's cell counts
+   * - K6
+     - With the bounds of K1, any run of steps over 32 bits still stalled,
+       since the window took a word only at 64 bits or fewer: bursts of
+       escapes in flat segments of 3 to 6 bits a residual took 1,008 to
+       1,044, and the ``escapes`` case 1,015.
+     - Serious
+     - The window holds 192 bits and takes a word whenever 64 bits are
+       free, so steps of up to 64 bits run at one a cycle; the error
+       position takes the third word off the count.
+     - The ``entropy`` run; the unit bench on the burst segments
+       (1,000.0 to 1,000.2)
+   * - K7
+     - Section 6.2 gave release 3.0's count of core reset pins.
+     - Minor
+     - The figures are release 4.1's.
+     - The reset tree stage's log in the release record
+   * - K8
+     - The table of ``rst_n``'s minimum length counted one cycle for the
+       crossing sources' clear, which is registered and takes two.
+     - Minor
+     - The table counts 8 cycles; twice that is still the 16 given.
+     - None needed
+   * - K9
+     - The interface specification named release 4.0, and section 6.2
+       said that the decoder's cause is cleared by the start, which it is
+       not.
+     - Minor
+     - Both say what is true of release 4.1. The cause reaches STATUS
+       only with ERROR.
+     - None needed
+   * - K10
+     - The zero-count bounds did not say over which offsets they are read.
+     - Minor
+     - The table names offsets 0 to 21 and 1 to 21.
+     - None needed
