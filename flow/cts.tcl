@@ -16,6 +16,56 @@ set_dont_use $DONT_USE_CELLS
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Level gates among their sinks
+# ----------------------------------------------------------------------------
+
+# The gates of the second level stand where their sinks were at global
+# placement, and nothing pulls them along as the placement settles. On
+# release 4.1's first layouts the gates of SRAM capture registers ended up
+# to 290 um from their sinks, across an SRAM, and those branches were the
+# latest of the routed tree by 0.05 ns, which the clock ECO's trim could
+# not take back. Each gate and its tie move to the centre of the sinks
+# that they have now
+set moved 0
+set longest 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach gate [$block getInsts] {
+    if {![string match $LEVEL_GATE_PATTERN [$gate getName]]} continue
+    if {[[$gate getMaster] getName] ne $CLOCK_GATE_CELL} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    if {$count == 0} {
+        error "cts: [$gate getName] drives no sink"
+    }
+    set x [expr {round($sum_x / $count)}]
+    set y [expr {round($sum_y / $count)}]
+    lassign [$gate getLocation] old_x old_y
+    set distance [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]
+    set longest [expr {max($longest, $distance)}]
+    $gate setLocation $x $y
+    set tie [$block findInst [$gate getName]_tie]
+    if {$tie ne "NULL"} {
+        $tie setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+    }
+    incr moved
+}
+detailed_placement
+puts [format "cts: %d level gates moved to their sinks, the farthest by %.1f um" $moved $longest]
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 

@@ -40,8 +40,12 @@ set PLACE_SITE         CoreSite
 # and the cores of 4,774 to 4,795 sites that the 2% smaller die needs would
 # hold them at 56.2 to 57%. Sized for 1,388,000 um2 the core has 4,817
 # sites and 435 rows, 0.47% less area than release 3.0's; the release's
-# final cells fill it to 55.97% (runs record "Release 4.0: area work")
-set PLACED_CELL_AREA   1388000
+# final cells fill it to 55.97% (runs record "Release 4.0: area work").
+# Release 4.1's window of three words added about 13,000 um2 at synthesis,
+# and its layouts ended at 1,404,006 um2 of cells on that core (56.5%) and
+# at 1,414,637 um2 on a core sized for 1,410,000 um2 (56.1%). Sized for
+# 1,420,000 um2 the core holds 1,400,700 to 1,419,700 um2 at 55.5 to 56.0%
+set PLACED_CELL_AREA   1420000
 
 # Growth from detailed placement to the final database, which the
 # floorplan check adds to a placed layout: 4.4% in the gated trial, for the
