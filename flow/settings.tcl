@@ -185,8 +185,12 @@ set PLACE_DENSITY      0.60
 # none. Without the buffers that global placement used to keep, the design
 # rule buffers join the placement after it has spread, and at 0.75 the
 # repaired global route left 2 to 23 edges one track over beside the
-# decoder's tables, at (320, 480) to (590, 700) um; at 0.70 none
-set PLACE_ROUTE_TARGET 0.70
+# decoder's tables, at (320, 480) to (590, 700) um; at 0.70 none. The
+# window of three words adds 64 flops and wider shifters there, and at 0.70
+# the first route of its layouts rose to 0.9 to 1.3% of the die above what
+# detailed routing can fill, and the repaired route left one edge over at
+# (446, 563) um on two cores; at 0.68 none
+set PLACE_ROUTE_TARGET 0.68
 
 # Global placement first keeps each lane, and the history file, inside a
 # region of its own, given as boxes (x0 y0 x1 y1) and sized for about 65%
