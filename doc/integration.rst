@@ -1058,22 +1058,22 @@ delay, and setup shrinks by about as much. Among the arcs that changed
 most at the slow corner are those below, with every one that moved by 1
 ns or more, and the budget that each sits in (section 4).
 
-======================================  =======  =======  =======  =======  ============
-Arc                                     3.0      4.0      3.0      4.0      Budget
-                                        slow     slow     fast     fast
-======================================  =======  =======  =======  =======  ============
-``m_sample_tlast`` clock-to-output      2.590    3.951    1.130    1.620    Streams
-``s_prev_tready`` clock-to-output       5.273    6.587    2.148    2.617    Streams
-``s_axil_arvalid`` setup                1.911    0.639    0.608    0.161    AXI4-Lite
-``rst_n`` setup                         -0.710   -1.891   -0.312   -0.788   Reset
-``scan_out`` clock-to-output on ``clk``  2.949    4.019    1.303    1.647    Shift
-``m_sample_tready`` setup               1.305    0.251    0.424    0.006   Streams
-``m_sample_tready`` hold                1.091    2.046    0.533    0.879    Streams
-``m_resid_tready`` hold                 1.122    2.061    0.529    0.866    Streams
-``s_code_tready`` clock-to-output       5.183    6.068    2.064    2.386    Streams
-``s_code_tlast`` setup                  -0.754   -1.620   -0.385   -0.694   Streams
-``reg_rst_n`` setup                     -0.978   -1.834   -0.438   -0.799   Reset
-======================================  =======  =======  =======  =======  ============
+=========================================  =======  =======  =======  =======  ============
+Arc                                        3.0      4.0      3.0      4.0      Budget
+                                           slow     slow     fast     fast
+=========================================  =======  =======  =======  =======  ============
+``m_sample_tlast`` clock-to-output         2.590    3.951    1.130    1.620    Streams
+``s_prev_tready`` clock-to-output          5.273    6.587    2.148    2.617    Streams
+``s_axil_arvalid`` setup                   1.911    0.639    0.608    0.161    AXI4-Lite
+``rst_n`` setup                            -0.710   -1.891   -0.312   -0.788   Reset
+``scan_out`` clock-to-output on ``clk``    2.949    4.019    1.303    1.647    Shift
+``m_sample_tready`` setup                  1.305    0.251    0.424    0.006    Streams
+``m_sample_tready`` hold                   1.091    2.046    0.533    0.879    Streams
+``m_resid_tready`` hold                    1.122    2.061    0.529    0.866    Streams
+``s_code_tready`` clock-to-output          5.183    6.068    2.064    2.386    Streams
+``s_code_tlast`` setup                     -0.754   -1.620   -0.385   -0.694   Streams
+``reg_rst_n`` setup                        -0.978   -1.834   -0.438   -0.799   Reset
+=========================================  =======  =======  =======  =======  ============
 
 The budgets count from the reference register, so the mean insertion
 delay is added to a setup and taken from a clock-to-output before they
