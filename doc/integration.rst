@@ -13,17 +13,22 @@ give what the chip needs beyond the interface specification: the views,
 the pins, the clocks and their insertion delay, the port budgets, the
 resets, scan and spare cells, the supply and the block's state of sign-off.
 
-These notes describe release 4.0, a new layout from synthesis of release
-3.0's function in a core 0.47% smaller. ``ID`` reads 0x4853_4405
+These notes describe release 4.1, a new layout from synthesis in a die
+1.66% larger than release 4.0's. Pass 1 decodes one residual a cycle at
+U_max 32 through a bit window of 192 bits, the end of a pass reaches
+``STATUS`` two ``clk`` cycles later than in release 4.0, and the pass
+results reach the register bank without an asynchronous clear
+(specification, sections 3.1, 4.4 and 6.2). ``ID`` reads 0x4853_4406
 (interface specification, section 4), and the SRAM wrappers' read flags
-now take the core reset, so every clock gate's latch is known after reset.
+take the core reset, so every clock gate's latch is known after reset.
 ``IRQ_STATUS`` at 0x38 is part of the register bank. ``clk`` is gated in
 two levels (specification, section 6.4), and the core reset reaches its
 flops through a buffer tree (specification, section 6.2). Sections 1 to
-10 describe release 3.0 and name the run record that gives each figure;
-section 14 gives what release 4.0 changes at the block's edge, with the
-figures of release 4.0's final layout. Section 11 lists what changed at
-the block's edge from release 1.1 to 2.0, section 12 what release 2.1
+10 describe release 3.0 and name the run record that gives each figure.
+Section 14 gives what release 4.0 changed at the block's edge, and
+section 15 what release 4.1 changes against release 4.0, with the figures
+of release 4.1's final layout. Section 11 lists what changed at the
+block's edge from release 1.1 to 2.0, section 12 what release 2.1
 changed, and section 13 what release 3.0 changed against release 2.1. The
 README gives the commit of each release and whether it is signed off.
 
@@ -1079,3 +1084,225 @@ The budgets count from the reference register, so the mean insertion
 delay is added to a setup and taken from a clock-to-output before they
 are set against the inside budget; the sign-off run times the ports
 against the same budgets (runs record "Run release_4_0").
+
+15 Changes from release 4.0 to release 4.1
+==========================================
+
+Release 4.1 is laid out again from synthesis. Its edge was compared with
+release 4.0's view by view, as in section 14: the LEF abstracts pin by pin
+(layer, shape and place) and strap by strap, the Liberty models as lists
+of timing groups and then by value, at a slew of 0.0966 ns and a load of
+20 fF, each figure the larger of rise and fall over the bits of a port
+group, and the hand-off SDCs line by line. The netlists were read only
+for the clock tree cells, the clock gates and the ties on the SRAM
+inputs. Release 4.0's figures come from the views and reports of its
+recording run's layout, whose final DEF the release run reproduced (runs
+record "Run release_4_0"), release 4.1's from the views and reports of
+the recording run on commit ``5a66226`` (runs record "Run release_4_1").
+The GDS, the SPEF files and the antenna statements were not compared.
+
+15.1 The block
+--------------
+
+The block as a whole changed as given below.
+
+===============================  ==========================  ==========================
+Item                             Release 4.0                 Release 4.1
+===============================  ==========================  ==========================
+``ID``                           0x4853_4405                 0x4853_4406
+Die                              2,332.16 x 1,664.30 um      2,349.44 x 1,679.42 um
+Core                             435 rows of 4,817 sites     439 rows of 4,853 sites
+Abstract size                    2,332.24 x 1,665.64 um      2,349.52 x 1,680.76 um
+Obstructions                     Metal1 to Metal5 and        unchanged
+                                 TopMetal1, whole die
+Supply straps                    61 ``VDD``, 61 ``VSS``      61 ``VDD``, 62 ``VSS``,
+                                 on TopMetal1                15.12 um longer, the
+                                                             new ``VSS`` strap at x
+                                                             2,328.38 um
+Signal pins                      392 (239 in, 153 out)       same names, directions,
+                                                             edges, layers and shapes
+Tie cells on SRAM inputs         349 on 1,428 pins, up to    unchanged
+                                 8 pins each
+Clock gates                      806                         813
+Clock tree cells                 2,833 on ``clk``, 72 on     3,332 on ``clk``, 83 on
+                                 ``reg_clk``, buffers only   ``reg_clk``, buffers only
+Scan chains                      883 x 3, 882 x 4, 276       892 x 4, 891 x 3, 276
+===============================  ==========================  ==========================
+
+The die is 17.28 um wider and 15.12 um taller, 64,283 um2 or 1.66%
+larger, since the core is sized for 1,420,000 um2 of cells in place of
+1,388,000 um2. The final standard cells take 1,413,096 um2 against
+1,384,485 um2, and synthesis gives 6,517 registers against 6,453. The
+clock gates are 3 unit gates, 560 inferred and 250 always open, against
+243 always open in release 4.0. The clock tree cells include 7 trim
+buffers on ``clk`` and 13 delay buffers at the root of ``reg_clk``,
+against 14 and 16. A full shift takes 892 cycles instead of 883.
+
+15.2 Pins
+---------
+
+Every signal pin kept its edge, layer and shape. With the larger die the
+north edge lies 15.12 um higher and the east edge 17.28 um further east,
+and 382 of the 392 pins also moved along their edge. The groups are listed
+below by the lower-left corner of their shapes.
+
+========================================  =====  ========================  ========================
+Pins                                      Edge   Release 4.0 (um)          Release 4.1 (um)
+========================================  =====  ========================  ========================
+``s_code_``                               West   y 1,274.3 to 1,329.7      y 1,382.6 to 1,438.1
+``m_resid_``                              West   y 1,006.3 to 1,034.9      y 908.9 to 937.4
+``s_resid_``                              West   y 593.0 to 648.5          y 600.6 to 656.0
+``s_prev_``                               West   y 467.9 to 496.4          y 471.2 to 499.8
+``m_sample_``                             West   y 411.6 to 467.0          y 391.4 to 446.9
+``s_axil_araddr``                         North  x 17.7 to 444.9           x 17.7 to 452.6
+``s_axil_awaddr``                         North  x 15.8 to 394.1           x 15.8 to 442.1
+``s_axil_rdata``                          North  x 396.0 to 441.1          x 376.8 to 448.8
+``s_axil_wdata``                          North  x 363.3 to 411.3          x 372.9 to 422.9
+``s_axil_bresp``, ``s_axil_rresp``        North  x 314.4 to 320.1          x 325.9 to 333.6
+``s_axil_wstrb``                          North  x 358.5 to 361.4          x 367.2 to 371.0
+AXI4-Lite handshakes                      North  x 357.6 to 389.3          x 370.1 to 411.3
+``clk``                                   North  x 447.8                   x 456.5
+``reg_clk``                               North  x 372.9                   x 366.2
+``irq``                                   North  x 414.2                   x 455.5
+``rst_n``                                 North  x 445.9                   x 453.6
+``reg_rst_n``                             North  x 446.9                   x 454.5
+``scan_in``                               East   y 573.7 to 1,290.2        y 573.7 to 579.6
+``scan_en``                               East   y 1,160.9                 y 1,143.2
+``scan_mode``                             East   y 1,023.9                 y 903.0
+``scan_out``                              East   y 823.2 to 835.8          y 833.3 to 846.7
+========================================  =====  ========================  ========================
+
+Note that ``scan_in[7:4]`` moved 710.6 um south, from y 1,287.7 to
+1,290.2 um to y 577.1 to 579.6 um, and now stand beside ``scan_in[3:0]``
+as the pin placer chose. The ``s_code_`` stream moved 108.4 um north,
+``m_resid_`` 97.4 um south and ``scan_mode`` 121.0 um south. No other pin
+moved by more than 51.8 um along its edge (``s_axil_rdata[10]``).
+
+15.3 Clocks
+-----------
+
+The tree is built of buffers only, as release 4.0's was, and each
+second-level gate is moved to the centre of its sinks before the tree is
+built. Both insertion delays fell. The figures are given below in ns: the
+mean arrivals as the hand-off SDC is written, the earliest and latest from
+the final report stage.
+
+======================================  ==============  ==============
+Figure (ns)                             Release 4.0     Release 4.1
+======================================  ==============  ==============
+``clk`` mean arrival, slow / fast       2.716 / 1.142   2.544 / 1.091
+``reg_clk`` mean arrival, slow / fast   2.500 / 1.056   2.428 / 1.013
+``clk`` earliest to latest, slow        2.692 to 2.830  2.544 to 2.691
+``clk`` earliest to latest, fast        1.107 to 1.269  1.068 to 1.219
+``reg_clk`` earliest to latest, slow    2.523 to 2.537  2.455 to 2.471
+``reg_clk`` earliest to latest, fast    1.059 to 1.070  1.018 to 1.029
+======================================  ==============  ==============
+
+The mean insertion delay fell by 0.172 ns on ``clk`` and 0.072 ns on
+``reg_clk`` at the slow corner, and by 0.051 and 0.043 ns at the fast
+corner, so ``reg_clk`` now arrives 0.116 ns before ``clk`` at the slow
+corner and 0.078 ns before it at the fast corner. The rising arrivals of
+``clk`` spread over 0.147 ns at the slow corner, within the
+specification's bound of 0.155 ns, and the falling ones over 0.201 ns.
+The chip's own skew between the two clock pins counts on top, as in
+section 3.
+
+The reference registers are now
+``u_predictor.u_residuals.tasks_buffered[0]$_DFF_PP0_/CLK`` for ``clk``
+and ``u_regbank.write_data[13]$_DFFE_PP_/CLK`` for ``reg_clk``, in both
+modes. Apart from their comment lines and these two pins, the func SDC
+(982 lines) and the shift SDC (966 lines) are the same as release 4.0's,
+line for line.
+
+15.4 Timing models
+------------------
+
+Both models of both releases hold the same 762 timing groups in 68 port
+and arc groups at each corner, for the same pins, related pins and timing
+types. The clock pins' arcs are given below.
+
+======================================  =======  =======  =======  =======
+Arc                                     4.0      4.1      4.0      4.1
+                                        slow     slow     fast     fast
+======================================  =======  =======  =======  =======
+``clk`` minimum period                  8.441    8.467    3.488    3.516
+``reg_clk`` minimum period              9.798    10.843   4.019    4.435
+``clk`` clock-tree path, latest         2.845    2.693    1.294    1.237
+``reg_clk`` clock-tree path, latest     2.563    2.498    1.104    1.062
+======================================  =======  =======  =======  =======
+
+The minimum periods stay under 8.51 and 17.02 ns, that of ``clk`` by
+0.043 ns at the slow corner. The shorter trees alone move the port arcs
+at the slow corner by about 0.17 ns on ``clk`` and 0.07 ns on
+``reg_clk``, setup up and clock-to-output and hold down. The arcs that
+changed most at the slow corner are listed below, with every one that
+moved by 1 ns or more, and the budget that each sits in (section 4).
+
+=========================================  =======  =======  =======  =======  ============
+Arc                                        4.0      4.1      4.0      4.1      Budget
+                                           slow     slow     fast     fast
+=========================================  =======  =======  =======  =======  ============
+``s_axil_arvalid`` setup                   0.639    3.577    0.161    1.190    AXI4-Lite
+``rst_n`` setup                            -1.891   0.227    -0.788   0.019    Reset
+``s_axil_araddr`` setup                    2.223    3.701    0.741    1.162    AXI4-Lite
+``reg_rst_n`` setup                        -1.834   -0.882   -0.799   -0.334   Reset
+``scan_in`` setup on ``clk``               -1.446   -0.673   -0.659   -0.352   Shift
+``m_sample_tlast`` clock-to-output         3.951    3.268    1.620    1.381    Streams
+``m_sample_tvalid`` clock-to-output        4.136    3.464    1.701    1.446    Streams
+``s_axil_rdata`` clock-to-output           3.289    3.852    1.385    1.550    AXI4-Lite
+``scan_out`` clock-to-output on ``clk``    4.019    3.602    1.647    1.500    Shift
+``m_sample_tready`` setup                  0.251    0.666    0.006    0.119    Streams
+``s_prev_tvalid`` setup                    -0.548   -0.141   -0.336   -0.241   Streams
+``m_resid_tready`` hold                    2.061    1.670    0.866    0.733    Streams
+=========================================  =======  =======  =======  =======  ============
+
+Among the port arcs only the setup of ``s_axil_arvalid``, ``rst_n`` and
+``s_axil_araddr`` moved by 1 ns or more, by 2.938, 2.118 and 1.478 ns at
+the slow corner. No other port arc moved by more than 0.350 ns at the slow corner or 0.115 ns
+at the fast corner, the early clock-to-output groups aside. The outputs'
+earliest clock-to-output, the smaller of rise and fall in those early
+groups, fell by at most 0.611 ns at the slow corner and 0.242 ns at the
+fast corner (``m_sample_tvalid``).
+
+With the mean insertion delays of section 15.3 added to a setup and taken
+from a clock-to-output, at the slow corner the tightest stream input is
+``m_resid_tready``, at 4.196 ns of its 4.8 ns, and the tightest AXI4-Lite
+input ``s_axil_araddr``, at 6.129 ns of 9.0 ns. The latest outputs are
+``s_prev_tready`` and ``s_code_tready`` at 3.877 and 3.706 ns of 4.8 ns,
+and ``s_axil_rdata`` at 1.424 ns of 9.0 ns. Every hold arc lies below the
+mean insertion delay of its clock, by at least 0.160 ns (``scan_in`` on
+``clk`` at the fast corner).
+
+At the slow corner the pins' capacitance changed on 381 of the 392 pins,
+most on ``scan_in[5]``, from 0.152 to 0.014 pF. Five
+outputs now allow 0.6 pF instead of 0.3 pF: ``m_resid_tvalid``,
+``m_sample_tlast``, ``m_sample_tvalid``, ``s_axil_rdata[19]`` and
+``s_axil_rdata[21]``.
+
+15.5 Function at the ports
+--------------------------
+
+What the chip sees differently at the ports is given below (interface
+specification, sections 2, 4 and 5, and design review, section 8).
+
+=====================================  =============================  ==============================
+Case                                   Release 4.0                    Release 4.1
+=====================================  =============================  ==============================
+``ID``                                 0x4853_4405                    0x4853_4406
+``STATUS.DONE`` set and                a few cycles after the pass's  two ``clk`` cycles (one
+``STATUS.BUSY`` falling                last beat                      ``reg_clk`` cycle) later than
+                                                                      in release 4.0
+Pass 1 at U_max 32, escapes case       1,036 ``clk`` cycles a         999, one residual a cycle
+(top-level testbench, section 3)       thousand residuals             through steps of up to 64
+                                                                      bits
+``rst_n`` asserted after a pass's      the pass could be reported     the pass is reported whole
+last beat, before DONE                 in part                        or not at all
+START whose AW and W handshakes were   the write flags behind it      may still start its pass,
+both taken before ``reg_rst_n`` is     were cleared asynchronously    without a write response
+asserted
+=====================================  =============================  ==============================
+
+A START is refused while ``STATUS.BUSY`` reads 1, so a host that writes
+the next START as soon as a pass's last beat is taken is refused for two
+``clk`` cycles longer than on release 4.0. A host that waits for DONE sees
+only the later DONE.
