@@ -771,19 +771,27 @@ cells, and the die goal stays open. The SRAMs keep their places relative
 to the core's edges (section 8.2), so the east stacks moved 5.76 um west
 and the north ones 3.78 um down with the core's edges.
 
-========================================  ======================  ======================  ======================
-Figure                                    Release 2.0             Release 3.0             Release 4.0
-========================================  ======================  ======================  ======================
-Final standard-cell area                  1,402,829 um2           1,389,689 um2           1,384,485 um2
-Area that sizes the core                  1,404,000 um2           1,398,000 um2           1,388,000 um2
-SRAM area                                 743,368 um2             743,368 um2             743,368 um2
-Core area at 56%                          3,834,585 um2           3,823,871 um2           3,806,014 um2
-Rows and sites                            437 of 4,835            436 of 4,829            435 of 4,817
-Core                                      2,320.80 x 1,651.86 um  2,317.92 x 1,648.08 um  2,312.16 x 1,644.30 um
-Die                                       2,340.80 x 1,671.86 um  2,337.92 x 1,668.08 um  2,332.16 x 1,664.30 um
-Die area                                  3,913,490 um2           3,899,865 um2           3,881,414 um2
-Final utilization                         55.98%                  55.84%                  55.97%
-========================================  ======================  ======================  ======================
+Release 4.1's bit window of three words (section 4.4) adds about 13,000
+um2 at synthesis. Its layouts on release 4.0's core ended at 56.5% and,
+on a core sized for 1,410,000 um2, at 1,414,637 um2 of cells and 56.1%
+(runs record "Run release_4_1"). The core is sized for 1,420,000 um2 of
+cells, 1.5% more area than release 4.0's, and the die goal stays open.
+
+The figures of the last four releases are given below.
+
+========================================  ======================  ======================  ======================  ======================
+Figure                                    Release 2.0             Release 3.0             Release 4.0             Release 4.1
+========================================  ======================  ======================  ======================  ======================
+Final standard-cell area                  1,402,829 um2           1,389,689 um2           1,384,485 um2           1,413,096 um2
+Area that sizes the core                  1,404,000 um2           1,398,000 um2           1,388,000 um2           1,420,000 um2
+SRAM area                                 743,368 um2             743,368 um2             743,368 um2             743,368 um2
+Core area at 56%                          3,834,585 um2           3,823,871 um2           3,806,014 um2           3,863,157 um2
+Rows and sites                            437 of 4,835            436 of 4,829            435 of 4,817            439 of 4,853
+Core                                      2,320.80 x 1,651.86 um  2,317.92 x 1,648.08 um  2,312.16 x 1,644.30 um  2,329.44 x 1,659.42 um
+Die                                       2,340.80 x 1,671.86 um  2,337.92 x 1,668.08 um  2,332.16 x 1,664.30 um  2,349.44 x 1,679.42 um
+Die area                                  3,913,490 um2           3,899,865 um2           3,881,414 um2           3,945,697 um2
+Final utilization                         55.98%                  55.84%                  55.97%                  55.82%
+========================================  ======================  ======================  ======================  ======================
 
 At the mission's 33,000 cells of about 19 um2 the core would be about
 2.45 mm2, or about 1,850 by 1,320 um.
