@@ -1,20 +1,20 @@
 name,figure,value
-hsd,bench_decode_cycles_per_kresidual,1000
-hsd,bench_escape_cycles_per_kresidual,997
+hsd,bench_decode_cycles_per_kresidual,999
+hsd,bench_escape_cycles_per_kresidual,999
 hsd,bench_lane_cycles_per_ksample,6000
-hsd,cell_area_um2,1.38449e+06
-hsd,core_area_um2,3.80188e+06
-hsd,die_area_um2,3.88141e+06
-hsd,excepted_endpoints,2384
+hsd,cell_area_um2,1.4131e+06
+hsd,core_area_um2,3.86552e+06
+hsd,die_area_um2,3.9457e+06
+hsd,excepted_endpoints,2236
 hsd,exceptions,8
-hsd,hold_slack_ns,0.082305
+hsd,hold_slack_ns,0.078215
 hsd,max_delays_ns,48.51
 hsd,period_ns,8.51
-hsd,power_mw,28.7236
-hsd,setup_slack_ns,0.075021
-hsd,synth_cells,90864
-hsd,timed_endpoints,29771
-hsd,wire_length_um,6.34695e+06
+hsd,power_mw,29.8481
+hsd,setup_slack_ns,0.039745
+hsd,synth_cells,93475
+hsd,timed_endpoints,29879
+hsd,wire_length_um,6.69983e+06
 hsd_eco2,bench_decode_cycles_per_kresidual,1000
 hsd_eco2,bench_escape_cycles_per_kresidual,997
 hsd_eco2,bench_lane_cycles_per_ksample,6000
