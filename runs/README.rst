@@ -511,3 +511,84 @@ session, and the cell area counts the spare cells where a trial has them
      - 0
      - 0
      - 1,384,485
+   * - release_4_1 r1
+     - cecc7c7
+     - Global route (release 4.1): stopped on one gcell edge one track over at (244.9, 570.1) um
+     - --
+     - --
+     - --
+     - 1
+     - --
+     - --
+   * - release_4_1 r2
+     - 0496447
+     - Routed (flow final report); skew of clk 0.170 ns over 0.155 ns with a tree of inverters
+     - +0.077
+     - 0.000
+     - +0.086
+     - 0
+     - 0
+     - about 55.7% utilization
+   * - release_4_1 r3
+     - 0496447
+     - Clock ECO with a tree of buffers (trim to 0.159 ns); stopped for the window of three words
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+   * - release_4_1 r4
+     - c849353
+     - Routed with the window of three words (flow final report); 56.5% utilization, skew 0.192 ns
+     - +0.103
+     - 0.000
+     - --
+     - 0
+     - 0
+     - 1,404,006
+   * - release_4_1 r5
+     - de42482
+     - Routed, gates moved to their sinks, core for 1,410,000 um2; 56.1% utilization, skew 0.153 ns
+     - +0.117
+     - 0.000
+     - +0.095
+     - 0
+     - 0
+     - 1,414,637
+   * - release_4_1 r6
+     - de42482
+     - Global route on cores for 1,420,000 and 1,425,000 um2: stopped on one edge one track over at (446.5, 562.9) um
+     - --
+     - --
+     - --
+     - 1
+     - --
+     - --
+   * - release_4_1 r7
+     - 5a66226
+     - Routed, placement at 68% of the routing capacity (flow final report); every flow check passes
+     - +0.043
+     - 0.000
+     - +0.083
+     - 0
+     - 0
+     - 1,413,096
+   * - release_4_1 record
+     - 5a66226
+     - Whole sign-off with --record: SIGNOFF FAIL hsd: 28 passed; failed: drc (the pending row of release 4.0 with nothing under it), goals (die 3,945,697 um2, power 29.848 mW); wrote release 4.1's rows of runs/signoff.csv; final.def MD5 b00fbf05...
+     - +0.040
+     - 0.000
+     - +0.078
+     - 0
+     - 0
+     - 1,413,096
+   * - release_4_1
+     - 720a0d6
+     - Release 4.1 from a fresh clone with the release bars: SIGNOFF FAIL hsd: 30 passed; failed: goals (die 3,945,697 um2, power 29.848 mW); project checks pass (scan through 8 chains, control outputs and 813 gate latches known, utilization 55.8%, skew 0.147 ns, crossings, history file, views); final.def equal to the recording run's (MD5 b00fbf05...)
+     - +0.040
+     - 0.000
+     - +0.078
+     - 0
+     - 0
+     - 1,413,096

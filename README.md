@@ -8,65 +8,65 @@ and SDC. The chip's DMA engine runs it in two passes: pass 1 decodes a
 compressed segment, read last word first, into mapped residuals, and pass 2
 reconstructs the samples in three prediction lanes.
 
-![Routed layout of hsd_top, release 4.0](runs/layout.png)
+![Routed layout of hsd_top, release 4.1](runs/layout.png)
 
-## Release 4.0
+## Release 4.1
 
-Release 4.0 is a new layout from synthesis of release 3.0's function,
-aimed at a die 2% smaller. `ID` reads 0x4853_4405, and the SRAM wrappers'
-read flags and the lanes' half-select copies, terms of the unit gates'
-enables, now take the core reset, so every clock gate's latch is known
-after reset (design review, J1). The layout flow repairs the placement
-once it has settled: global placement keeps no repair, the design rules
-are repaired once after it, setup repair gives its spare slack back as
-area, each repairing stage keeps a margin set from its own wire reading
-against the corner's extraction (specification, section 9.1), the SRAM
-pins share tie cells, and the lanes' regions are placed from the SRAMs'
-edges. The clock ECO's trim now buffers an early leaf at its sinks' pins.
-The area work and its trials are in `runs/area_work.rst`.
+Release 4.1 mends two faults of release 4.0's RTL and is laid out again
+from synthesis, with `ID` 0x4853_4406. Pass 1 now decodes one residual a
+cycle at every U_max from 8 to 32, also through runs of long codewords:
+a step fires on bounds read from the escape decoders' zero counts, and
+the bit window holds three words and takes the next whenever 64 bits are
+free (specification, sections 3.1 and 4.4). No register that an
+asynchronous reset clears feeds a flop that launches a crossing, so a pass
+that ends as `rst_n` is asserted is reported whole or not at all
+(specification, section 6.2), and `make check-reset-crossing` holds the
+RTL to that. The layout flow now builds the clock tree of buffers only and
+moves the second-level clock gates to their sinks before it. The design
+review's findings of this release are K1 to K10 (`doc/design_review.rst`,
+section 8), and the layouts that led here are in `runs/release_4_1.rst`.
 
-**Release 4.0 is not signed off.** From a fresh clone of commit
-`aadcab9`, `make signoff RELEASE=1` (run `release_4_0`, 56.6
-minutes) gave `SIGNOFF FAIL hsd (not signed off): 28 passed; failed: drc, goals,
-record`. The record check failed only because that commit still held the
-run table of an earlier candidate layout (one figure, the count of
-excepted endpoints, 2,384 against 2,360); the rows of release 4.0's
-layout were committed after it. Every other check of the sign-off command
-but the DRC and the die goal passed, and so did the project's checks. The die is 3,881,414 um2, 0.47% under release 3.0's and 1.6%
-over the goal of 3,822,000 um2: the repairs' buffers moved between
-classes when the early placement stopped keeping them, so the final cells
-came out at 1,377,774 to 1,402,887 um2 in the trials against 1,352,130 um2
-at most for that die, and the smaller cores also overflowed the global
-route beside the SRAM channels. The DRC found two Metal2 spacing markers
-at the accumulator SRAM's south edge, which the router's own check did
-not report, and the proof of the RTL against release 3.0's gave no
-verdict. These stand in `signoff/pending` with their causes. The record of the
-run is `runs/release_4_0.rst`.
+**Release 4.1 is not signed off.** From a fresh clone of commit
+`720a0d6`, `make signoff RELEASE=1` (run `release_4_1`, 35.4 minutes)
+gave `SIGNOFF FAIL hsd (not signed off): 30 passed; failed: goals`, and
+the project's checks passed. Its `final.def` equals that of the recording
+run that wrote `runs/signoff.csv`. Every check of the sign-off command but
+the goals passed, the DRC among them. The goals that fail are the die and
+the power. The record of the run is `runs/release_4_1.rst`.
 
-The table below gives each target of release 4.0 against the figures of
-run `release_4_0` on commit `aadcab9`, with release 3.0's beside them
-(run `release_3_0` on commit `d1d4e64`).
+The window of three words costs about 13,000 um2 of cells at synthesis,
+and held at 56% utilization it takes the die to 3,945,697 um2, 1.7% over
+release 4.0's and 0.8% over the outline of 3,914,000 um2 that the limits
+fixed at RTL freeze. The power at the workload rose to 29.848 mW against
+the goal of 29 mW. Both stand in `signoff/pending` with their causes,
+with the goal of a die of 3,822,000 um2 that release 4.0 missed.
 
-| Target | Specification | Release 4.0 | Release 3.0 |
+The table below gives each target of release 4.1 against the figures of
+run `release_4_1` on commit `720a0d6`, with release 4.0's beside them
+(run `release_4_0` on commit `aadcab9`).
+
+| Target | Specification | Release 4.1 | Release 4.0 |
 |---|---|---|---|
-| Die | at most 3,822,000 um2 (goal `die_area_um2`), 1.4:1 | 3,881,414 um2, 2,332.16 x 1,664.30 um (0.47% smaller than 3.0), **missed, open** | 3,899,865 um2 |
-| Final utilization | 55.5% to 56.0% | 55.97% | 55.84% |
-| Standard-cell area by class | every class given, the sum lower | 1,384,485 um2 (`runs/area_work.rst` and the release record) | 1,389,689 um2 |
-| Power, workload, typical corner | at most 29 mW (goal `power_mw`) | 28.72 mW (goal met) | 28.53 mW |
-| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.51 ns, slack >= 0 | +0.075 ns | +0.124 ns |
-| Hold, fast corner, 50 ps uncertainty | slack >= 0 | +0.082 ns | +0.092 ns |
-| Clock skew on `clk`, rising, all sinks, slow corner | at most 0.155 ns | 0.137 ns (0.162 ns at the fast corner), after the clock ECO's trim to 0.125 ns | 0.144 ns |
-| Register clock crossings, beyond the 100 ps pin skew | >= 0 at both corners | 0.139 ns of hold at the fast corner, 0.600 ns at the slow one (flow's final report) | 0.126 and 0.520 ns |
-| Throughput | <= 6,030 and <= 1,005 cycles | 6,000 and 1,000 | 6,000 and 1,000 |
-| Function | release 3.0's, `ID` 0x4853_4405 | `ID` 0x4853_4405; the proof against release 3.0's RTL with both gates read open gave no verdict, **open** | `ID` 0x4853_4404 |
-| Gate latches and control outputs after reset | known in the four-state simulation | 13 control outputs and 806 gate latches known for 64 cycles (`make control-sim`) | two latches unknown until the first start |
-| Bench, coverage, mutants on the locked bench | 12 runs, 90% lines and branches, 85% and 70% of mutants | 12 of 12 pass with 6,000 and 1,000 cycles; coverage passes; 27 of 30 and 17 of 20, the same six survivors | 12 of 12; 97.6% and 95.7%; 27 of 30 and 17 of 20 |
-| History file | flops and muxes, no latch; area and read slack reported | 2,787 cells, 48,426 um2; read paths +5.879 ns (lanes) and +4.676 ns (gather) | 2,778 cells, 48,414 um2 |
-| Static IR drop | 3% per rail | 0.041% (0.49 mV) | 0.030% |
-| DRC and LVS, IHP decks | no marker | DRC **2 markers of M2.b, open**; LVS passes | DRC 0 violations; LVS passes |
+| Cells as placed | about 33,000 (the requirements), which no lane count reaches (specification, section 10) | 93,475 synthesized, 111,762 placed, **missed** | 90,864 synthesized, 108,388 placed |
+| Die | 1.4:1, outline at most 3,914,000 um2, goal at most 3,822,000 um2 | 3,945,697 um2, 2,349.44 x 1,679.42 um, **missed, open** | 3,881,414 um2 (goal missed) |
+| Final utilization | 55.5% to 56.0% | 55.8% | 55.97% |
+| Standard-cell area by class | every class given, the sum lower | 1,413,096 um2 (`runs/release_4_1.rst`) | 1,384,485 um2 |
+| Power, workload, typical corner | at most 29 mW (goal `power_mw`) | 29.848 mW, **missed, open** | 28.72 mW |
+| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.51 ns, slack >= 0 | +0.040 ns | +0.075 ns |
+| Hold, fast corner, 50 ps uncertainty | slack >= 0 | +0.078 ns | +0.082 ns |
+| Clock skew on `clk`, rising, all sinks, slow corner | at most 0.155 ns | 0.147 ns (0.151 ns at the fast corner) | 0.137 ns |
+| Register clock crossings, beyond the 100 ps pin skew | >= 0 at both corners | 0.139 ns of hold at the fast corner, 0.536 ns at the slow one (flow's final report) | 0.139 and 0.600 ns |
+| Throughput, workload | <= 6,030 and <= 1,005 cycles | 6,000 and 999 | 6,000 and 1,000 |
+| Throughput, escapes case at U_max 32 | <= 1,005 cycles a thousand residuals | 999 | 1,036 (case made at U_max 32 on release 4.0's RTL) |
+| Function | release 4.0's, with the pass 1 rate and the reset handover mended | `ID` 0x4853_4406; bench 12 of 12, the reset crossing check, the control unit bench | `ID` 0x4853_4405 |
+| Gate latches and control outputs after reset | known in the four-state simulation | 13 control outputs and 813 gate latches known for 64 cycles (`make control-sim`) | 13 and 806 |
+| Bench, coverage, mutants on the locked bench | 12 runs, 90% lines and branches, 85% and 70% of mutants | 12 of 12 pass; 97.8% and 96.0%; 27 of 30 and 17 of 20, the same six survivors | 12 of 12; 27 of 30 and 17 of 20 |
+| History file | flops and muxes, no latch; area and read slack reported | 2,782 cells, 48,443 um2; read paths +6.167 ns (lanes) and +5.116 ns (gather) | 2,787 cells, 48,426 um2 |
+| Static IR drop | 3% per rail | 0.036% (0.43 mV) | 0.041% |
+| DRC and LVS, IHP decks | no marker | DRC passes; LVS passes | DRC 2 markers of M2.b; LVS passes |
 | Global route before detailed routing | no overflow | 0 gcell edges | 0 |
-| Scan | 8 chains, gates open in shift | chains of 883 x 3, 882 x 4 and 276 flops; all 8 shift through the gates (`make scan-sim`) | 883 x 2, 882 x 5, 276 |
-| Spare cells | a group within about 200 um of every cell | 70 groups, 700 cells; largest distance 176.2 um | 70 groups; 183.2 um |
+| Scan | 8 chains, gates open in shift | chains of 892 x 4, 891 x 3 and 276 flops; all 8 shift through the gates (`make scan-sim`) | 883 x 3, 882 x 4, 276 |
+| Spare cells | a group within about 200 um of every cell | 70 groups, 700 cells; largest distance 176.3 um | 70 groups; 176.2 um |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built; `make check-views` passes | all built |
 
 ## Earlier releases
@@ -81,10 +81,14 @@ sign-off command's `lock` check fails there on `tb/hsd_tb.sv` alone, for
 every other check is as its record gives it. The older commits hold older
 benches still, and their `lock` check fails the same way. Release 3.0's
 commit `d1d4e64` holds release 2.1's bench as locked, and is rebuilt
-from a fresh clone as it was signed off.
+from a fresh clone as it was signed off. Release 4.0 is rebuilt from
+commit `aadcab9`; the proof of its RTL against release 3.0's (`make
+equivalence-release`, `tools/release.mk`) is kept for it and runs at
+commit `91a2192`, since release 4.1 changes the function.
 
 | Release | Commit | Run | Record | Content |
 |---|---|---|---|---|
+| 4.0 | `aadcab9` | `release_4_0` | `runs/release_4_0.rst`, `runs/area_work.rst` | Release 3.0's function on a die 0.47% smaller; not signed off (two DRC markers of M2.b, the die goal, the proof against release 3.0's RTL without a verdict) |
 | 3.0 | `d1d4e64` | `release_3_0` | `runs/release_3_0.rst`, `runs/clock_gating.rst` | Clock gating in two levels, ECO 2 in the source, the core reset on a buffer tree; signed off, 28.53 mW |
 | 2.1 | `9f58b64` | `release_2_1` | `runs/release_2_1.rst` | Release 2.0's layout with `IRQ_STATUS` in metal alone |
 | 2.0 | `a2a9635` | `release_2_0` | `runs/release_2_0.rst` | Release 1.1's design with ECO 1 in the source, laid out again with spare cells |
@@ -98,55 +102,48 @@ head. They stay in commit `9f58b64`.
 
 ## What is closed and what is open
 
-Closed under run `release_4_0` on commit `aadcab9`: every check of the
-sign-off command but the die goal and the DRC, among them timing at every corner and
-mode, the power goal (28.72 mW against 29 mW) and LVS; and the
-project's checks of the final utilization, the skew of `clk`, the
-crossings, the history
+Closed under run `release_4_1` on commit `720a0d6`: every check of the
+sign-off command but the goals, among them timing at every corner and
+mode, the bench with its rates of 999 cycles a thousand residuals at
+U_max 32, coverage and mutants, the DRC and LVS; and the project's checks
+of the final utilization, the skew of `clk`, the crossings, the history
 file's structure, area and read slack, the scan shift through every
 chain, the control outputs and every gate latch after reset in the
-four-state simulation (J1), and the hand-off views. The findings of the
-review of release 4.0's plan (A1 to A9) and J1 are recorded with their
-runs in `doc/design_review.rst`, section 7.
+four-state simulation, and the hand-off views. CI (`.ci/run` on a fresh
+clone of the same commit, empty HOME) passed its 20 steps in 596 s,
+among them the reset crossing check and its planted fault. The findings
+K1 to K10 are recorded with their tests and runs in
+`doc/design_review.rst`, section 8.
 
 Open, in `signoff/pending` with their causes:
 
-* The die goal: 3,881,414 um2 against 3,822,000 um2. Three kinds of
-  attempt were made (repairs at their cause, margins from their measured
-  gaps, routing reserves and placement targets, over 30 trials). The
-  buffers that a stage stopped keeping came back in other classes (the
-  rebuffer, design rule, rebuilt and synthesized logic of trial h2 sum to
-  880,522 um2 against release 3.0's 880,963 um2), the final cells moved
-  by 10,000 to 20,000 um2 between trials with small changes, and cores of
-  4,774 to 4,795 sites overflowed the global route at the weight
-  channel's mouth and carry SRAM 0's corner until the reserves came down.
-* The DRC: two markers of rule M2.b (Metal2 space or notch, 0.21 um) at
-  (704.8, 1516.1) um, at the accumulator SRAM's south edge. The router's
-  own check reported none; they were found in the recording run, and the
-  layout was not repaired in this release.
-* The proof of the RTL against release 3.0's, both gates read open: five
-  forms of it ended without a verdict (exit 2), none with a difference at
-  a port (`tools/logs/equivalence_release.txt`). The RTL differs in `ID`
-  and in the core reset of the seven read flags and twelve half-select
-  copies. Each synthesized netlist is proved equal to its RTL (`make
-  equivalence` and the sign-off command's `equiv`).
+* The die: 3,945,697 um2 against the outline of 3,914,000 um2 fixed at
+  RTL freeze and the goal of 3,822,000 um2. The window of three words
+  adds about 13,000 um2 at synthesis, its layouts ended at 1,404,006 to
+  1,414,637 um2 of cells, and 56% utilization of them needs this core.
+  Release 4.0 made three kinds of attempt at the goal (runs record
+  "Release 4.0: area work"); release 4.1 made none at the outline.
+* The power: 29.848 mW at the workload against the goal of 29 mW
+  (release 4.0: 28.72 mW). The 192 flops of the window shift in every
+  decoding cycle (0.708 mW in the sign-off's instance list), and the die
+  is larger. No attempt at the power was made in this release.
 
 Observations and limits of what was run:
 
-* The margins of detailed placement and the tree stage (-0.10 ns) were
-  set from the gaps measured on release 3.0's layout, where the placement
-  estimate read the worst endpoints 0.146 ns worse than the slow corner's
-  extraction; on release 4.0's layout it reads them 0.106 ns better, so
-  those margins lie under the gap measured there (release record, section
-  4). The global route's (0.20 ns) and the timing ECO's (0.40 ns) margins
-  cover their gaps on both layouts.
+* Section 3.1's rate is measured on the workload and the escapes case,
+  and on the unit bench on segments of uniform residuals, of sparse large
+  residuals, of low-entropy escapes and of bursts of escapes at U_max 8,
+  16 and 32 (1,000.0 to 1,000.2 cycles a thousand residuals on the unit
+  bench,
+  `runs/release_4_1.rst`). A run of steps longer than 64 bits waits for
+  the input, which supplies 64 bits a cycle.
 * The clock ECO evens the rising edges of `clk`; the falling edges spread
-  over 0.178 ns at the slow corner. No register uses them. Its trim
-  window is 0.125 ns, since the timing ECO and the hold repairs after it
-  widened a 0.140 ns window to 0.158 ns on this deeper tree.
+  over 0.201 ns at the slow corner. No register uses them.
+* The margins of the repairing stages were not measured again on this
+  layout (`flow/margin_gaps.tcl`); release 4.0's record gives them.
 * Six mutants survive on the locked bench, within the bars, as listed in
   `tb/README.rst`, section 4.1.
-* The kit's strict antenna deck was not run on release 4.0. The DRC runs
+* The kit's strict antenna deck was not run on release 4.1. The DRC runs
   without the kit's extra and density rules, and the SRAMs are black
   boxes to DRC and LVS. The static IR drop is taken with ideal supplies
   on the TopMetal1 pins.
@@ -169,7 +166,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the locked bench with its coverage, mutants and planted faults,
 the model's self-check, the test-case regeneration, the control unit
-bench, the proof of the unit clock gates with its planted fault, the scan
+bench, the reset crossing check with its planted fault, the proof of the
+unit clock gates with its planted fault, the scan
 shift of a small gated netlist, the layout flow through detailed placement
 (gates of both levels, reset tree, spare cells and chains included) with
 its timing and floorplan checks, the equivalence proofs of that flow's
@@ -179,9 +177,7 @@ to a routed GDS and the hand-off views (`make gds views`, into `build/hsd/`
 and `build/hsd/views/`) and runs the whole sign-off with the project's own
 checks; `make signoff RELEASE=1` applies the release bars. `make
 timing-table` sets the flow's port paths beside the last sign-off run's,
-and `make equivalence-release` proves the RTL, with both releases' clock
-gates read as open, against release 3.0's; they run outside `make
-signoff`. `make control-sim` is the four-state simulation of the final
+outside `make signoff`. `make control-sim` is the four-state simulation of the final
 netlist after reset, and `flow/margin_gaps.tcl` measures each repairing
 stage's wire reading against the corners' extraction on a final layout. The
 hand-off views and what each holds are listed in `doc/integration.rst`,
