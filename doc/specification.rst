@@ -550,7 +550,10 @@ file, the storage and the stream and pass control. ``reg_clk`` (17.02 ns,
 Paths between the two clocks are synchronous and timed, with one ``clk``
 period for setup. Events cross as toggles and settings as levels. The core
 copies the configuration into its own registers when a pass starts, so a
-register write or a register reset cannot change a pass in progress.
+register write or a register reset cannot change a pass in progress. The
+copy takes no reset, since the units read it only in the pass that the
+copy starts, and its load enable becomes a gate of the second level
+(section 6.4).
 
 The crossing paths rely on the two clock pins being aligned. An unpadded
 flop-to-flop path between the clocks has about 0.1 ns of hold slack at the
@@ -680,8 +683,8 @@ enables of the other registers into level 2 gates, which removes the
 enable multiplexers in front of their data inputs. It builds no gate for:
 
 - the history file, which stays flops and multiplexers without latches,
-- the decoder's bit window, accumulator and code state, and the lanes'
-  stage 6 registers, whose enables are computed late in the same cycle
+- the decoder's window bits and fill, accumulator and code state, and the
+  lanes' stage 6 registers, whose enables are computed late in the same cycle
   on the two critical loops: a gate's latch closes at the gate's own
   clock pin, which is earlier than its registers' by the gated branch's
   delay, so such an enable would lose that delay from its period,

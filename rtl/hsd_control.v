@@ -159,40 +159,30 @@ module hsd_control (
         if (!reset_n) begin
             decode_start <= 1'b0;
             reconstruct_start <= 1'b0;
-            cfg_nx <= 10'd0;
-            cfg_ny <= 16'd0;
-            cfg_nz <= 9'd0;
-            cfg_m <= 5'd0;
-            cfg_theta <= 3'd0;
-            cfg_phi <= 4'd0;
-            cfg_psi <= 4'd0;
-            cfg_vmin <= 4'd0;
-            cfg_vmax <= 4'd0;
-            cfg_tinc <= 4'd0;
-            cfg_umax <= 6'd0;
-            cfg_gamma0 <= 4'd0;
-            cfg_gammastar <= 4'd0;
-            cfg_segment_words <= 32'd0;
         end else begin
             decode_start <= start_take & ~start_pass;
             reconstruct_start <= start_take & start_pass;
+        end
+    end
 
-            if (start_take) begin
-                cfg_nx <= image_x;
-                cfg_ny <= image_y;
-                cfg_nz <= image_z;
-                cfg_m <= quant_m;
-                cfg_theta <= quant_theta;
-                cfg_phi <= quant_phi;
-                cfg_psi <= quant_psi;
-                cfg_vmin <= weight_vmin;
-                cfg_vmax <= weight_vmax;
-                cfg_tinc <= weight_tinc;
-                cfg_umax <= entropy_umax;
-                cfg_gamma0 <= entropy_gamma0;
-                cfg_gammastar <= entropy_gammastar;
-                cfg_segment_words <= segment_words;
-            end
+    // The copy takes no reset, so that synthesis gates its clock by the
+    // start. The units read it only in a pass, after the start that loads it
+    always @(posedge clk) begin
+        if (start_take) begin
+            cfg_nx <= image_x;
+            cfg_ny <= image_y;
+            cfg_nz <= image_z;
+            cfg_m <= quant_m;
+            cfg_theta <= quant_theta;
+            cfg_phi <= quant_phi;
+            cfg_psi <= quant_psi;
+            cfg_vmin <= weight_vmin;
+            cfg_vmax <= weight_vmax;
+            cfg_tinc <= weight_tinc;
+            cfg_umax <= entropy_umax;
+            cfg_gamma0 <= entropy_gamma0;
+            cfg_gammastar <= entropy_gammastar;
+            cfg_segment_words <= segment_words;
         end
     end
 
