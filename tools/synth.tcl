@@ -70,16 +70,19 @@ set_dont_touch [get_cells {u_decoder_gate.u_cell u_predictor_gate.u_cell u_core_
 # gate_min_bits bits. None for the history file, which stays flops and
 # multiplexers without latches, for the register bank on reg_clk, or for
 # the two critical loops, whose enables come late in the cycle: the
-# decoder's bit window with its accumulator and code state, and the lanes'
-# stage 6 registers. The unit gates cover those. The SRAMs' capture
-# registers get none either: the layout puts each SRAM clock pin behind
-# the same gate as its capture registers, so that the read path sees no
-# skew between branches
+# decoder's window bits and fill with its accumulator and code state, and
+# the lanes' stage 6 registers. The unit gates cover those. The window's
+# word buffer and word count load on the stream handshake, which is
+# early, and take gates. The SRAMs' capture registers get none either:
+# the layout puts each SRAM clock pin behind the same gate as its capture
+# registers, so that the read path sees no skew between branches
 set gate_min_bits [expr {[info exists env(SYNTH_GATE_MIN_BITS)] ? $env(SYNTH_GATE_MIN_BITS) : 8}]
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits $gate_min_bits -except {
     u_predictor.u_history/*
     u_regbank.*
-    u_decoder.u_window.*
+    u_decoder.u_window.bits
+    u_decoder.u_window.fill
+    u_decoder.u_window.window_bad
     u_decoder.sigma_*
     u_decoder.gamma
     u_decoder.t
