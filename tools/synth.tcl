@@ -69,11 +69,11 @@ set_dont_touch [get_cells {u_decoder_gate.u_cell u_predictor_gate.u_cell u_core_
 # Gates from the registers' load enables, for sets of at least
 # gate_min_bits bits. None for the history file, which stays flops and
 # multiplexers without latches, for the register bank on reg_clk, or for
-# the two critical loops, whose enables come late in the cycle: the
-# decoder's window bits and fill with its accumulator and code state, and
-# the lanes' stage 6 registers. The unit gates cover those. The window's
-# word buffer and word count load on the stream handshake, which is
-# early, and take gates. The SRAMs' capture registers get none either:
+# the decoder's loop, whose enables come late in the cycle: the window
+# bits and fill with the accumulator and code state. The unit gate covers
+# those. The window's word buffer and word count load on the stream
+# handshake, and the lanes' stage 6 weights on the phase count, which are
+# early, so they take gates. The SRAMs' capture registers get none either:
 # the layout puts each SRAM clock pin behind the same gate as its capture
 # registers, so that the read path sees no skew between branches
 set gate_min_bits [expr {[info exists env(SYNTH_GATE_MIN_BITS)] ? $env(SYNTH_GATE_MIN_BITS) : 8}]
@@ -86,9 +86,6 @@ set_clock_gating -cells sg13g2_slgcp_1 -min_bits $gate_min_bits -except {
     u_decoder.sigma_*
     u_decoder.gamma
     u_decoder.t
-    u_predictor.g_lane*.u_lane.weight_*
-    u_predictor.g_lane*.u_lane.west
-    u_predictor.g_lane*.u_lane.held_*
     u_decoder.u_accumulators.read_data
     u_predictor.u_line_store.g_pair*.u_sram.read_data
     u_predictor.u_weight_store.u_*.read_data
