@@ -33,19 +33,11 @@ set CORE_MARGIN        10
 set PLACE_SITE         CoreSite
 
 # Outline: the standard-cell area of the final database after scan, clock
-# tree and repair, which with the macros fills 56% of the core. Release
-# 3.0's core of 4,829 sites and 436 rows was sized for 1,398,000 um2 and
-# ended at 1,389,689 um2 (55.84%). Release 4.0's final trials ended with
-# 1,377,774 to 1,399,808 um2 of cells, from one small change to the next,
-# and the cores of 4,774 to 4,795 sites that the 2% smaller die needs would
-# hold them at 56.2 to 57%. Sized for 1,388,000 um2 the core has 4,817
-# sites and 435 rows, 0.47% less area than release 3.0's; the release's
-# final cells fill it to 55.97% (runs record "Release 4.0: area work").
-# Release 4.1's window of three words added about 13,000 um2 at synthesis,
-# and its layouts ended at 1,404,006 um2 of cells on that core (56.5%) and
-# at 1,414,637 um2 on a core sized for 1,410,000 um2 (56.1%). Sized for
-# 1,420,000 um2 the core holds 1,400,700 to 1,419,700 um2 at 55.5 to 56.0%
-set PLACED_CELL_AREA   1420000
+# tree and repair, which with the macros fills 56% of the core. Sized for
+# 1,403,000 um2 the core has 4,834 sites and 437 rows, the largest that
+# the outline of 3,914,000 um2 holds at 1.4:1, and it holds 1,383,900 to
+# 1,403,000 um2 of final cells at 55.5 to 56.0%
+set PLACED_CELL_AREA   1403000
 
 # Growth from detailed placement to the final database, which the
 # floorplan check adds to a placed layout: 4.4% in the gated trial, for the
@@ -143,12 +135,13 @@ set CLOCK_GATE_CELL    sg13g2_slgcp_1
 # Unit gates of the RTL on clk. Sinks that synthesis gave no gate of their
 # own get an always-on gate per group, so that every sink of clk, SRAM
 # clock pins included, is two gates from the root and the tree builder
-# balances like branches. Groups of 8, the kit's fanout limit, are about
-# the size of the gates that synthesis infers (4,555 bits behind 594)
+# balances like branches. The builder puts a root buffer and leaf buffers
+# of at most 7 sinks behind every gate, so a group of 16 takes fewer
+# buffers than two groups of 8, and half the gates and ties
 set LEVEL_CLOCK        clk
 set UNIT_GATE_PATTERN  {u_*_gate.u_cell}
 set UNIT_GATE_COUNT    3
-set LEVEL_GROUP_SIZE   8
+set LEVEL_GROUP_SIZE   16
 set LEVEL_GATE_PATTERN {*_level_*}
 set LEVEL_GATE_TIE     sg13g2_tiehi
 set LEVEL_GATE_TIE_PIN L_HI
