@@ -34,8 +34,8 @@ set PLACE_SITE         CoreSite
 
 # Outline: the standard-cell area of the final database after scan, clock
 # tree and repair, which with the macros fills 56% of the core. Sized for
-# 1,403,000 um2 the core has 4,834 sites and 437 rows, the largest that
-# the outline of 3,914,000 um2 holds at 1.4:1, and it holds 1,383,900 to
+# 1,403,000 um2 the core has 4,834 sites and 437 rows, a die of 3,912,687
+# um2 inside the outline of 3,914,000 um2, and it holds 1,383,900 to
 # 1,403,000 um2 of final cells at 55.5 to 56.0%
 set PLACED_CELL_AREA   1403000
 
