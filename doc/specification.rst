@@ -670,8 +670,8 @@ Level     Gate                             Enable
                                            synchronizers and the crossings' ends
 2         Inferred by synthesis            A register set's own load enable, for
                                            sets of 8 bits or more
-2         Always-open gate of the layout   None; groups of up to 8 sinks that have no
-                                           gate of their own, each SRAM with its
+2         Always-open gate of the layout   None; groups of up to 16 sinks that have
+                                           no gate of their own, each SRAM with its
                                            capture registers
 ========  ===============================  ===========================================
 
@@ -683,17 +683,22 @@ enables of the other registers into level 2 gates, which removes the
 enable multiplexers in front of their data inputs. It builds no gate for:
 
 - the history file, which stays flops and multiplexers without latches,
-- the decoder's window bits and fill, accumulator and code state, and the
-  lanes' stage 6 registers, whose enables are computed late in the same cycle
-  on the two critical loops: a gate's latch closes at the gate's own
-  clock pin, which is earlier than its registers' by the gated branch's
-  delay, so such an enable would lose that delay from its period,
+- the decoder's window bits and fill, accumulator and code state, whose
+  enables are computed late in the same cycle on the decoder's loop: a
+  gate's latch closes at the gate's own clock pin, which is earlier than
+  its registers' by the gated branch's delay, so such an enable would lose
+  that delay from its period,
 - the SRAMs' capture registers, which share their SRAM's gate,
 - the register bank on ``reg_clk``, which has no gate.
 
 These registers keep their multiplexers and sit behind their unit's level
 1 gate and an always-open level 2 gate. ``reg_clk`` has no gate at any
 level.
+
+The lanes' stage 6 registers (the weights, the west sample and the held
+sign and rho) do take gates. Their data is computed late on the six-cycle
+loop, but their enables are the phase count, ``run``, the spectral step
+and the weight load at a line start, all register outputs.
 
 Every register whose output is a term of a level 1 enable takes the core
 reset, the SRAM wrappers' read flags and the lanes' half-select copies
@@ -780,20 +785,29 @@ on a core sized for 1,410,000 um2, at 1,414,637 um2 of cells and 56.1%
 (runs record "Run release_4_1"). The core is sized for 1,420,000 um2 of
 cells, 1.5% more area than release 4.0's, and the die goal stays open.
 
+Release 4.2 brings the die back within the outline of 3,914,000 um2. The
+configuration copy, the window's word buffer and count and the lanes'
+stage 6 weights take level 2 gates (section 6.4), which removes about
+12,000 um2 of enable multiplexers at synthesis, and the always-open gates
+of level 2 take groups of up to 16 sinks, which halves them. The core is
+sized for 1,403,000 um2 of cells, a die of 3,912,687 um2 inside the
+outline, and the release's final cells fill it to 55.98% (runs
+record "Run release_4_2"). The die goal of 3,822,000 um2 stays open.
+
 The figures of the last four releases are given below.
 
 ========================================  ======================  ======================  ======================  ======================
-Figure                                    Release 2.0             Release 3.0             Release 4.0             Release 4.1
+Figure                                    Release 3.0             Release 4.0             Release 4.1             Release 4.2
 ========================================  ======================  ======================  ======================  ======================
-Final standard-cell area                  1,402,829 um2           1,389,689 um2           1,384,485 um2           1,413,096 um2
-Area that sizes the core                  1,404,000 um2           1,398,000 um2           1,388,000 um2           1,420,000 um2
+Final standard-cell area                  1,389,689 um2           1,384,485 um2           1,413,096 um2           1,402,119 um2
+Area that sizes the core                  1,398,000 um2           1,388,000 um2           1,420,000 um2           1,403,000 um2
 SRAM area                                 743,368 um2             743,368 um2             743,368 um2             743,368 um2
-Core area at 56%                          3,834,585 um2           3,823,871 um2           3,806,014 um2           3,863,157 um2
-Rows and sites                            437 of 4,835            436 of 4,829            435 of 4,817            439 of 4,853
-Core                                      2,320.80 x 1,651.86 um  2,317.92 x 1,648.08 um  2,312.16 x 1,644.30 um  2,329.44 x 1,659.42 um
-Die                                       2,340.80 x 1,671.86 um  2,337.92 x 1,668.08 um  2,332.16 x 1,664.30 um  2,349.44 x 1,679.42 um
-Die area                                  3,913,490 um2           3,899,865 um2           3,881,414 um2           3,945,697 um2
-Final utilization                         55.98%                  55.84%                  55.97%                  55.82%
+Core area at 56%                          3,823,871 um2           3,806,014 um2           3,863,157 um2           3,832,800 um2
+Rows and sites                            436 of 4,829            435 of 4,817            439 of 4,853            437 of 4,834
+Core                                      2,317.92 x 1,648.08 um  2,312.16 x 1,644.30 um  2,329.44 x 1,659.42 um  2,320.32 x 1,651.86 um
+Die                                       2,337.92 x 1,668.08 um  2,332.16 x 1,664.30 um  2,349.44 x 1,679.42 um  2,340.32 x 1,671.86 um
+Die area                                  3,899,865 um2           3,881,414 um2           3,945,697 um2           3,912,687 um2
+Final utilization                         55.84%                  55.97%                  55.82%                  55.98%
 ========================================  ======================  ======================  ======================  ======================
 
 At the mission's 33,000 cells of about 19 um2 the core would be about
