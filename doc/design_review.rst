@@ -29,8 +29,9 @@ plan of release 3.0, which gates the clocks, and H11 and I1 from a reading
 of release 2.1's landed records (section 6). Findings A1 to A9 come from
 the review of the plan of release 4.0, which recovers area, and J1 from a
 reading of release 3.0's records (section 7). Findings K1 to K10 belong to
-release 4.1, which mends two faults of release 4.0's RTL (section 8). No
-requirement was eased.
+release 4.1, which mends two faults of release 4.0's RTL (section 8).
+Findings L1 to L6 come from the review of release 4.2's gates and outline
+(section 9). No requirement was eased.
 
 1 Findings
 ==========
@@ -1087,3 +1088,75 @@ review; K6 showed that K1's first mend was not enough.
      - Minor
      - The table names offsets 0 to 21 and 1 to 21.
      - None needed
+
+9 Review of release 4.2
+=======================
+
+Release 4.2 brings release 4.1's layout back inside the outline and under
+the power goal, with release 4.1's function, rate and reset handover. The
+configuration copy takes no reset, the window's word buffer and count and
+the lanes' stage 6 registers take gates of their own, and the core is
+sized for the outline. These changes were reviewed against the
+requirements and the plan before the layout was chosen, with the control
+unit bench, the reset crossing check, the gate proofs, the equivalence
+check, the RTL bench and the four-state bench on the synthesized netlist,
+and timing of the synthesized netlist with ideal clocks. The layout flow
+was not part of that review. No fault of function, reset or timing was
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - Section 6.4 and the synthesis script's comment still said that the
+       lanes' stage 6 registers take no gate, while synthesis put their
+       408 bits behind 57 gates.
+     - Minor
+     - Both say that these registers take gates, since their enables are
+       register outputs.
+     - The synthesis register record
+   * - L2
+     - The settings called 4,834 sites the widest core in the outline,
+       but 4,835 sites give a die of 3,913,490 um2, also inside it.
+     - Minor
+     - The settings and section 8.1 give the die instead. The core stays
+       at 4,834 sites, on which the trial layouts were made.
+     - None needed
+   * - L3
+     - Section 8.1 had no release 4.2 sizing, and the estimated final
+       cells left 5,000 to 8,000 um2 under the 56% bound against a
+       spread of about 10,000 um2 between layouts.
+     - Minor
+     - Section 8.1 gives release 4.2's sizing and the layout's figures.
+       The layout ended at 1,402,119 um2, 906 um2 under the bound, and
+       the release records the trials that did not fit.
+     - The release run; runs record "Run release_4_2"
+   * - L4
+     - The word buffer's and word count's gate enable was described as
+       made of registers, but it carries ``s_code_tvalid`` from its port.
+       The flag ``tlast_seen`` shares the word count's gate.
+     - Minor
+     - None to the design: the enable reaches the gates at 3.6 to 3.8 ns
+       with about 4.3 ns of slack on ideal clocks, and sign-off times
+       every gate's enable. The record gives the enable's source.
+     - Sign-off's gating checks in the release run
+   * - L5
+     - The enables of 97 inferred gates in the decoder read the
+       configuration copy, which is unknown until the first start.
+     - Not a fault
+     - None: outside a pass every such term is masked by the decoder's
+       idle state. Section 6.1 says so.
+     - The four-state control check: 13 outputs and every gate latch
+       known 64 cycles after reset
+   * - L6
+     - A change note gave the copy as 127 registers; it has 109 bits.
+     - Minor
+     - The release record gives 109.
+     - None needed
+

@@ -551,9 +551,10 @@ Paths between the two clocks are synchronous and timed, with one ``clk``
 period for setup. Events cross as toggles and settings as levels. The core
 copies the configuration into its own registers when a pass starts, so a
 register write or a register reset cannot change a pass in progress. The
-copy takes no reset, since the units read it only in the pass that the
-copy starts, and its load enable becomes a gate of the second level
-(section 6.4).
+copy takes no reset, and its load enable becomes a gate of the second
+level (section 6.4). The decoder reads the copy in every cycle, but
+outside a pass every such read is masked by its idle state, so no port,
+status bit or gate latch depends on the copy before the first start.
 
 The crossing paths rely on the two clock pins being aligned. An unpadded
 flop-to-flop path between the clocks has about 0.1 ns of hold slack at the
