@@ -13,10 +13,10 @@ returns the mapped residuals in reverse sample order. In pass 2
 (reconstruct) the block reads the residuals in forward order together with
 the previous line's sample representatives, and returns the reconstructed
 samples and their representatives. One pass runs at a time. This document
-gives everything that can be seen at the ports and registers of release
-4.1; section 4 gives the ``ID`` value of each release and the registers
-that each release has. The algorithm and the image parameters are those of
-the specification, sections 1 and 2.
+gives everything that can be seen at the ports and registers of releases
+4.1 and 4.2; section 4 gives the ``ID`` value of each release and the
+registers that each release has. The algorithm and the image parameters
+are those of the specification, sections 1 and 2.
 
 1 Ports
 =======
@@ -242,10 +242,13 @@ Release  ``ID``        ``ERROR_WORD``  ``IRQ_STATUS``
 3.0      0x4853_4404   Present         Present
 4.0      0x4853_4405   Present         Present
 4.1      0x4853_4406   Present         Present
+4.2      0x4853_4406   Present         Present
 =======  ============  ==============  ==============
 
 A host tells releases 2.0 to 4.1 from each other and from releases
-1.0 and 1.1 by ``ID``, but cannot tell release 1.0 from release 1.1 by it. On
+1.0 and 1.1 by ``ID``, but cannot tell release 1.0 from release 1.1, or
+release 4.1 from release 4.2, by it. Releases 4.1 and 4.2 behave alike at
+every port and register. On
 release 1.0 a host reads 0 at 0x34, the value of a pass without error.
 
 The fields are listed below. Bits not listed read 0 and ignore writes.
