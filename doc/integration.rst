@@ -13,24 +13,26 @@ give what the chip needs beyond the interface specification: the views,
 the pins, the clocks and their insertion delay, the port budgets, the
 resets, scan and spare cells, the supply and the block's state of sign-off.
 
-These notes describe release 4.1, a new layout from synthesis in a die
-1.66% larger than release 4.0's. Pass 1 decodes one residual a cycle at
-U_max 32 through a bit window of 192 bits, the end of a pass reaches
-``STATUS`` two ``clk`` cycles later than in release 4.0, and the pass
-results reach the register bank without an asynchronous clear
-(specification, sections 3.1, 4.4 and 6.2). ``ID`` reads 0x4853_4406
+These notes describe release 4.2, a new layout from synthesis of release
+4.1's function with more registers behind clock gates, in a die 0.84%
+smaller than release 4.1's that lies inside the outline of 3,914,000 um2
+(specification, sections 6.4 and 8.1). Pass 1 decodes one residual a
+cycle at U_max 32 through a bit window of 192 bits, and the pass results
+reach the register bank without an asynchronous clear (specification,
+sections 3.1, 4.4 and 6.2). ``ID`` reads 0x4853_4406, as in release 4.1
 (interface specification, section 4), and the SRAM wrappers' read flags
 take the core reset, so every clock gate's latch is known after reset.
 ``IRQ_STATUS`` at 0x38 is part of the register bank. ``clk`` is gated in
 two levels (specification, section 6.4), and the core reset reaches its
 flops through a buffer tree (specification, section 6.2). Sections 1 to
 10 describe release 3.0 and name the run record that gives each figure.
-Section 14 gives what release 4.0 changed at the block's edge, and
-section 15 what release 4.1 changes against release 4.0, with the figures
-of release 4.1's final layout. Section 11 lists what changed at the
-block's edge from release 1.1 to 2.0, section 12 what release 2.1
-changed, and section 13 what release 3.0 changed against release 2.1. The
-README gives the commit of each release and whether it is signed off.
+Section 14 gives what release 4.0 changed at the block's edge, section 15
+what release 4.1 changed against release 4.0, and section 16 what release
+4.2 changes against release 4.1, with the figures of release 4.2's final
+layout. Section 11 lists what changed at the block's edge from release
+1.1 to 2.0, section 12 what release 2.1 changed, and section 13 what
+release 3.0 changed against release 2.1. The README gives the commit of
+each release and whether it is signed off.
 
 1 Views
 =======
@@ -1306,3 +1308,246 @@ A START is refused while ``STATUS.BUSY`` reads 1, so a host that writes
 the next START as soon as a pass's last beat is taken is refused for two
 ``clk`` cycles longer than on release 4.0. A host that waits for DONE sees
 only the later DONE.
+
+16 Changes from release 4.1 to release 4.2
+==========================================
+
+Release 4.2 is laid out again from synthesis with release 4.1's function.
+Its edge was compared with release 4.1's view by view, as in section 15:
+the LEF abstracts pin by pin (edge, layer, shape and place) and strap by
+strap, the Liberty models as lists of timing groups and then by value, at
+a slew of 0.0966 ns and a load of 20 fF, each figure the larger of rise
+and fall over the bits of a port group, and the hand-off SDCs line by
+line. The netlists were read only for the clock tree cells, the clock
+gates, the ties on the SRAM inputs and the standard-cell area. Release
+4.1's figures come from the views and reports of its release run on
+commit ``720a0d6``, whose final DEF equals that of the recording run of
+section 15 (runs record "Run release_4_1"), and they equal section 15's
+where both give them. Release 4.2's figures come from the views and reports of the recording
+run on commit ``f2b8d5e``, whose final DEF equals that of trial R3b (runs
+record "Run release_4_2"). The GDS, the SPEF files and the antenna
+statements were not compared, and the power was not computed again.
+
+The figures of both releases were read from the files given below.
+
+====================================  ============================================
+Figures                               Source
+====================================  ============================================
+Die, core, cells that size the core   Floorplan stage's log (``floorplan.log``)
+Abstract, obstructions, straps, pins  LEF abstract (``hsd_top.lef``)
+Clock gates, clock tree cells, ties   Final netlist (``final.v``) and the gate
+                                      stage's log (``gate_levels.log``)
+Final standard-cell area              Final netlist, cells other than fill, with
+                                      the sizes of the cell library's LEF
+Scan chains                           Scan chain report (``scan_chains.rpt``)
+Mean clock arrivals                   Log of the session that writes the
+                                      hand-off SDC
+Earliest and latest clock arrivals    Final report stage's clock latency report
+                                      (``final_clock_latency.rpt``)
+Arcs, pin capacitance, limits         Liberty models (``hsd_top.slow.lib``,
+                                      ``hsd_top.fast.lib``)
+Reference pins, constraints           Hand-off SDCs (``hsd_top.func.sdc``,
+                                      ``hsd_top.shift.sdc``)
+====================================  ============================================
+
+16.1 The block
+--------------
+
+The block as a whole changed as given below.
+
+===============================  ==========================  ==========================
+Item                             Release 4.1                 Release 4.2
+===============================  ==========================  ==========================
+``ID``                           0x4853_4406                 unchanged
+Die                              2,349.44 x 1,679.42 um      2,340.32 x 1,671.86 um
+Core                             439 rows of 4,853 sites     437 rows of 4,834 sites
+Abstract size                    2,349.52 x 1,680.76 um      2,340.40 x 1,673.20 um
+Obstructions                     Metal1 to Metal5 and        unchanged
+                                 TopMetal1, whole die
+Supply straps                    61 ``VDD``, 62 ``VSS``      same number and x, 7.56
+                                 on TopMetal1                um shorter
+Signal pins                      392 (239 in, 153 out)       same names, directions,
+                                                             edges, layers and shapes
+Tie cells on SRAM inputs         349 on 1,428 pins, up to    unchanged
+                                 8 pins each
+Clock gates                      813                         739
+Clock tree cells                 3,332 on ``clk``, 83 on     3,098 on ``clk``, 72 on
+                                 ``reg_clk``, buffers only   ``reg_clk``, buffers only
+Scan chains                      892 x 4, 891 x 3, 276       892 x 2, 891 x 5, 276
+===============================  ==========================  ==========================
+
+The die is 9.12 um narrower and 7.56 um lower, 33,010 um2 or 0.84%
+smaller, and at 3,912,687 um2 it lies inside the outline of 3,914,000 um2.
+The core is sized for 1,403,000 um2 of cells in place of 1,420,000 um2
+(specification, section 8.1). The final standard cells take 1,402,119 um2
+against 1,413,096 um2, and with the SRAMs they fill 55.98% of the core.
+Synthesis gives 6,515 registers against 6,517. The clock gates are 3 unit
+gates, 644 inferred and 92 always open, against 560 inferred and 250
+always open in release 4.1. Synthesis now also gates the configuration
+copy, the bit window's word buffer and word count and the lanes' stage 6
+registers, and each always-open gate takes up to 16 sinks in place of 8
+(specification, section 6.4). The clock tree cells include 6 trim buffers
+on ``clk`` and 16 delay buffers at the root of ``reg_clk``, against 7 and
+13. A full shift still takes 892 cycles. The power at the workload is
+26.39 mW against 29.848 mW (runs records "Run release_4_2" and "Run
+release_4_1").
+
+16.2 Pins
+---------
+
+Every signal pin kept its edge, layer and shape. With the smaller die the
+north edge lies 7.56 um lower and the east edge 9.12 um further west, and
+381 of the 392 pins also moved along their edge. The groups are listed
+below by the lower-left corner of their shapes.
+
+========================================  =====  ========================  ========================
+Pins                                      Edge   Release 4.1 (um)          Release 4.2 (um)
+========================================  =====  ========================  ========================
+``s_code_``                               West   y 1,382.6 to 1,438.1      y 1,305.3 to 1,360.8
+``m_resid_``                              West   y 908.9 to 937.4          y 949.2 to 977.7
+``s_resid_``                              West   y 600.6 to 656.0          y 598.1 to 653.5
+``s_prev_``                               West   y 471.2 to 499.8          y 469.5 to 498.1
+``m_sample_``                             West   y 391.4 to 446.9          y 413.3 to 468.7
+``s_axil_araddr``                         North  x 17.7 to 452.6           x 17.7 to 449.7
+``s_axil_awaddr``                         North  x 15.8 to 442.1           x 15.8 to 432.5
+``s_axil_rdata``                          North  x 376.8 to 448.8          x 384.5 to 444.0
+``s_axil_wdata``                          North  x 372.9 to 422.9          x 362.4 to 418.1
+``s_axil_bresp``, ``s_axil_rresp``        North  x 325.9 to 333.6          x 345.1 to 350.9
+``s_axil_wstrb``                          North  x 367.2 to 371.0          x 366.2 to 369.1
+AXI4-Lite handshakes                      North  x 370.1 to 411.3          x 365.3 to 413.3
+``clk``                                   North  x 456.5                   x 451.7
+``reg_clk``                               North  x 366.2                   x 364.3
+``irq``                                   North  x 455.5                   x 450.7
+``rst_n``                                 North  x 453.6                   x 361.4
+``reg_rst_n``                             North  x 454.5                   x 363.3
+``scan_in``                               East   y 573.7 to 579.6          y 573.7 to 1,285.2
+``scan_en``                               East   y 1,143.2                 y 1,195.3
+``scan_mode``                             East   y 903.0                   y 1,297.8
+``scan_out``                              East   y 833.3 to 846.7          y 829.1 to 841.7
+========================================  =====  ========================  ========================
+
+Note that ``scan_in[7:1]`` moved 705.6 um north, from y 574.5 to 579.6 um
+to y 1,280.1 to 1,285.2 um, and now stand just south of ``scan_mode``, as
+the pin placer chose, while ``scan_in[0]`` stays at y 573.7 um.
+``scan_mode`` moved 394.8 um north. ``rst_n`` and ``reg_rst_n`` moved 92.2
+and 91.2 um west, from beside ``clk`` to beside ``reg_clk``, and the
+``s_code_`` stream moved 77.3 um south. No other pin moved by more than
+52.1 um along its edge (``scan_en``).
+
+16.3 Clocks
+-----------
+
+The tree is built of buffers only, as release 4.1's was, behind fewer and
+larger groups of the always-open gates. Both insertion delays changed
+little. The figures are given below in ns: the mean arrivals as the
+hand-off SDC is written, the earliest and latest from the final report
+stage.
+
+======================================  ==============  ==============
+Figure (ns)                             Release 4.1     Release 4.2
+======================================  ==============  ==============
+``clk`` mean arrival, slow / fast       2.544 / 1.091   2.561 / 1.058
+``reg_clk`` mean arrival, slow / fast   2.428 / 1.013   2.457 / 1.039
+``clk`` earliest to latest, slow        2.544 to 2.691  2.551 to 2.686
+``clk`` earliest to latest, fast        1.068 to 1.219  1.030 to 1.149
+``reg_clk`` earliest to latest, slow    2.455 to 2.471  2.485 to 2.495
+``reg_clk`` earliest to latest, fast    1.018 to 1.029  1.047 to 1.055
+======================================  ==============  ==============
+
+The mean insertion delay grew by 0.017 ns on ``clk`` and 0.029 ns on
+``reg_clk`` at the slow corner. At the fast corner it fell by 0.033 ns on
+``clk`` and grew by 0.026 ns on ``reg_clk``. ``reg_clk`` now arrives 0.104
+ns before ``clk`` at the slow corner and 0.019 ns before it at the fast
+corner. The rising arrivals of ``clk`` spread over 0.135 ns at the slow
+corner, within the specification's bound of 0.155 ns, and the falling
+ones over 0.165 ns. The chip's own skew between the two clock pins counts
+on top, as in section 3.
+
+The reference registers are now
+``u_predictor.u_residuals.g_lane[0].u_fifo.word[0][6]$_DFFE_PP_/CLK`` for
+``clk`` and ``u_regbank.pass_running$_DFFE_PP_/CLK`` for ``reg_clk``, in
+both modes. Apart from these two pins, the func SDC (982 lines) and the
+shift SDC (966 lines) are the same as release 4.1's, line for line, their
+comment lines included.
+
+16.4 Timing models
+------------------
+
+Both models of both releases hold the same 762 timing groups in 68 port
+and arc groups at each corner, for the same pins, related pins and timing
+types. The clock pins' arcs are given below.
+
+======================================  =======  =======  =======  =======
+Arc                                     4.1      4.2      4.1      4.2
+                                        slow     slow     fast     fast
+======================================  =======  =======  =======  =======
+``clk`` minimum period                  8.467    8.435    3.516    3.478
+``reg_clk`` minimum period              10.843   9.514    4.435    3.945
+``clk`` clock-tree path, latest         2.693    2.693    1.237    1.171
+``reg_clk`` clock-tree path, latest     2.498    2.521    1.062    1.088
+======================================  =======  =======  =======  =======
+
+The minimum periods stay under 8.51 and 17.02 ns, that of ``clk`` by
+0.075 ns at the slow corner. The mean insertion delays moved by 0.033 ns
+at most, so the changes of the port arcs come from the paths inside the
+block. The arcs that changed most at the slow corner are listed below,
+with every one that moved by 1 ns or more, and the budget that each sits
+in (section 4).
+
+=========================================  =======  =======  =======  =======  ============
+Arc                                        4.1      4.2      4.1      4.2      Budget
+                                           slow     slow     fast     fast
+=========================================  =======  =======  =======  =======  ============
+``s_axil_araddr`` setup                    3.701    1.250    1.162    0.340    AXI4-Lite
+``rst_n`` setup                            0.227    -1.793   0.019    -0.734   Reset
+``s_axil_arvalid`` setup                   3.577    2.024    1.190    0.674    AXI4-Lite
+``s_code_tvalid`` setup                    0.978    -0.425   0.279    -0.246   Streams
+``reg_rst_n`` setup                        -0.882   -1.808   -0.334   -0.785   Reset
+``s_axil_wvalid`` setup                    0.578    -0.190   0.181    -0.146   AXI4-Lite
+``m_sample_tvalid`` clock-to-output        3.464    4.168    1.446    1.701    Streams
+``s_axil_rdata`` clock-to-output           3.852    3.272    1.550    1.372    AXI4-Lite
+``scan_in`` setup on ``clk``               -0.673   -1.225   -0.352   -0.449   Shift
+``s_resid_tvalid`` hold                    1.889    1.411    0.839    0.675    Streams
+``scan_in`` setup on ``reg_clk``           -1.684   -1.278   -0.660   -0.539   Shift
+``s_prev_tready`` clock-to-output          6.421    6.027    2.552    2.370    Streams
+=========================================  =======  =======  =======  =======  ============
+
+Among the port arcs only the setup of ``s_axil_araddr``, ``rst_n``,
+``s_axil_arvalid`` and ``s_code_tvalid`` moved by 1 ns or more, falling by
+2.451, 2.020, 1.553 and 1.403 ns at the slow corner. No other port arc
+moved by more than 0.366 ns at the slow corner (the clock-to-output of
+``m_sample_tdata``) or 0.102 ns at the fast corner, the early
+clock-to-output groups aside. The outputs' earliest clock-to-output, the
+smaller of rise and fall in those early groups, fell by at most 0.119 ns
+at the slow corner (``m_resid_tdata``) and 0.093 ns at the fast corner
+(``s_prev_tready``), and grew by up to 0.633 ns (``m_sample_tvalid``).
+
+With the mean insertion delays of section 16.3 added to a setup and taken
+from a clock-to-output, at the slow corner the tightest stream input is
+``m_resid_tready``, at 3.932 ns of its 4.8 ns, and the tightest AXI4-Lite
+input ``s_axil_arvalid``, at 4.481 ns of 9.0 ns. The latest outputs are
+``s_prev_tready`` and ``s_code_tready`` at 3.466 and 3.365 ns of 4.8 ns,
+and ``s_axil_wready`` at 1.099 ns of 9.0 ns. Every hold arc lies below the
+mean insertion delay of its clock, by at least 0.173 ns (``scan_in`` on
+``clk`` at the fast corner).
+
+At the slow corner the pins' capacitance changed on 381 of the 392 pins,
+most on ``scan_in[6]``, from 0.263 to 0.043 pF. Thirteen bits of
+``m_sample_tdata`` now present 0.115 to 0.185 pF against at most 0.007 pF,
+and ``s_prev_tready`` 0.164 pF against 0.014 pF. These fourteen outputs
+now allow 0.6 pF instead of 0.3 pF: ``s_prev_tready`` and
+``m_sample_tdata[29:24]``, ``[31]``, ``[57]`` and ``[63:59]``.
+``m_resid_tvalid``, ``m_sample_tvalid``, ``s_axil_rdata[19]`` and
+``s_axil_rdata[21]`` allow 0.3 pF again, and ``m_sample_tlast`` keeps its
+0.6 pF.
+
+16.5 Function at the ports
+--------------------------
+
+Releases 4.1 and 4.2 behave alike at every port and register, and ``ID``
+reads 0x4853_4406 in both, so the chip cannot tell them apart by ``ID``
+(interface specification, section 4). The configuration copy takes no
+reset, but outside a pass every read of it is masked, and no port, status
+bit or gate latch depends on it before the first start (specification,
+section 6.1, and design review, section 9). What section 15.5 lists
+holds for release 4.2 as well.
