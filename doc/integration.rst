@@ -1323,9 +1323,9 @@ gates, the ties on the SRAM inputs and the standard-cell area. Release
 4.1's figures come from the views and reports of its release run on
 commit ``720a0d6``, whose final DEF equals that of the recording run of
 section 15 (runs record "Run release_4_1"), and they equal section 15's
-where both give them. Release 4.2's figures come from the views and reports of the recording
-run on commit ``f2b8d5e``, whose final DEF equals that of trial R3b (runs
-record "Run release_4_2"). The GDS, the SPEF files and the antenna
+where both give them. Release 4.2's figures come from the views and
+reports of the recording run on commit ``e473da6``, whose final DEF
+equals that of trial R3b (runs record "Run release_4_2"). The GDS, the SPEF files and the antenna
 statements were not compared, and the power was not computed again.
 
 The figures of both releases were read from the files given below.
