@@ -592,3 +592,75 @@ session, and the cell area counts the spare cells where a trial has them
      - 0
      - 0
      - 1,413,096
+   * - release_4_2 L1
+     - 8170296
+     - Routed, copy and window buffer gated, core for the outline; clock ECO's trim ended at 0.169 ns after sizing the tree up by 13,345 um2; 56.84% utilization; 30.144 mW
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - 1,435,082
+   * - release_4_2 R2a
+     - 8170296
+     - Global route with the register bank gated as well: stopped on 6 gcell edges over at (706, 505) um
+     - --
+     - --
+     - --
+     - 6
+     - --
+     - --
+   * - release_4_2 R2b
+     - 8170296
+     - Routed, L1 with second-level groups of 16; 56.36% utilization, skew 0.171 ns; 28.714 mW
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - 1,416,774
+   * - release_4_2 R2c
+     - 8170296
+     - Global route, R2a with groups of 16: stopped on 2 gcell edges over at (677, 477) um
+     - --
+     - --
+     - --
+     - 2
+     - --
+     - --
+   * - release_4_2 R3a
+     - 9123d56
+     - Routed, L1 with the lanes' stage 6 registers gated; 56.20% utilization, skew 0.186 ns
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - 1,410,547
+   * - release_4_2 R3b
+     - e6bcedf
+     - Routed, R3a with groups of 16 (flow final report); 55.98% utilization, skew 0.135 ns; 26.39 mW; every flow check passes
+     - +0.075
+     - 0.000
+     - +0.087
+     - 0
+     - 0
+     - 1,402,119
+   * - release_4_2 R3c
+     - e6bcedf
+     - Routed, R3b with the tree built to 0.10 ns; 56.09% utilization, skew 0.125 ns
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - 1,406,664
+   * - release_4_2 R4
+     - e6bcedf
+     - Routed, R3b with ID 0x4853_4407; 56.46% utilization, skew 0.159 ns
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - 1,420,532

@@ -2,19 +2,19 @@ name,figure,value
 hsd,bench_decode_cycles_per_kresidual,999
 hsd,bench_escape_cycles_per_kresidual,999
 hsd,bench_lane_cycles_per_ksample,6000
-hsd,cell_area_um2,1.4131e+06
-hsd,core_area_um2,3.86552e+06
-hsd,die_area_um2,3.9457e+06
-hsd,excepted_endpoints,2236
+hsd,cell_area_um2,1.40212e+06
+hsd,core_area_um2,3.83284e+06
+hsd,die_area_um2,3.91269e+06
+hsd,excepted_endpoints,2014
 hsd,exceptions,8
-hsd,hold_slack_ns,0.078215
+hsd,hold_slack_ns,0.084432
 hsd,max_delays_ns,48.51
 hsd,period_ns,8.51
-hsd,power_mw,29.8481
-hsd,setup_slack_ns,0.039745
-hsd,synth_cells,93475
-hsd,timed_endpoints,29879
-hsd,wire_length_um,6.69983e+06
+hsd,power_mw,26.3923
+hsd,setup_slack_ns,0.090573
+hsd,synth_cells,91711
+hsd,timed_endpoints,29817
+hsd,wire_length_um,6.47548e+06
 hsd_eco2,bench_decode_cycles_per_kresidual,1000
 hsd_eco2,bench_escape_cycles_per_kresidual,997
 hsd_eco2,bench_lane_cycles_per_ksample,6000
