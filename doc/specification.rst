@@ -621,13 +621,13 @@ specification, section 2. No port accepts a transfer while the logic behind
 it is in reset.
 
 The core reset leaves its synchronizer through the scan bypass and
-reaches 993 reset pins of ``clk`` in release 4.1 through a buffer tree that
+reaches 882 reset pins of ``clk`` in release 4.2 through a buffer tree that
 the layout builds after placement (``flow/reset_tree.tcl``). Each level
 splits its loads in halves across the longer side of their spread until a
 group holds at most 8, the kit's fanout limit, and puts a buffer at the
-group's centre. The tree has three levels (125, 16 and 2 buffers in
-release 4.1), so every flop is
-three buffers from the synchronizer, and it holds no register: every
+group's centre. The tree has three levels (111, 14 and 2 buffers in
+release 4.2), so every flop is three buffers from the synchronizer, and
+it holds no register: every
 region leaves reset in the same ``clk`` cycle, the second after the
 synchronizer's first stage samples ``rst_n`` high. The tree's delay lies in
 the recovery and removal paths from ``u_core_reset``, which are timed at
