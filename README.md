@@ -8,65 +8,61 @@ and SDC. The chip's DMA engine runs it in two passes: pass 1 decodes a
 compressed segment, read last word first, into mapped residuals, and pass 2
 reconstructs the samples in three prediction lanes.
 
-![Routed layout of hsd_top, release 4.1](runs/layout.png)
+![Routed layout of hsd_top, release 4.2](runs/layout.png)
 
-## Release 4.1
+## Release 4.2
 
-Release 4.1 mends two faults of release 4.0's RTL and is laid out again
-from synthesis, with `ID` 0x4853_4406. Pass 1 now decodes one residual a
-cycle at every U_max from 8 to 32, also through runs of long codewords:
-a step fires on bounds read from the escape decoders' zero counts, and
-the bit window holds three words and takes the next whenever 64 bits are
-free (specification, sections 3.1 and 4.4). No register that an
-asynchronous reset clears feeds a flop that launches a crossing, so a pass
-that ends as `rst_n` is asserted is reported whole or not at all
-(specification, section 6.2), and `make check-reset-crossing` holds the
-RTL to that. The layout flow now builds the clock tree of buffers only and
-moves the second-level clock gates to their sinks before it. The design
-review's findings of this release are K1 to K10 (`doc/design_review.rst`,
-section 8), and the layouts that led here are in `runs/release_4_1.rst`.
+Release 4.2 is release 4.1's function on a new layout from synthesis,
+back inside the outline of 3,914,000 um2 and under the power goal. Three
+sets of registers that were clocked in every cycle while they held now
+take clock gates of their own: the configuration copy, which loses its
+reset, the bit window's word buffer and word count, and the lanes' stage
+6 weights, whose enables come from the phase count (specification,
+section 6.4). The always-open gates of the second level take groups of
+up to 16 sinks, and the core is sized for the outline (specification,
+section 8.1). Pass 1 still decodes one residual a cycle at every U_max,
+and the reset handover is release 4.1's. `ID` stays 0x4853_4406, since
+the ports and registers behave as in release 4.1 (interface
+specification, section 4). The design review's findings of this release
+are L1 to L6 (`doc/design_review.rst`, section 9), and the trials that
+led here are in `runs/release_4_2.rst`.
 
-**Release 4.1 is not signed off.** From a fresh clone of commit
-`720a0d6`, `make signoff RELEASE=1` (run `release_4_1`, 35.4 minutes)
-gave `SIGNOFF FAIL hsd (not signed off): 30 passed; failed: goals`, and
-the project's checks passed. Its `final.def` equals that of the recording
-run that wrote `runs/signoff.csv`. Every check of the sign-off command but
-the goals passed, the DRC among them. The goals that fail are the die and
-the power. The record of the run is `runs/release_4_1.rst`.
+**Release 4.2 is not signed off, on the die goal alone.** From a fresh
+clone of commit `9304f60`, `make signoff RELEASE=1` (run `release_4_2`,
+33.8 minutes) gave `SIGNOFF FAIL hsd (not signed off): 30 passed; failed:
+goals`, and the project's checks passed. The one goal item that fails is
+the die of 3,912,687 um2 against the goal of 3,822,000 um2, which release
+4.0 set and missed; the locked outline of 3,914,000 um2 and the power
+goal are met. Its `final.def` equals that of the recording run that wrote
+`runs/signoff.csv` and of trial R3b. The record of the run is
+`runs/release_4_2.rst`.
 
-The window of three words costs about 13,000 um2 of cells at synthesis,
-and held at 56% utilization it takes the die to 3,945,697 um2, 1.7% over
-release 4.0's and 0.8% over the outline of 3,914,000 um2 that the limits
-fixed at RTL freeze. The power at the workload rose to 29.848 mW against
-the goal of 29 mW. Both stand in `signoff/pending` with their causes,
-with the goal of a die of 3,822,000 um2 that release 4.0 missed.
+The table below gives each target of release 4.2 against the figures of
+run `release_4_2` on commit `9304f60`, with release 4.1's beside them (run `release_4_1` on
+commit `720a0d6`).
 
-The table below gives each target of release 4.1 against the figures of
-run `release_4_1` on commit `720a0d6`, with release 4.0's beside them
-(run `release_4_0` on commit `aadcab9`).
-
-| Target | Specification | Release 4.1 | Release 4.0 |
+| Target | Specification | Release 4.2 | Release 4.1 |
 |---|---|---|---|
-| Cells as placed | about 33,000 (the requirements), which no lane count reaches (specification, section 10) | 93,475 synthesized, 111,762 placed, **missed** | 90,864 synthesized, 108,388 placed |
-| Die | 1.4:1, outline at most 3,914,000 um2, goal at most 3,822,000 um2 | 3,945,697 um2, 2,349.44 x 1,679.42 um, **missed, open** | 3,881,414 um2 (goal missed) |
-| Final utilization | 55.5% to 56.0% | 55.8% | 55.97% |
-| Standard-cell area by class | every class given, the sum lower | 1,413,096 um2 (`runs/release_4_1.rst`) | 1,384,485 um2 |
-| Power, workload, typical corner | at most 29 mW (goal `power_mw`) | 29.848 mW, **missed, open** | 28.72 mW |
-| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.51 ns, slack >= 0 | +0.040 ns | +0.075 ns |
-| Hold, fast corner, 50 ps uncertainty | slack >= 0 | +0.078 ns | +0.082 ns |
-| Clock skew on `clk`, rising, all sinks, slow corner | at most 0.155 ns | 0.147 ns (0.151 ns at the fast corner) | 0.137 ns |
-| Register clock crossings, beyond the 100 ps pin skew | >= 0 at both corners | 0.139 ns of hold at the fast corner, 0.536 ns at the slow one (flow's final report) | 0.139 and 0.600 ns |
-| Throughput, workload | <= 6,030 and <= 1,005 cycles | 6,000 and 999 | 6,000 and 1,000 |
-| Throughput, escapes case at U_max 32 | <= 1,005 cycles a thousand residuals | 999 | 1,036 (case made at U_max 32 on release 4.0's RTL) |
-| Function | release 4.0's, with the pass 1 rate and the reset handover mended | `ID` 0x4853_4406; bench 12 of 12, the reset crossing check, the control unit bench | `ID` 0x4853_4405 |
-| Gate latches and control outputs after reset | known in the four-state simulation | 13 control outputs and 813 gate latches known for 64 cycles (`make control-sim`) | 13 and 806 |
-| Bench, coverage, mutants on the locked bench | 12 runs, 90% lines and branches, 85% and 70% of mutants | 12 of 12 pass; 97.8% and 96.0%; 27 of 30 and 17 of 20, the same six survivors | 12 of 12; 27 of 30 and 17 of 20 |
-| History file | flops and muxes, no latch; area and read slack reported | 2,782 cells, 48,443 um2; read paths +6.167 ns (lanes) and +5.116 ns (gather) | 2,787 cells, 48,426 um2 |
-| Static IR drop | 3% per rail | 0.036% (0.43 mV) | 0.041% |
-| DRC and LVS, IHP decks | no marker | DRC passes; LVS passes | DRC 2 markers of M2.b; LVS passes |
+| Cells as placed | about 33,000 (the requirements), which no lane count reaches (specification, section 10) | 91,711 synthesized, 109,965 placed, **missed** | 93,475 synthesized, 111,762 placed |
+| Die | 1.4:1, outline at most 3,914,000 um2, goal at most 3,822,000 um2 | 3,912,687 um2, 2,340.32 x 1,671.86 um; outline met, **goal missed, open** | 3,945,697 um2 (outline and goal missed) |
+| Final utilization | 55.5% to 56.0% | 55.98% | 55.8% |
+| Standard-cell area by class | every class given, the sum lower | 1,402,119 um2 (`runs/release_4_2.rst`) | 1,413,096 um2 |
+| Power, workload, typical corner | at most 29 mW (goal `power_mw`) | 26.392 mW | 29.848 mW |
+| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.51 ns, slack >= 0 | +0.091 ns | +0.040 ns |
+| Hold, fast corner, 50 ps uncertainty | slack >= 0 | +0.084 ns | +0.078 ns |
+| Clock skew on `clk`, rising, all sinks, slow corner | at most 0.155 ns | 0.135 ns (0.119 ns at the fast corner) | 0.147 ns |
+| Register clock crossings, beyond the 100 ps pin skew | >= 0 at both corners | 0.151 ns of hold at the fast corner, 0.681 ns at the slow one (flow's final report) | 0.139 and 0.536 ns |
+| Throughput, workload | <= 6,030 and <= 1,005 cycles | 6,000 and 999 | 6,000 and 999 |
+| Throughput, escapes case at U_max 32 | <= 1,005 cycles a thousand residuals | 999 | 999 |
+| Function | release 4.1's | `ID` 0x4853_4406; bench 12 of 12, the reset crossing check, the control unit bench | `ID` 0x4853_4406 |
+| Gate latches and control outputs after reset | known in the four-state simulation | 13 control outputs and 739 gate latches known for 64 cycles (`make control-sim`) | 13 and 813 |
+| Bench, coverage, mutants on the locked bench | 12 runs, 90% lines and branches, 85% and 70% of mutants | 12 of 12 pass; 97.8% and 96.0%; 27 of 30 and 17 of 20, the same six survivors | 12 of 12; 97.8% and 96.0%; 27 of 30 and 17 of 20 |
+| History file | flops and muxes, no latch; area and read slack reported | 2,742 cells, 48,376 um2; read paths +5.924 ns (lanes) and +5.046 ns (gather) | 2,782 cells, 48,443 um2 |
+| Static IR drop | 3% per rail | 0.025% (0.30 mV) | 0.036% |
+| DRC and LVS, IHP decks | no marker | DRC passes; LVS passes | DRC passes; LVS passes |
 | Global route before detailed routing | no overflow | 0 gcell edges | 0 |
-| Scan | 8 chains, gates open in shift | chains of 892 x 4, 891 x 3 and 276 flops; all 8 shift through the gates (`make scan-sim`) | 883 x 3, 882 x 4, 276 |
-| Spare cells | a group within about 200 um of every cell | 70 groups, 700 cells; largest distance 176.3 um | 70 groups; 176.2 um |
+| Scan | 8 chains, gates open in shift | chains of 892 x 2, 891 x 5 and 276 flops; all 8 shift through the gates (`make scan-sim`) | 892 x 4, 891 x 3, 276 |
+| Spare cells | a group within about 200 um of every cell | 70 groups, 700 cells; largest distance 176.3 um | 70 groups; 176.3 um |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built; `make check-views` passes | all built |
 
 ## Earlier releases
@@ -84,10 +80,12 @@ commit `d1d4e64` holds release 2.1's bench as locked, and is rebuilt
 from a fresh clone as it was signed off. Release 4.0 is rebuilt from
 commit `aadcab9`; the proof of its RTL against release 3.0's (`make
 equivalence-release`, `tools/release.mk`) is kept for it and runs at
-commit `91a2192`, since release 4.1 changes the function.
+commit `91a2192`, since release 4.1 changes the function. Release 4.1 is
+rebuilt from commit `720a0d6`.
 
 | Release | Commit | Run | Record | Content |
 |---|---|---|---|---|
+| 4.1 | `720a0d6` | `release_4_1` | `runs/release_4_1.rst` | Pass 1 at one residual a cycle at U_max 32 and the reset handover mended; not signed off (die 3,945,697 um2 over the outline, 29.848 mW over the power goal) |
 | 4.0 | `aadcab9` | `release_4_0` | `runs/release_4_0.rst`, `runs/area_work.rst` | Release 3.0's function on a die 0.47% smaller; not signed off (two DRC markers of M2.b, the die goal, the proof against release 3.0's RTL without a verdict) |
 | 3.0 | `d1d4e64` | `release_3_0` | `runs/release_3_0.rst`, `runs/clock_gating.rst` | Clock gating in two levels, ECO 2 in the source, the core reset on a buffer tree; signed off, 28.53 mW |
 | 2.1 | `9f58b64` | `release_2_1` | `runs/release_2_1.rst` | Release 2.0's layout with `IRQ_STATUS` in metal alone |
@@ -102,48 +100,53 @@ head. They stay in commit `9f58b64`.
 
 ## What is closed and what is open
 
-Closed under run `release_4_1` on commit `720a0d6`: every check of the
-sign-off command but the goals, among them timing at every corner and
-mode, the bench with its rates of 999 cycles a thousand residuals at
-U_max 32, coverage and mutants, the DRC and LVS; and the project's checks
-of the final utilization, the skew of `clk`, the crossings, the history
-file's structure, area and read slack, the scan shift through every
-chain, the control outputs and every gate latch after reset in the
-four-state simulation, and the hand-off views. CI (`.ci/run` on a fresh
-clone of the same commit, empty HOME) passed its 20 steps in 596 s,
-among them the reset crossing check and its planted fault. The findings
-K1 to K10 are recorded with their tests and runs in
-`doc/design_review.rst`, section 8.
+Closed under run `release_4_2` on commit `9304f60`: every check of the
+sign-off command, among them timing at every corner and mode, the bench
+with its rates of 999 cycles a thousand residuals at U_max 32, coverage
+and mutants, the power of 26.392 mW at the workload, the DRC and LVS, and
+the goal items but the die goal, the locked outline among them; and the
+project's checks of the final utilization, the skew of `clk`, the
+crossings, the history file's structure, area and read slack, the scan
+shift through every chain, the control outputs and every gate latch
+after reset in the four-state simulation, and the hand-off views. CI
+(`.ci/run` on a fresh clone of commit `f2b8d5e`, empty HOME) passed its
+20 steps in 652 s; the later commits change documents, run records and
+pictures. The findings L1 to L6 are recorded with their tests and runs in
+`doc/design_review.rst`, section 9.
 
-Open, in `signoff/pending` with their causes:
+Open, in `signoff/pending` with its cause:
 
-* The die: 3,945,697 um2 against the outline of 3,914,000 um2 fixed at
-  RTL freeze and the goal of 3,822,000 um2. The window of three words
-  adds about 13,000 um2 at synthesis, its layouts ended at 1,404,006 to
-  1,414,637 um2 of cells, and 56% utilization of them needs this core.
-  Release 4.0 made three kinds of attempt at the goal (runs record
-  "Release 4.0: area work"); release 4.1 made none at the outline.
-* The power: 29.848 mW at the workload against the goal of 29 mW
-  (release 4.0: 28.72 mW). The 192 flops of the window shift in every
-  decoding cycle (0.708 mW in the sign-off's instance list), and the die
-  is larger. No attempt at the power was made in this release.
+* The die goal: 3,912,687 um2 against the goal of 3,822,000 um2, 2% under
+  release 3.0's die. That goal needs a core of 4,774 sites by 432 rows,
+  which holds at most 1,352,100 um2 of cells at 56%, and release 4.2's
+  final cells are 1,402,119 um2. Release 4.0 made three kinds of attempt
+  at it (runs record "Release 4.0: area work"), and release 4.1's window
+  of three words added about 13,000 um2 at synthesis since. The outline
+  of 3,914,000 um2 that the limits fixed at RTL freeze is met.
 
 Observations and limits of what was run:
 
+* The layout's final cells lie 906 um2 under the 56% bound of its core.
+  The trials of this release ended between 1,402,119 and 1,435,082 um2
+  for changes that moved less than 10,000 um2 at synthesis, and a trial
+  that changed only the `ID` constant ended 17,507 um2 over the bound
+  (`runs/release_4_2.rst`). A later change to the RTL or the flow may
+  need another trial to fit.
+* `ID` is release 4.1's, so a host cannot tell release 4.1 from release
+  4.2 by it. Their behaviour at the ports and registers is the same.
 * Section 3.1's rate is measured on the workload and the escapes case,
   and on the unit bench on segments of uniform residuals, of sparse large
   residuals, of low-entropy escapes and of bursts of escapes at U_max 8,
-  16 and 32 (1,000.0 to 1,000.2 cycles a thousand residuals on the unit
-  bench,
-  `runs/release_4_1.rst`). A run of steps longer than 64 bits waits for
-  the input, which supplies 64 bits a cycle.
+  16 and 32 on release 4.1's RTL (`runs/release_4_1.rst`); release 4.2
+  changes none of the decoder's logic. A run of steps longer than 64 bits
+  waits for the input, which supplies 64 bits a cycle.
 * The clock ECO evens the rising edges of `clk`; the falling edges spread
-  over 0.201 ns at the slow corner. No register uses them.
+  over 0.165 ns at the slow corner. No register uses them.
 * The margins of the repairing stages were not measured again on this
   layout (`flow/margin_gaps.tcl`); release 4.0's record gives them.
 * Six mutants survive on the locked bench, within the bars, as listed in
   `tb/README.rst`, section 4.1.
-* The kit's strict antenna deck was not run on release 4.1. The DRC runs
+* The kit's strict antenna deck was not run on release 4.2. The DRC runs
   without the kit's extra and density rules, and the SRAMs are black
   boxes to DRC and LVS. The static IR drop is taken with ideal supplies
   on the TopMetal1 pins.
