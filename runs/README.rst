@@ -664,3 +664,21 @@ session, and the cell area counts the spare cells where a trial has them
      - 0
      - 0
      - 1,420,532
+   * - release_4_2 record
+     - e473da6
+     - Whole sign-off with --record: SIGNOFF OPEN hsd: 29 passed; open: goals (die 3,912,687 um2 against the goal of 3,822,000 um2; the outline and the power of 26.392 mW met); wrote release 4.2's rows of runs/signoff.csv; final.def equal to trial R3b's (MD5 c1c6087e...)
+     - +0.091
+     - 0.000
+     - +0.084
+     - 0
+     - 0
+     - 1,402,119
+   * - release_4_2
+     - 9304f60
+     - Release 4.2 from a fresh clone with the release bars: SIGNOFF FAIL hsd: 30 passed; failed: goals (the die goal of 3,822,000 um2 alone); project checks pass (scan through 8 chains, control outputs and 739 gate latches known, utilization 55.98%, skew 0.135 ns, crossings, history file, views); final.def equal to the recording run's (MD5 c1c6087e...)
+     - +0.091
+     - 0.000
+     - +0.084
+     - 0
+     - 0
+     - 1,402,119
